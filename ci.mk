@@ -13,12 +13,17 @@ signoff-function:
 signoff-early: $(BUILD)/detail_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/detail_place.def --out $(SIGNOFF_OUT)/early
 
-# The whole sign-off on the ECO layout, then the project's own checks on it
-SIGNOFF_CHECKS := equiv reset-xcheck scan-sim scan-report check-floorplan check-clock-trunks
+# The whole sign-off on the ECO layout, then the project's own checks on it, supply EM on the
+# run's own currents among them. SIGNOFF_ARGS passes options such as --record to the run.
+SIGNOFF_CHECKS := equiv reset-xcheck scan-sim scan-report check-floorplan check-clock-trunks supply-em
+SIGNOFF_ARGS ?=
 
 signoff: $(BUILD)/eco/algieba.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/algieba || true
-	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) EQUIV_NETLIST=$(BUILD)/netlists/eco/algieba.v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/algieba || true
+	$(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS) SIGNOFF_RUN=$(SIGNOFF_OUT)/algieba \
+		EQUIV_NETLIST=$(BUILD)/netlists/eco/algieba.v \
+		XCHECK_NETLISTS="$(BUILD)/synth/algieba.v $(BUILD)/netlists/eco/algieba.v" \
+		SCAN_DB=$(BUILD)/eco/algieba.odb SCAN_NETLIST=$(BUILD)/netlists/eco/algieba.v
 	python3 -c "import json, sys; sys.exit(json.load(open('$(SIGNOFF_OUT)/algieba/report.json'))['verdict'] != 'PASS')"
 
 # Each step prints its verdict; the last line counts them for the CI log
