@@ -5,6 +5,10 @@ module test_bist;
     import dsp_pkg::*;
     import algieba_bench_pkg::*;
 
+    // Pass 0 length and power window margin, in clk cycles
+    localparam int PASS0_CYCLES = 10 * 512;
+    localparam int PASS0_END_MARGIN = 200;
+
     task automatic wait_bist_done(input string what);
         logic [31:0] status;
         realtime limit;
@@ -43,6 +47,7 @@ module test_bist;
         logic [31:0] value;
         logic [127:0] values[$];
         bundle_list spin;
+        realtime bist_start;
 
         // No BIST without a start: STATUS idle, and a word written now reads back
         algieba_tb.expect_reg(H_STATUS, 32'h3FF0C, 32'h0, "BIST idle and not done after reset");
@@ -53,6 +58,15 @@ module test_bist;
         // Start with the core in reset
         algieba_tb.reg_write(H_IRQ_ENABLE, IRQ_BIST_DONE);
         algieba_tb.reg_write(H_CONTROL, CTL_CORE_RESET | CTL_TDM_RESET | CTL_BIST_START);
+        bist_start = $realtime;
+
+        // Power window inside pass 0 (program 0, X0 and Y0). BIST starts within a few clk cycles of the
+        // end of the write, on either side of the return, so the window opens 1 us after the return and
+        // closes PASS0_END_MARGIN cycles short of a whole pass from it.
+        algieba_tb.figure("bist_pass0_start_ns", longint'((bist_start + 1us) / 1ns));
+        algieba_tb.figure("bist_pass0_end_ns",
+                          longint'((bist_start + (PASS0_CYCLES - PASS0_END_MARGIN) * algieba_tb.clk_period_ns * 1ns) / 1ns));
+
         algieba_tb.expect_reg(H_STATUS, 32'h3FF0D, 32'h4, "STATUS while BIST runs");
         algieba_tb.expect_reg(H_CONTROL, 32'hF, CTL_CORE_RESET | CTL_TDM_RESET, "BIST_START reads 0");
         algieba_tb.check(algieba_tb.core_run === 1'b0, "core_run during BIST");
