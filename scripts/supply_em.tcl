@@ -2,6 +2,7 @@
 
 set run $::env(SIGNOFF_RUN)
 set report_file $::env(EM_REPORT)
+set activity $::env(EM_ACTIVITY)
 set nets {VDD VSS}
 set failures {}
 
@@ -563,7 +564,7 @@ dict for {key figures} $ring_vias {
 }
 
 puts $report ""
-puts $report "The currents are those of the run's activity at the peak workload. The March C- BIST case is not run."
+puts $report "The currents are those of the run's activity: $activity."
 puts $report ""
 foreach failure $failures { puts $report $failure }
 set failed [llength $failures]
