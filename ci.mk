@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/algieba.toml
 SIGNOFF_OUT := build/signoff
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Function checks on the sources alone
 signoff-function:

@@ -70,8 +70,8 @@ The test command, which CI runs from a fresh clone through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's function checks on the sources (lock, design, bench and
-mutants; coverage joins at RTL freeze), the flow through detailed
+It runs the sign-off command's function checks on the sources (lock, design, bench, coverage
+and mutants), the flow through detailed
 placement, equivalence of the placed netlist with the RTL, the four-state reset and scan
 simulations, the scan balance report, the early sign-off run on the placed layout, and the
 floorplan check. Its last line counts the steps that passed and failed.
