@@ -1,14 +1,14 @@
 Plan review
 ===========
 
-The plan was reviewed twice before design work by reviewers who had only the
-requirements and the plan. Each row is a fault they could show with a failing
-case, the fix now in the specification, and the test or run that covers it.
-Bench runs are named by their plusargs (``test=...``), and flow runs by their
-stage. The status column says what has been run so far.
+Each row is a fault in the plan that a failing case could show, the fix now in the
+specification, and the test or run that covers it. R1 to R16 come from the review of the plan
+before design work, and S1 to S5 from failing cases found later against the specification.
+Bench runs are named by their plusargs (``test=...``), and flow runs by their stage. The status
+column says what has been run so far.
 
-First review
-------------
+Review of the plan
+------------------
 
 ==== ======== ===================================================== ============================================= ============================================== ==========
 id   severity failing case                                          fix                                           covered by                                     status
@@ -25,13 +25,13 @@ R4   serious  BIST started over live fetch and SPI traffic, and     start only i
                                                                     guards each A_BIST_EN edge
 R5   serious  After a halt and an SPI read of word 0x1FF, the       bundle register has a valid bit cleared by     bench ``test=halt``; four-state reset          see verification
               resumed core executes 0x1FF; SRAM holds X at power-up core reset, halt and SPI program access         simulation
-R6   serious  Scanned GPIO direction and reset bits fight the       test_mode forces the scan pins' directions,    scan shift simulation through every chain;     not run yet
+R6   serious  Scanned GPIO direction and reset bits fight the       test_mode forces the scan pins' directions,    scan shift simulation through every chain;     see runs
               tester and clear 2,000 flops in mid-shift             and only rst_n resets                          bench ``test=gpio`` (forcing)
 R7   serious  Two X/Y columns and a spine need 1,643 um of a        MACs, register file and bypass in a full-width floorplan check of region sizes; local       see runs
               1,640 um core                                         band above the columns                         density at the first placement
-R8   serious  50 um pin channels face 532 SRAM pins and fail        80 um channels between mirrored pairs          global route overflow at the channels and the  not run yet
+R8   serious  50 um pin channels face 532 SRAM pins and fail        80 um channels between mirrored pairs          global route overflow at the channels and the  see runs
               global route                                                                                         congestion map
-R9   serious  The I/O row overlapped the core: no room for the      die about 2,400 um square with the I/O row     DRC with seal ring and fill; floorplan check   not run yet
+R9   serious  The I/O row overlapped the core: no room for the      die about 2,400 um square with the I/O row     DRC with seal ring and fill; floorplan check   see runs
               seal ring                                             140 um inside its edge                         of ring and pad positions
 R10  minor    A one-bundle DO body runs once and leaves a stale     DO has two delay slots, count zero skips,      bench ``test=sequencer``                       see verification
               stack entry                                           every active level is compared
@@ -41,16 +41,23 @@ R12  minor    TDM reset after the first bit of 0xFFFFFF sends       serializers 
               0x800000, a full-scale step
 R13  minor    An aborted SPI read leaves stale data that a later    a new request replaces held data, spi_cs_n     bench ``test=spi`` (aborted read, then read)   see verification
               read returns                                          high drops it
-R14  minor    SRAM supply vias sized for EM only drop 2.8 mV in a   at least 200 Via4 and 56 TopVia1 cuts per net  IR report and the EM script per macro          not run yet
+R14  minor    SRAM supply vias sized for EM only drop 2.8 mV in a   at least 200 Via4 and 56 TopVia1 cuts per net  IR report and the EM script per macro          see runs
               single Via4                                           on a 512x64 macro                              connection
 R15  minor    Pad 49 sat 64 um east of the clock channel            pad 49 centred on the channel by filler        floorplan check                                see runs
                                                                     widths, order unchanged
-R16  minor    March C- on four X banks at once draws 19 mA in one   one bank of each data group and one program    IR and EM at BIST activity for the south       not run yet
+R16  minor    March C- on four X banks at once draws 19 mA in one   one bank of each data group and one program    IR and EM at BIST activity for the south       see runs
               corner                                                macro per pass                                 corners
 ==== ======== ===================================================== ============================================= ============================================== ==========
 
-Second review
--------------
+The rows marked "see runs" were last run on the layout of commit 9c988c2 (run 9 of the run
+table). The scan shift simulation with a capture cycle passed through all six chains of the ECO
+netlist (R6, S4), global route had no overflow (R8), DRC with seal ring and fill found no counted
+marker and the floorplan check passed (R7, R9, R15), the supply EM check passed per SRAM via
+array at the peak workload and at BIST pass 0 (R14, R16), and sign-off timing passed in the
+``shift`` mode at every corner (S4).
+
+Later cases
+-----------
 
 ==== ======== ===================================================== ============================================= ============================================== ==========
 id   severity failing case                                          fix                                           covered by                                     status
@@ -63,7 +70,7 @@ S2   serious  A zero-count inner loop sharing its end with an       the skip app
               outer body runs once and its level stays active
 S3   serious  rst_n released while spi_cs_n is low starts decoding  after rst_n the frame logic waits until        bench ``test=resets`` (rst_n pulsed during a   see verification
               in mid-frame, and a false memory write can land       spi_cs_n has been high                         long SPI write)
-S4   serious  Capture between the merged TDM, SPI and clk domains   the shift mode times test_mode = 1 with        timing in the ``shift`` mode; scan simulation  not run yet
+S4   serious  Capture between the merged TDM, SPI and clk domains   the shift mode times test_mode = 1 with        timing in the ``shift`` mode; scan simulation  see runs
               is timed in no mode, so hold can fail by about 0.6 ns scan_en free and no asynchronous groups        with a capture cycle
 S5   minor    No rule for late TDM words: channels can slip a slot  each slot sends only its own channels, late    bench ``test=tdm`` and ``test=resets`` (core   see verification
               for good, or the head blocks and the FIFO overflows   words are dropped, missing ones sent as zero,  reset in mid-frame)

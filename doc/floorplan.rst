@@ -10,23 +10,24 @@ called die coordinates.
 Core and die
 ------------
 
-The core is sized from the first synthesis: standard cells, counted at the area of their scan
-twins because every flop is swapped before placement, plus the macros, at 53% utilization.
+The core is sized from the synthesized netlist of the frozen RTL: standard cells, counted at the
+area of their scan twins because every flop is swapped before placement, plus the macros, at
+53% utilization.
 
 =======================================  ==================================
 Item                                     Value
 =======================================  ==================================
-Standard cells with scan twins           478,300 um2 (current RTL, 27,100 cells)
-Macros                                   867,000 um2 (2 x 150,100 and 8 x 70,850)
-Square core at 53%                       1,593 um
+Standard cells with scan twins           528,065 um2 (30,496 cells, 4,311 flops)
+Macros                                   867,004 um2 (2 x 150,100 and 8 x 70,850)
+Square core at 53%                       1,622.4 um
 North row: two 512x64 SRAMs and channel  2 x 784.48 + 72 = 1,640.96 um
 Core (3,419 sites by 434 rows)           1,641.12 x 1,640.52 um
-Utilization at the floorplan             50.0%, 51.4% after placement
+Utilization at the floorplan             51.8%
 =======================================  ==================================
 
-The north row sets the width for now: the cells would fit a 1,593 um core, but the two program
-SRAMs and their clock channel need 1,641 um. The plan's 560,000 um2 of cells gives 1,641 um at
-53%, so the two limits meet near the planned size.
+The north row sets the width: the cells alone would fit a 1,622 um core at 53%, but the two
+program SRAMs and their clock channel need 1,641 um, which leaves the core at 51.8%. The floorplan
+script computes both sides and takes the larger, so the core is square to within one row.
 
 Around the core each side has 60 um for the supply rings, 180 um of I/O cells and 140 um for the
 bond pads and the seal ring offset, 380 um in all. The die is 1,641.12 + 2 x 380 = 2,401.12 um,

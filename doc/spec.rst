@@ -71,6 +71,34 @@ The architecture's estimate is 31,000 cells, about 4,000 of them flip-flops.
 The count at the first synthesis and the resulting ``NUM_DREGS`` are recorded
 in the run table.
 
+RTL freeze
+----------
+
+The RTL is frozen at the sources of commit e287f29, with ``NUM_DREGS`` = 24.
+The whole sign-off runs on the routed layout asked for no further RTL change,
+so from here on an RTL change needs a reason from a report, a review finding or
+a failing test, and the change and its reason go into the run table.
+
+The frozen netlist has 30,496 standard cells, 4,311 of them flip-flops. The core
+outline follows from it:
+
+================================================  ==============================
+Item                                              Value
+================================================  ==============================
+Standard cells at their scan twins' area          528,065 um2
+Ten SRAMs                                         867,004 um2
+Square core for 53% utilization                   sqrt(1,395,069 / 0.53) = 1,622.4 um
+Least width, two program SRAMs and 72 um channel  1,640.96 um
+Frozen core (3,419 sites by 434 rows)             1,641.12 x 1,640.52 um
+Utilization at the floorplan                      51.8%
+Die: core plus 380 um a side, on a whole um       2,402 x 2,402 um
+================================================  ==============================
+
+The program SRAMs' row sets the width, so the core stands at 51.8% instead of
+53%. The 380 um a side holds the supply rings (60 um), the I/O cells (180 um)
+and the bond pads with the seal ring offset (140 um), as the Floorplan
+document derives under Core and die.
+
 Verification
 ------------
 
