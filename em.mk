@@ -1,6 +1,6 @@
 # Supply electromigration of the core grid, on the currents of a sign-off run
 
-SIGNOFF_RUN ?= build/signoff/full-1
+SIGNOFF_RUN ?= build/signoff/algieba
 # The run's own copy of the layout, on which its currents were solved
 EM_DB ?= $(SIGNOFF_RUN)/layout/final.odb
 EM_REPORT ?= $(BUILD)/reports/supply_em.rpt

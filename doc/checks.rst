@@ -18,6 +18,10 @@ Target              Checks                                          Runs on     
                     synchronizer's first stage
 ==================  ==============================================  =================  ==========
 
+The table gives the defaults, which ``make ci`` uses. ``make signoff`` runs the same four on
+the ECO layout and its netlist once the sign-off command has finished, together with the
+floorplan check, the clock trunk width check and ``supply-em`` on that run's own currents.
+
 Netlists of layout databases are written to ``build/algieba/netlists/`` with the bond pads,
 pad corners and pad fillers left out, because they have no logic and no Liberty view. The
 tools behind each step are listed in ``tools/README.rst``.
@@ -156,7 +160,8 @@ for vias, and prints them with the allowed values at the top of the report.
 ===============  =======================================================  ==========================================
 Variable         Input                                                    Default
 ===============  =======================================================  ==========================================
-``SIGNOFF_RUN``  sign-off run folder that holds ``ir/NET.current.csv``    ``build/signoff/full-1``
+``SIGNOFF_RUN``  sign-off run folder that holds ``ir/NET.current.csv``    ``build/signoff/algieba``
+``EM_ACTIVITY``  the activity of the run, for the report's last line      the peak workload
 ``EM_DB``        layout database, for the shapes and via arrays           ``$(SIGNOFF_RUN)/layout/final.odb``
 ``EM_REPORT``    report                                                   ``build/algieba/reports/supply_em.rpt``
 ===============  =======================================================  ==========================================
@@ -192,9 +197,12 @@ array of the pad ring's special wiring, and the list is empty.
 Note that the solver runs current through the standard cells' Metal1 supply pins as well as the
 rails, so the worst Metal1 figure can fall on a short stub of a cell pin rather than on a rail.
 
-The currents come from the activity of the sign-off run, which is the peak workload. The March C-
-writes of memory BIST draw more than reads on the south-corner banks, and that case is not run.
-The check also leaves out AC (RMS and peak) limits, and the metal of the pad and standard cells
+The currents come from the activity of the sign-off run, which is the peak workload.
+``make supply-em-bist`` adds the memory BIST case. It runs only the power and ir checks of a
+second configuration, ``signoff/algieba_bist.toml``, whose activity is BIST pass 0 (program
+macro 0 with the south-corner banks X0 and Y0), into ``build/signoff/bist``, and then runs
+``supply-em`` on those currents into ``build/algieba/reports/supply_em_bist.rpt``. The bench
+prints the window of pass 0 as two figures of ``test=bist``. The check also leaves out AC (RMS and peak) limits, and the metal of the pad and standard cells
 beyond the supply pin shapes that the solver models.
 
 To see the check fail, ``make supply-em-bad-input`` writes a copy of the run's currents scaled by
