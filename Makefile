@@ -54,7 +54,7 @@ $(BUILD)/scan_stitch.hash: $(BUILD)/global_place.odb flow/kit.tcl flow/scan_stit
 $(BUILD)/scan_stitch.odb: $(BUILD)/scan_stitch.hash
 	$(call layout,flow/scan_stitch.tcl,$(BUILD)/scan_stitch.log)
 
-$(BUILD)/detail_place.hash: $(BUILD)/scan_stitch.odb flow/kit.tcl flow/detail_place.tcl $(CONSTRAINTS)
+$(BUILD)/detail_place.hash: $(BUILD)/scan_stitch.odb flow/kit.tcl flow/regions.tcl flow/detail_place.tcl $(CONSTRAINTS)
 $(BUILD)/detail_place.odb: $(BUILD)/detail_place.hash
 	$(call layout,flow/detail_place.tcl,$(BUILD)/detail_place.log)
 
@@ -68,7 +68,7 @@ $(BUILD)/reports/timing.done: $(BUILD)/timing.hash
 
 # Clock tree to routed database
 
-LATE_STAGE := flow/corners.tcl flow/modes.tcl flow/clock_network.tcl flow/repair.tcl $(CONSTRAINTS)
+LATE_STAGE := flow/corners.tcl flow/modes.tcl flow/clock_network.tcl flow/repair.tcl flow/regions.tcl $(CONSTRAINTS)
 
 $(BUILD)/cts.hash: $(BUILD)/detail_place.odb flow/cts.tcl $(LATE_STAGE)
 $(BUILD)/cts.odb: $(BUILD)/cts.hash

@@ -3,6 +3,7 @@
 source flow/corners.tcl
 source flow/clock_network.tcl
 source flow/repair.tcl
+source flow/regions.tcl
 read_db $build/detail_place.odb
 read_sdc -mode func constraints/func.sdc
 source $platform/setRC.tcl
@@ -15,6 +16,7 @@ set block [ord::get_db_block]
 
 remove_buffer_chains
 repair_design
+adopt_region_cells
 detailed_placement
 
 # Trees
@@ -77,6 +79,7 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.08
+adopt_region_cells
 detailed_placement
 check_placement -verbose
 

@@ -1,6 +1,7 @@
 # Electrical repair and detailed placement
 
 source flow/kit.tcl
+source flow/regions.tcl
 read_db $build/scan_stitch.odb
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
@@ -10,7 +11,13 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-TopMetal1
 # needs its buffer tree like any other net.
 estimate_parasitics -placement
 repair_design -case_ports
+adopt_region_cells
+detailed_placement
 
+# Setup repair with ideal clocks, so that the clock tree starts from a placement that meets timing
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1
+adopt_region_cells
 detailed_placement
 check_placement -verbose
 

@@ -4,6 +4,7 @@ source flow/corners.tcl
 source flow/clock_network.tcl
 read_db $build/final/algieba.odb
 source flow/modes.tcl
+source flow/regions.tcl
 set block [ord::get_db_block]
 
 # Each scene takes the parasitics of its corner, as sign-off extracts them.
@@ -44,6 +45,7 @@ dict for {name master} $masters {
     if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} { incr resized }
 }
 puts "ECO: $added cells added, $resized resized"
+adopt_region_cells
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose

@@ -4,6 +4,7 @@ source flow/corners.tcl
 read_db $build/cts.odb
 source flow/modes.tcl
 source flow/repair.tcl
+source flow/regions.tcl
 source $platform/setRC.tcl
 
 # Signals stay on Metal2 to Metal5, and the clock range holds the trunk nets, which drive no
@@ -36,6 +37,7 @@ remove_buffer_chains
 repair_design
 repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.05
+adopt_region_cells
 detailed_placement
 global_route -end_incremental
 
