@@ -27,8 +27,8 @@ R5   serious  After a halt and an SPI read of word 0x1FF, the       bundle regis
               resumed core executes 0x1FF; SRAM holds X at power-up core reset, halt and SPI program access         simulation
 R6   serious  Scanned GPIO direction and reset bits fight the       test_mode forces the scan pins' directions,    scan shift simulation through every chain;     see runs
               tester and clear 2,000 flops in mid-shift             and only rst_n resets                          bench ``test=gpio`` (forcing)
-R7   serious  Two X/Y columns and a spine need 1,643 um of a        MACs, register file and bypass in a full-width floorplan check of region sizes; local       see runs
-              1,640 um core                                         band above the columns                         density at the first placement
+R7   serious  Two X/Y columns and a spine need 1,643 um of a        MACs, register file and bypass in a           floorplan check of region sizes; local         see runs
+              1,640 um core                                         full-width band above the columns             density at the first placement
 R8   serious  50 um pin channels face 532 SRAM pins and fail        80 um channels between mirrored pairs          global route overflow at the channels and the  see runs
               global route                                                                                         congestion map
 R9   serious  The I/O row overlapped the core: no room for the      die about 2,400 um square with the I/O row     DRC with seal ring and fill; floorplan check   see runs

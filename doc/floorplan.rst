@@ -49,7 +49,7 @@ X column, upper of each pair   0 to 596.48             198.78 and 536.34       R
 Y column                       1,044.64 to 1,641.12    as the X column         R180 and MY
 Spine                          636.48 to 1,004.64      0 to 655.12
 Datapath band                  whole width             695.12 to 1,409.18
-Register file region           609.7 to 1,031.4        695.12 to 1,116.9
+Register file region           559.9 to 1,081.2        695.12 to 1,216.4
 =============================  ======================  ======================  ==============
 
 A data pair is 2 x 118.78 + 80 = 317.56 um high, and the two pairs stand 20 um apart, so a
@@ -71,10 +71,12 @@ the pins in the channel. The bundle registers of the program SRAMs form the same
 outside the 40 um halo. The ``A_DOUT`` nets are then a few microns long, against the pins' limit
 of 0.064 pF, about 370 um of wire.
 
-The register file and its bypass (``regfile``, 80,000 um2) get a square region centred on the
-core's vertical centre line at the bottom of the datapath band, right above the spine that brings
-the load data. It is sized for 45% of the synthesized area, 421.8 um square, so that the buffers
-and resizing of placement leave it below 50%: 45.9% was measured after placement.
+The register file (``u_regfile``, 9,258 cells and 122,312 um2 at their scan twins' area) gets a
+square region centred on the core's vertical centre line at the bottom of the datapath band,
+right above the spine that brings the load data. It is sized for 45% of that area, 521.3 um
+square, so that the buffers and resizing of placement leave it below 50%. The legalizer keeps
+cells outside a region's group out of the region, so before each legalization every cell that
+global placement or repair put inside it joins the group and stays where it was placed.
 
 Pad ring
 --------
