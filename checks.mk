@@ -76,6 +76,33 @@ scan-report: $(SCAN_DB)
 		END { if (lines != 2 || failed) { print "scan report: FAIL"; exit 1 } print "scan report: PASS" }' \
 		$(BUILD)/reports/scan_report.log
 
+# Memory BIST fault case on the ECO netlist. The bench's BIST run must pass on the netlist as it
+# is, and fail with tests/bist_fault.sv, which holds bit 17 of Y bank 2's read data at 0: both of
+# its BIST runs must then read BIST_PASS as 2ff (Y2 failed, the other nine passed), with no other
+# error. BIST_FAULT_ARGS=+no_fault takes the fault out, which the check must then reject.
+
+BIST_FAULT_NETLIST ?= $(BUILD)/netlists/eco/algieba.v
+BIST_FAULT_ARGS ?=
+BIST_DIR := $(BUILD)/bist_fault
+BENCH_FILES := rtl/dsp_pkg.sv model/algieba_asm_pkg.sv model/algieba_model_pkg.sv \
+	tb/algieba_bench_pkg.sv tb/algieba_bench_model_pkg.sv tb/spi_host.sv tb/tdm_source.sv tb/tdm_sink.sv \
+	$(sort $(wildcard tb/test_*.sv)) tb/algieba_tb.sv
+
+bist-fault: $(BIST_FAULT_NETLIST) $(SCAN_DIR)/cells.v tests/bist_fault.sv $(BENCH_FILES)
+	@mkdir -p $(BIST_DIR)
+	@printf '%s\n' -DFUNCTIONAL $(BIST_FAULT_NETLIST) $(SCAN_DIR)/cells.v tests/clock_gate_model.v $(MACRO_MODELS) \
+		$(BENCH_FILES) > $(BIST_DIR)/clean.f
+	@cp $(BIST_DIR)/clean.f $(BIST_DIR)/fault.f
+	@echo tests/bist_fault.sv >> $(BIST_DIR)/fault.f
+	@$(call simulate,$(BIST_DIR)/clean.f,algieba_tb,1,+test=bist) > $(BIST_DIR)/clean.log 2>&1; \
+		grep -q "^BENCH PASS" $(BIST_DIR)/clean.log || { tail -n 5 $(BIST_DIR)/clean.log; echo "bist fault: FAIL, the run without the fault does not pass"; exit 1; }
+	@$(call simulate,$(BIST_DIR)/fault.f,algieba_tb,1,+test=bist $(BIST_FAULT_ARGS)) > $(BIST_DIR)/fault.log 2>&1; \
+		grep "^ERROR\|^BENCH" $(BIST_DIR)/fault.log; \
+		test "$$(grep -c '^ERROR.*BIST_PASS of all ten SRAMs: got 2ff, expected 3ff$$' $(BIST_DIR)/fault.log)" -eq 2 \
+		&& grep -q "^BENCH FAIL 2 errors in bist$$" $(BIST_DIR)/fault.log \
+		|| { echo "bist fault: FAIL, the stuck bit in Y bank 2 was not reported as expected"; exit 1; }
+	@echo "bist fault: PASS, clean run passes and the stuck bit fails Y bank 2 alone"
+
 # Inputs that the checks above must reject, each one edit away from the placed layout
 
 BAD_DIR := $(BUILD)/bad
@@ -90,4 +117,4 @@ bad-inputs: $(PLACED_NETLIST) $(BUILD)/detail_place.odb
 	SCAN_DB=$(BUILD)/detail_place.odb SCAN_ORDER=$(BAD_DIR)/order.txt CUT_AT=stage1 BAD_DB=$(BAD_DIR)/recut_stage1.odb \
 		$(call layout_check,tests/cases/recut_chain.tcl,$(BAD_DIR)/recut_stage1.log)
 
-.PHONY: equiv reset-xcheck scan-sim scan-report bad-inputs
+.PHONY: equiv reset-xcheck scan-sim scan-report bist-fault bad-inputs

@@ -20,7 +20,8 @@ Target              Checks                                          Runs on     
 
 The table gives the defaults, which ``make ci`` uses. ``make signoff`` runs the same four on
 the ECO layout and its netlist once the sign-off command has finished, together with the
-floorplan check, the clock trunk width check and ``supply-em`` on that run's own currents.
+memory BIST fault case, the floorplan check, the clock trunk width check and ``supply-em`` on
+that run's own currents.
 
 Netlists of layout databases are written to ``build/algieba/netlists/`` with the bond pads,
 pad corners and pad fillers left out, because they have no logic and no Liberty view. The
@@ -117,6 +118,19 @@ two scan lines pass: six chains that hold every scan flop with none ending on a 
 first stage, and the longest and shortest within 5% of the longest. Other lines of that check
 do not count here. It prints those two lines, which give the six lengths and the spread.
 
+Memory BIST fault case
+----------------------
+
+``make bist-fault`` runs the testbench's ``test=bist`` on the ECO netlist
+(``BIST_FAULT_NETLIST``) twice, with the zero-delay cell models of the scan simulation and the
+kit's SRAM and pad models. The first run must pass. The second adds ``tests/bist_fault.sv``,
+which holds bit 17 of Y bank 2's read data (``A_DOUT[17]`` of its SRAM) at 0. Both BIST runs
+of the test must then read ``BIST_PASS`` as 2ff, Y bank 2 failed and the other nine passed, and
+the test must end with exactly these two errors. Both runs take about 6 s. The sign-off
+command's gate-level simulation covers the passing BIST on the final netlist from random
+starts, and this check adds the failing case. With ``BIST_FAULT_ARGS=+no_fault`` the fault is
+left out, the second run passes, and the check fails.
+
 Showing that each check can fail
 --------------------------------
 
@@ -137,6 +151,9 @@ Command                                                                 Expected
 ``make scan-report SCAN_DB=build/algieba/bad/recut_stage1.odb``         a chain ends on
                                                                         ``u_input_sync.stage1[0]``
 ======================================================================  ==================================
+
+``make bist-fault BIST_FAULT_ARGS=+no_fault`` must fail too, since the BIST then reports no
+faulty macro.
 
 Note that ``make equiv`` with a bad netlist replaces the job folder of the good one.
 
