@@ -162,7 +162,12 @@ an RD returns the product of an MPY issued before it. The specification gives
 3, and the requirement allows 5.
 
 The workload also prints ``fir_stream_start_ns`` and ``fir_stream_end_ns``,
-the window in which the FIR streams, for the power analysis.
+the window in which the FIR streams, for the power analysis. In the same way
+``test=bist`` prints ``bist_pass0_start_ns`` and ``bist_pass0_end_ns``, a
+window inside BIST pass 0 (program macro 0 with X0 and Y0), for the power
+and IR run at BIST activity. The bench computes it from the end of the start
+write and the pass length of 5,120 cycles, with a margin of 1 us at the start
+and 200 cycles at the end.
 
 Not covered by the testbench
 ----------------------------
@@ -178,3 +183,15 @@ Four single-cycle races of the interface document cannot be placed from the
 pads and are not tested: HALT meeting a host write that clears HALT_REQ, a
 host write of MBOX_IN as the core reads it, a core write of MBOX_OUT as the
 host's read takes it, and a TDM status event meeting the clearing OUT.
+
+Known weak points of the testbench, found while writing and running it:
+
+* ``test=tdm`` clears the sticky TDM flags close to the last frame edge, so
+  its final check depends on where that edge falls. It passes at the
+  specified clock periods but would be fragile if they changed.
+* The two-cycle timing of ``spi_miso``'s turn-on after ``spi_cs_n`` falls
+  (the SPI constraints) rests on the SPI host's assertion that it never
+  samples ``spi_miso`` in the first two bits of a frame.
+* The release of ``rst_n`` is tested at the bench's own timing only; its
+  recovery and removal against ``spi_sclk`` rest on the input budget in the
+  SPI constraints.

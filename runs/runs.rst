@@ -19,6 +19,12 @@ run  commit   stage reached          WNS ns     TNS ns     hold ns    overflow  
 6    a076961  ECO, routed            +0.216     0.000      +0.060     0          0         598,750    10-full-signoff, 08-layout-signoff
 7    b392d01  detailed placement     -1.879     -34.767    +0.131     n/a        n/a       n/a        this page
 8    5b5e92d  ECO, routed, GDS       +0.101     0.000      +0.092     0          0 counted 1,468,013  08-layout-signoff (layout run 10)
+9    9c988c2  whole sign-off full-2  +0.101     0.000      +0.092     0          0         601,009    11-clean-rebuild-signoff
+10   c8d68c4  power and IR, bist-1   n/a        n/a        n/a        n/a        n/a       n/a        12-power-integrity
+11   8a8f381  whole sign-off full-3  +0.101     0.000      +0.092     0          0         601,009    11-clean-rebuild-signoff
+12   0020ec2  ECO, routed, GDS       +0.212     0.000      +0.098     0          0         596,725    13-region-legalization
+13   0020ec2  whole sign-off full-4  +0.214     0.000      +0.097     0          0         596,725    11-clean-rebuild-signoff
+14   0020ec2  power and IR, bist-2   n/a        n/a        n/a        n/a        n/a       n/a        12-power-integrity
 ==== ======== ====================== ========== ========== ========== ========== ========= ========== ======================================
 
 The placed hold figures are before the clock tree and mean little. Run 5's
@@ -28,10 +34,10 @@ negative slack of that run. Run 6 is the layout that the full sign-off run ``ful
 Run 7 is the placement of the current RTL and constraints, rerun from a
 clean clone. Its worst path runs from the ALU's write address through the
 register file's bypass into an AGU address register (SETAR), with three
-unbuffered wires of 1.2 to 1.6 ns each, because the placement stage repairs
-only slew and capacitance. The clock-tree stage repairs timing and closes
-it (run 6: +0.216 ns routed). The placed figure is 22% of the period short,
-against the 5% aimed at for placement, and stands open.
+unbuffered wires of 1.2 to 1.6 ns each. The clock-tree stage repaired timing
+and closed it (run 6: +0.216 ns routed). Record 13 found the cause: the
+legalizer pushed the register file's neighbours out of its region. Since run
+12 the placed slack is +1.102 ns with ideal clocks.
 
 Run 8 is the layout with slit pad straps, spaced fill tiles and leaf clusters
 of at most 80 um. Its figures come from partial sign-off runs (``pd-7`` for
@@ -39,3 +45,11 @@ timing, layout and decks, ``pd-8`` for power and IR: 0.10% at 41.7 mW), not
 from a whole run, so the pending list still holds the DRC and clock-slew rows
 that ``full-1`` found. Its area is that of the whole placement, fill cells
 included.
+
+Runs 9, 11 and 13 are whole sign-off runs in every mode at every corner. Runs 9 and 13 were
+made by ``make signoff`` in a fresh clone with an empty build folder, from synthesis to GDS.
+Their timing figures are sign-off's (slow corner for setup, fast corner for hold), and their
+area is sign-off's standard-cell area. Runs 10 and 14 are the power and IR checks at BIST pass 0
+with supply EM on their currents. Run 12 is the layout that run 13 signs off, with the flow's
+own timing at the ECO. ``runs/signoff.csv`` holds run 13's figures, written by the sign-off
+command's ``--record`` option, and later runs are compared with it.

@@ -10,59 +10,66 @@ four-lane TDM8 audio in and out, an SPI slave for boot and control, and twelve G
 
 ## Targets and results
 
-Figures are from the sign-off run `full-1` on the routed and ECO-repaired layout built at
-commit a076961 with the clock-tree and repair script edits committed in 5b5e92d, unless the run
-column says otherwise (runs are listed in [runs/runs.rst](runs/runs.rst)). `function-1` is a
-sign-off run on the sources at commit 92a0cf3, and `mut-2` the mutation and RTL checks at
-e287f29. The scan figures come from the placed database of the same build, the clock trunk
-report from its ECO layout, and the supply EM figures from full-1's own currents.
+Figures are from the whole sign-off run `full-4` (run 13 of [runs/runs.rst](runs/runs.rst)),
+made by `make signoff` in a fresh clone of commit 0020ec2 with an empty build folder, and from
+the project's own checks that `make signoff` ran on the same ECO layout, unless the run column
+says otherwise. `bist-2` is the power and IR run at memory BIST activity on that layout (run 14).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), func / mbist / shift | >= 0 ns | +0.215 ns worst | full-1 (slack PASS, 63 of 63 items) |
-| Hold, slow and fast corners, all modes | >= 0 ns | +0.060 ns worst | full-1 (slack PASS) |
-| Static IR drop per rail, 1.25 x peak (1.6 % at the workload) | <= 1.6 % | 0.10 % (1.19 mV) at 41.2 mW | full-1 (ir PASS) |
-| Supply EM, 35 % of the LEF DC limit | every strap, via and pad connection | 744,825 pass, 0 fail; worst 0.58 of the limit (a Metal1 pin stub), TopVia1 over the SRAMs 0.11, pad straps 0.23 | own check `make supply-em` on full-1's currents |
-| Clock trunks from pad to the level above the leaves | >= 2 x minimum width | 8,378 segments, none narrow | own check, clock trunk width report |
+| Setup, slow corner (1.08 V, 125 C), func / mbist / shift | >= 0 ns | +0.214 ns worst (func and mbist), +1.815 ns in shift | full-4 (slack PASS, 63 of 63 items) |
+| Hold, slow and fast corners, all modes | >= 0 ns | +0.097 ns worst | full-4 (slack PASS) |
+| Static IR drop per rail, fed at the 12 core supply pads | <= 1.6 % at the workload's power | 0.081 % (0.97 mV) at 41.5 mW | full-4 (ir PASS) |
+| Static IR drop at memory BIST pass 0 (R16) | <= 1.6 % | 0.050 % at 18.4 mW | bist-2 (ir PASS) |
+| Supply EM, 35 % of the LEF DC limit, every strap, via and pad connection | ratio < 1 | 750,768 pass, 0 fail; worst 0.53 (a Metal1 rail segment), pad straps 0.36, SRAM TopVia1 arrays 0.12 | own check `make supply-em` on full-4's currents |
+| Supply EM at memory BIST pass 0, south corners (R16) | ratio < 1 | 750,768 pass, 0 fail; X0 and Y0 via arrays 0.007 at most | own check `make supply-em-bist` (bist-2) |
+| Clock trunks from pad to the level above the leaves | >= 2 x minimum width | 9,848 segments, none narrow | own check, clock trunk width report |
 | Scan chains balanced | within 5 % | 718 to 719 flops, 0.14 % | own check, scan report |
-| Cells (planned 31,000; lock allows 62,000) | about 31,000 | 30,524 synthesized, NUM_DREGS = 24 | full-1 (size PASS) |
-| 256-tap FIR output | <= 136 cycles | 134 | function-1 (goal figure) |
-| Accumulator issue to readable | <= 5 cycles | 3 | function-1 (goal figure) |
-| Memory BIST on the final netlist, all ten SRAMs | passes | passes, from three random starts and all ones | full-1 (gatesim PASS) |
-| Core at start | square, 53 % | 1,641 um, 50.0 % at floorplan, 54.4 % placed | full-1 (placement) |
-| DRC with seal ring and fill | clean | 4,425 markers: fill spacing and width, 14 pad straps without slits | full-1 (drc FAIL, pending) |
-| LVS | clean | clean, 27 of 27 items | full-1 (lvs PASS) |
+| Scan shift and capture on the ECO netlist | every chain | 6 chains, 4,704 bits compared, capture cycle passes | own check `make scan-sim` |
+| No control output unknown after reset | 19 output pads known | RTL, synthesized and ECO netlists pass | own check `make reset-xcheck` |
+| Cells (planned 31,000; lock allows 62,000) | about 31,000 | 30,462 synthesized, NUM_DREGS = 24 | full-4 (size PASS) |
+| 256-tap FIR output | <= 136 cycles | 134 | full-4 (goals PASS) |
+| Accumulator issue to readable | <= 5 cycles | 3 | full-4 (goals PASS) |
+| Line and branch coverage of the RTL | >= 90 % | 99.7 % lines, 99.6 % branches | full-4 (coverage PASS) |
+| Memory BIST on the final netlist, all ten SRAMs | passes, and fails on a stuck bit | passes from three random starts and all ones; with bit 17 of Y bank 2 held at 0 it reads BIST_PASS 2ff | full-4 (gatesim PASS); own check `make bist-fault` on full-4's ECO netlist, run after full-4 |
+| Core at start | square, 53 % | 1,641.12 x 1,640.52 um, 51.8 % at floorplan, 53.0 % placed | floorplan log and floorplan check |
+| DRC with seal ring and fill | clean | 0 counted markers (863 rules and density) | full-4 (drc PASS) |
+| LVS | clean | clean, 27 of 27 items | full-4 (lvs PASS) |
 
 ## Status
 
-The chip is **not signed off**: the whole sign-off run ends SIGNOFF FAIL, and every miss
-stands in `signoff/pending` with its figure.
+The chip is **not signed off**: `full-4` ends SIGNOFF OPEN with 28 checks passing and one open,
+the pad capacitance below, which stands in `signoff/pending` with its figure. `make signoff`
+therefore exits with an error, since only SIGNOFF PASS is a sign-off.
 
-Closed: function (bench, coverage at 99.7 % of lines and 99.6 % of branches, mutants at 30 of
-30 and 20 of 20 in run `mut-2`), gate-level simulation of every run on the synthesized and final
-netlists, equivalence of the final netlist with the synthesized one and with the RTL (`mut-2`), crossings, timing slack in
-all three modes at all three corners, port budgets and constraints, placement, macros, the
-power grid, routing, antennas, power, static IR drop, LVS and the two goals.
+Closed: function (bench, coverage, mutants at 100 %), gate-level simulation of every run on the
+synthesized and final netlists, equivalence of the final netlist with the RTL, crossings,
+timing in all three modes at all three corners, clocks, port budgets and constraints,
+placement, macros, the power grid, routing, antennas, power, static IR drop, DRC, LVS, the two
+goals and the lock.
 
-Open, each with its row in `signoff/pending`:
+Open:
 
-- Capacitance at the gpio and spi_miso pads: the board's 10 pF plus the pad's wiring
-  (10.29 pF) lies past the end of the bidirectional and tri-state pads' tables (10 pF), and the
-  locked board driver sees 10 pF against its 1.2 pF limit on the gpio ports. No pad of the kit
-  serves, so this stands against the limits as locked.
-- One clock pin at 246 ps of slew at the typical corner (150 allowed), left for an ECO.
-- DRC: spacing and width markers in the metal fill, and pad straps wider than 30 um without
-  slits. The flow now slits the straps and keeps fill tiles apart (commit 5b5e92d), not yet
-  judged by a whole run.
-- The run record (runs/signoff.csv) is not written, since no run has passed to record from.
-- The grid check at March C- write current in the south corners (R16): no BIST power run exists yet.
+- Capacitance at the gpio and spi_miso pads (`algieba:electrical:capacitance/*`). The locked
+  port entry puts 10 pF with an sg13g2_buf_4 board driver on every port. The bidirectional and
+  tri-state pads then see 10.29 pF with their own wiring, past the end of their tables (10 pF),
+  and the buf_4 driver sees 10 pF on the gpio ports against its own 1.2 pF limit. No pad of the
+  kit serves, so the limit as locked misstates what the board needs, and the row stays open.
+- Starting utilization: the core stands at 51.8 % at the floorplan, not 53 %, because the two
+  program SRAMs and their 72 um clock channel set its least width (1,641 um against the
+  1,622 um that 53 % would give). The floorplan check passes at 53.0 % after placement.
+- The record check had nothing to compare in `full-4`, which wrote `runs/signoff.csv`. The run
+  before it (`full-3`, run 11) compared 19 figures with the earlier record and found all of
+  them within 2 %.
 
-A later layout (run 8 of runs/runs.rst) passed DRC with no counted marker and the clock slew
-check in partial sign-off runs, with setup +0.101 ns and hold +0.092 ns; a whole run has not
-judged it, so its pending rows stay.
+RTL freeze is declared at the sources of commit e287f29 (`NUM_DREGS` = 24), with the core and
+die outline derived in the specification (core 1,641.12 x 1,640.52 um, set by the program
+SRAMs' row, die 2,402 um square). From here on an RTL change needs a reason from a report, a
+review finding or a failing test. The design is flat (one level), so flat timing across a
+hierarchy does not apply.
 
-RTL freeze is not declared yet: the last runs still asked for RTL changes. The design is flat
-(one level), so flat timing across a hierarchy does not apply.
+Not run: AC (RMS and peak) current limits of the grid, and the pads' own current in the IR
+check, which leaves it out.
 
 ## Building and testing
 
@@ -77,7 +84,11 @@ simulations, the scan balance report, the early sign-off run on the placed layou
 floorplan check. Its last line counts the steps that passed and failed.
 
 Other targets: `make place` (synthesis to placed timing), `make eco` (clock tree, routing,
-final database, ECO and GDS), `make signoff` (the whole sign-off on the ECO layout). Build
+final database, ECO and GDS), `make signoff` (everything from synthesis to GDS, the whole
+sign-off on the ECO layout, then the own checks on it: equivalence, reset and scan
+simulations, scan balance, the memory BIST fault case, floorplan, clock trunk width and
+supply EM) and
+`make supply-em-bist` (power, IR and supply EM at memory BIST activity). Build
 results go to `build/`. The tools that run each step, with their versions, are listed in
 [tools/README.rst](tools/README.rst).
 
