@@ -42,9 +42,9 @@ legalizer pushed the register file's neighbours out of its region. Since run
 Run 8 is the layout with slit pad straps, spaced fill tiles and leaf clusters
 of at most 80 um. Its figures come from partial sign-off runs (``pd-7`` for
 timing, layout and decks, ``pd-8`` for power and IR: 0.10% at 41.7 mW), not
-from a whole run, so the pending list still holds the DRC and clock-slew rows
-that ``full-1`` found. Its area is that of the whole placement, fill cells
-included.
+from a whole run. Run 9 then judged the same layout as a whole, and the DRC
+and clock-slew rows that ``full-1`` had left in the pending list were removed.
+Its area is that of the whole placement, fill cells included.
 
 Runs 9, 11 and 13 are whole sign-off runs in every mode at every corner. Runs 9 and 13 were
 made by ``make signoff`` in a fresh clone with an empty build folder, from synthesis to GDS.
