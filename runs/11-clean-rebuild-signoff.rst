@@ -92,3 +92,9 @@ its ECO layout: equivalence, the four-state reset on the RTL, the synthesized an
 scan shift and capture through the six chains, scan balance (0.14%), the floorplan check (13 of
 13, 53.0% placed), the clock trunk width check (9,848 segments) and supply EM (750,768 items).
 Its ``runs/signoff.csv`` is the committed one.
+
+Run 15 (``full-5``) ran ``make signoff`` in the project's checkout at commit 4acd581, whose
+layout inputs are those of run 13, so no stage was rebuilt. It ended SIGNOFF OPEN with 29
+checks passing, the record among them (22 of 22 figures within 2% of run 13's), and the same
+figures as run 13. The own checks passed again, now with the memory BIST fault case
+(``bist fault: PASS, clean run passes and the stuck bit fails Y bank 2 alone``).

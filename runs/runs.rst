@@ -25,6 +25,7 @@ run  commit   stage reached          WNS ns     TNS ns     hold ns    overflow  
 12   0020ec2  ECO, routed, GDS       +0.212     0.000      +0.098     0          0         596,725    13-region-legalization
 13   0020ec2  whole sign-off full-4  +0.214     0.000      +0.097     0          0         596,725    11-clean-rebuild-signoff
 14   0020ec2  power and IR, bist-2   n/a        n/a        n/a        n/a        n/a       n/a        12-power-integrity
+15   4acd581  whole sign-off full-5  +0.214     0.000      +0.097     0          0         596,725    11-clean-rebuild-signoff
 ==== ======== ====================== ========== ========== ========== ========== ========= ========== ======================================
 
 The placed hold figures are before the clock tree and mean little. Run 5's
@@ -46,10 +47,11 @@ from a whole run. Run 9 then judged the same layout as a whole, and the DRC
 and clock-slew rows that ``full-1`` had left in the pending list were removed.
 Its area is that of the whole placement, fill cells included.
 
-Runs 9, 11 and 13 are whole sign-off runs in every mode at every corner. Runs 9 and 13 were
+Runs 9, 11, 13 and 15 are whole sign-off runs in every mode at every corner. Runs 9 and 13 were
 made by ``make signoff`` in a fresh clone with an empty build folder, from synthesis to GDS.
 Their timing figures are sign-off's (slow corner for setup, fast corner for hold), and their
 area is sign-off's standard-cell area. Runs 10 and 14 are the power and IR checks at BIST pass 0
 with supply EM on their currents. Run 12 is the layout that run 13 signs off, with the flow's
 own timing at the ECO. ``runs/signoff.csv`` holds run 13's figures, written by the sign-off
-command's ``--record`` option, and later runs are compared with it.
+command's ``--record`` option, and later runs are compared with it. Run 15 repeated run 13 on
+the same layout at the commit that added the BIST fault case, and its record check passed.
