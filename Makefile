@@ -130,7 +130,9 @@ stream = { PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout 
 	&& python3 flow/fill.py $(2:.gds=.merged.gds) $(2) $(THREADS) && rm $(2:.gds=.merged.gds); } \
 	> $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
 
-check-floorplan: $(BUILD)/detail_place.odb
+check-floorplan: $(BUILD)/scan_swap.odb $(BUILD)/detail_place.odb
+	CHECK_STAGE=floorplan $(call layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_start.log)
+	@grep -E '^(PASS|FAIL) ' $(BUILD)/check_floorplan_start.log
 	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
 
 clean:

@@ -51,16 +51,17 @@ set cell_area [scan_area $standard_cells]
 set utilization 0.53
 set core_side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
 
-# The program SRAMs sit side by side under the north edge with the 72 um clock channel between them,
-# which sets the least width.
+# The program SRAMs sit side by side under the north edge, flush with the west and east edges, and
+# the clock channel between them takes what the 53% core leaves (about 53 um). It carries only the
+# clk trunk from pad 49 and no cells, so the core grows only if the channel would fall below 40 um.
 set program_master [$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 set data_master [$db findMaster RM_IHPSG13_1P_256x48_c2_bm_bist]
 set program_width [dbu [$program_master getWidth]]
 set program_height [dbu [$program_master getHeight]]
 set data_width [dbu [$data_master getWidth]]
 set data_height [dbu [$data_master getHeight]]
-set clock_channel 72.0
-set core_side [expr {max($core_side, 2 * $program_width + $clock_channel)}]
+set least_channel 40.0
+set core_side [expr {max($core_side, 2 * $program_width + $least_channel)}]
 
 foreach lib [$db getLibs] {
     if {[set site [$lib findSite CoreSite]] ne "NULL"} break
@@ -69,9 +70,11 @@ set site_width [dbu [$site getWidth]]
 set row_height [dbu [$site getHeight]]
 set core_width [expr {ceil($core_side / $site_width) * $site_width}]
 set core_height [expr {round($core_width / $row_height) * $row_height}]
+set clock_channel [expr {$core_width - 2 * $program_width}]
 puts [format "Core: %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of macros (%.1f%%)" \
     $core_width $core_height $cell_area $macro_area \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "Clock channel: %.2f um between the program SRAMs" $clock_channel]
 
 # Die: ring space, pad, bond pad and seal ring offset on each side
 

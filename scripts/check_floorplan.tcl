@@ -2,7 +2,9 @@
 # Run from the project's root with BUILD_DIR set; CHECK_DB names another database to check.
 
 set build $::env(BUILD_DIR)
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/detail_place.odb"}]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+set default_db [dict get {floorplan scan_swap.odb placed detail_place.odb} $stage]
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/$default_db"}]
 read_db $database
 
 set block [ord::get_db_block]
@@ -40,8 +42,21 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-# The core is sized for 53% at the first synthesis; placement buffers and repairs may add 5 points.
-verdict utilization [expr {$utilization <= 58.0}] [format "%.1f%% of a %.2f x %.2f um core (53%% planned)" \
+
+# At the floorplan, with every flop already its scan twin, the core holds 53% within one row.
+# The rest of the checks read the placed design.
+if {$stage eq "floorplan"} {
+    set rounding [expr {53.0 * 3.78 / $core_height}]
+    verdict floorplan_utilization [expr {abs($utilization - 53.0) <= $rounding}] \
+        [format "%.2f%% of a %.2f x %.2f um core at the floorplan (53%% within %.2f points, one row)" \
+        $utilization $core_width $core_height $rounding]
+    puts "check_floorplan: $passed passed, $failed failed"
+    if {$failed} { exit 1 }
+    exit 0
+}
+
+# Placement buffers and repairs may add 5 points
+verdict utilization [expr {$utilization <= 58.0}] [format "%.1f%% of a %.2f x %.2f um core after placement" \
     $utilization $core_width $core_height]
 verdict square_core [expr {abs($core_width - $core_height) < 3.78}] [format "%.2f x %.2f um" $core_width $core_height]
 
@@ -64,8 +79,9 @@ lassign [box $program_east] ex0 ey0 ex1 ey1
 set core_top [expr {$core_y + $core_height}]
 set ok [expr {[$program_west getOrient] eq "R0" && [$program_east getOrient] eq "R0"
     && abs($wy1 - $core_top) < 0.01 && abs($ey1 - $core_top) < 0.01
-    && abs(($ex0 - $wx1) - 72.0) < 0.5 && abs(($wx1 + $ex0) / 2 - $centre_x) < 0.5}]
-verdict program_srams $ok [format "R0, flush north, %.2f um clock channel centred at %.2f (core centre %.2f)" \
+    && abs($wx0 - $core_x) < 0.01 && abs($ex1 - ($core_x + $core_width)) < 0.01
+    && $ex0 - $wx1 >= 40.0 && abs(($wx1 + $ex0) / 2 - $centre_x) < 0.5}]
+verdict program_srams $ok [format "R0, flush north, west and east, %.2f um clock channel centred at %.2f (core centre %.2f)" \
     [expr {$ex0 - $wx1}] [expr {($wx1 + $ex0) / 2}] $centre_x]
 
 set orient_ok 1

@@ -105,3 +105,11 @@ max = 136
 [[goal]]
 figure = "bench_acc_latency_cycles"
 max = 5
+
+# Outline at RTL freeze, at the specification's 53% starting utilization: 528,065 um2 of cells at
+# their scan twins' area and 867,004 um2 of SRAMs need a 1,622.4 um square core. With 380 um on
+# each side for the rings, I/O cells, bond pads and seal ring, and one row of rounding, the die
+# is at most 2,386 um square.
+[[goal]]
+figure = "die_area_um2"
+max = 5693000
