@@ -82,22 +82,41 @@ a failing test, and the change and its reason go into the run table.
 The frozen netlist has 30,496 standard cells, 4,311 of them flip-flops. The core
 outline follows from it:
 
-================================================  ==============================
-Item                                              Value
-================================================  ==============================
-Standard cells at their scan twins' area          528,065 um2
-Ten SRAMs                                         867,004 um2
-Square core for 53% utilization                   sqrt(1,395,069 / 0.53) = 1,622.4 um
-Least width, two program SRAMs and 72 um channel  1,640.96 um
-Frozen core (3,419 sites by 434 rows)             1,641.12 x 1,640.52 um
-Utilization at the floorplan                      51.8%
-Die: core plus 380 um a side, on a whole um       2,402 x 2,402 um
-================================================  ==============================
+==================================================  ==============================
+Item                                                Value
+==================================================  ==============================
+Standard cells at their scan twins' area            528,065 um2
+Ten SRAMs                                           867,004 um2
+Square core for 53% utilization                     sqrt(1,395,069 / 0.53) = 1,622.4 um
+Core on the site and row grid (3,381 by 429 rows)   1,622.88 x 1,621.62 um
+Utilization at the floorplan                        53.0%
+Clock channel between the program SRAMs             1,622.88 - 2 x 784.48 = 53.92 um
+Die: core plus 380 um a side, on an even um         2,384 x 2,384 um
+==================================================  ==============================
 
-The program SRAMs' row sets the width, so the core stands at 51.8% instead of
-53%. The 380 um a side holds the supply rings (60 um), the I/O cells (180 um)
-and the bond pads with the seal ring offset (140 um), as the Floorplan
-document derives under Core and die.
+The two program SRAMs sit flush with the core's west and east edges, and the
+clock channel between them takes the rest of the width. It carries only the
+``clk`` trunk from pad 49 and no cells, so any width from 40 um up serves. The
+380 um a side holds the supply rings (60 um), the I/O cells (180 um) and the
+bond pads with the seal ring offset (140 um), as the Floorplan document derives
+under Core and die.
+
+Board
+-----
+
+Every output drives a 10 pF board load. Every input is driven through its
+10 pF by a 3.3 V CMOS output of 50 to 90 ohms, which gives a 10-90% edge of
+2.2 RC = 1.1 to 2.0 ns at the pad. The constraints set that edge on every
+input (1.1 ns for hold, 2.0 ns for setup). It lies inside the range over which
+the input pads are characterized, whose tables end at 3.5 ns at every corner.
+
+The bidirectional and tri-state pads (``gpio[11:0]`` and ``spi_miso``) see the
+board's 10 pF plus their own 0.24 to 0.27 pF and a few fF of wire, 10.29 pF in
+all. No bidirectional or tri-state pad of the kit has delay tables past 10 pF at
+any corner, so the timing at these 13 pads rests on delays extrapolated about
+3% past the characterized load. Output-only pads would stay inside their tables
+but would cut the GPIO inputs and the SPI output's release, which a reused board
+may rely on.
 
 Verification
 ------------
