@@ -20,18 +20,23 @@ Item                                     Value
 Standard cells with scan twins           528,065 um2 (30,496 cells, 4,311 flops)
 Macros                                   867,004 um2 (2 x 150,100 and 8 x 70,850)
 Square core at 53%                       1,622.4 um
-North row: two 512x64 SRAMs and channel  2 x 784.48 + 72 = 1,640.96 um
-Core (3,419 sites by 434 rows)           1,641.12 x 1,640.52 um
-Utilization at the floorplan             51.8%
+Core (3,381 sites by 429 rows)           1,622.88 x 1,621.62 um
+Utilization at the floorplan             53.0%
+North row: two 512x64 SRAMs              2 x 784.48 = 1,568.96 um
+Clock channel                            1,622.88 - 1,568.96 = 53.92 um
 =======================================  ==================================
 
-The north row sets the width: the cells alone would fit a 1,622 um core at 53%, but the two
-program SRAMs and their clock channel need 1,641 um, which leaves the core at 51.8%. The floorplan
-script computes both sides and takes the larger, so the core is square to within one row.
+The width is rounded up to the 0.48 um site and the height to the nearest 3.78 um row, so the
+core is square to within one row and holds 53.0% at the floorplan (53.01% in the floorplan
+check, which allows one row of rounding). The two program SRAMs stand flush with the west and
+east edges, and the clock channel between them takes the rest of the width. It carries only the
+``clk`` trunk from pad 49 and takes no cells, so the script grows the core only where the channel
+would fall below 40 um. An earlier floorplan fixed the channel at 72 um, which set a 1,641 um
+core at 51.8%.
 
 Around the core each side has 60 um for the supply rings, 180 um of I/O cells and 140 um for the
-bond pads and the seal ring offset, 380 um in all. The die is 1,641.12 + 2 x 380 = 2,401.12 um,
-rounded up to 2,402 um square (5.77 mm2). The core's corner lies at (380.64, 381.78) in die
+bond pads and the seal ring offset, 380 um in all. The die is 1,622.88 + 2 x 380 = 2,382.88 um,
+rounded up to an even 2,384 um square (5.68 mm2). The core's corner lies at (380.64, 381.78) in die
 coordinates, on the site and row grids, so that the 0.48 um and 0.42 um routing tracks stay in
 step with the cells.
 
@@ -41,15 +46,15 @@ Regions
 =============================  ======================  ======================  ==============
 Region                         x                       y                       Orientation
 =============================  ======================  ======================  ==============
-Program SRAM west (pmem_0)     0.08 to 784.56          1,449.18 to 1,640.52    R0
-Clock channel                  784.56 to 856.56        1,449.18 to 1,640.52
-Program SRAM east (pmem_1)     856.56 to 1,641.04      1,449.18 to 1,640.52    R0
+Program SRAM west (pmem_0)     0 to 784.48             1,430.28 to 1,621.62    R0
+Clock channel                  784.48 to 838.40        1,430.28 to 1,621.62
+Program SRAM east (pmem_1)     838.40 to 1,622.88      1,430.28 to 1,621.62    R0
 X column, lower of each pair   0 to 596.48             0 and 337.56            MX
 X column, upper of each pair   0 to 596.48             198.78 and 536.34       R0
-Y column                       1,044.64 to 1,641.12    as the X column         R180 and MY
-Spine                          636.48 to 1,004.64      0 to 655.12
-Datapath band                  whole width             695.12 to 1,409.18
-Register file region           559.9 to 1,081.2        695.12 to 1,216.4
+Y column                       1,026.40 to 1,622.88    as the X column         R180 and MY
+Spine                          636.48 to 986.40        0 to 655.12
+Datapath band                  whole width             695.12 to 1,390.28
+Register file region           550.76 to 1,072.12      695.12 to 1,216.47
 =============================  ======================  ======================  ==============
 
 A data pair is 2 x 118.78 + 80 = 317.56 um high, and the two pairs stand 20 um apart, so a
@@ -81,20 +86,20 @@ global placement or repair put inside it joins the group and stays where it was 
 Pad ring
 --------
 
-The I/O row starts 140 um inside the die edge, and each side runs 1,762 um between the 180 um
+The I/O row starts 140 um inside the die edge, and each side runs 1,744 um between the 180 um
 corner cells. Pads are counted counter-clockwise from the top of the west edge, in the order of
 the architecture's pad ring table.
 
 =================  ==============================================  =========
 Side               Placement                                       Pitch
 =================  ==============================================  =========
-West, south, east  14 pads spread evenly                           125.86 um
-North, west part   pads 50 to 56 between the corner and pad 49     120.17 um
-North, east part   pads 43 to 48 between pad 49 and the corner     140.13 um
+West, south, east  14 pads spread evenly                           124.57 um
+North, west part   pads 50 to 56 between the corner and pad 49     118.86 um
+North, east part   pads 43 to 48 between pad 49 and the corner     138.67 um
 =================  ==============================================  =========
 
-At an even pitch pad 49 would sit 63 um east of the clock channel. It is placed centred on the
-channel instead, at x = 820.56 of the core (1,201.2 in die coordinates, 1,201.0 on the 1 um pad
+At an even pitch pad 49 would sit 62 um east of the clock channel. It is placed centred on the
+channel instead, at x = 811.44 of the core (1,192.08 in die coordinates, 1,192.0 on the 1 um pad
 grid), and the pads on either side of it spread over what is left, so the order is unchanged.
 I/O fillers close every gap, so no two supply pads abut. Each pad carries a 70 um bond pad, and
 the signal ports are pins on the pads' own ``pad`` pins on TopMetal1.
@@ -149,8 +154,8 @@ strap carries 52 mA. A 512x64 SRAM needs 49 Via4 and 14 TopVia1 cuts for its 6.8
 plan asks for 200 and 56 to hold the drop. The grid gives it about 16,000 Via4 and 1,300 to
 1,800 TopVia1 cuts on each net, and a 256x48 bank 7,488 and 1,450 to 1,580. These are
 estimates: the sign-off IR report and the supply EM check on its currents are the measurement.
-The grid has not yet been checked at the BIST current of the south corners, where March C- writes
-draw more than the workload's reads.
+The grid is also checked at memory BIST pass 0, where March C- runs program SRAM 0 with the
+south-corner banks X0 and Y0 together (``make supply-em-bist``).
 
 Scan
 ----
@@ -168,7 +173,7 @@ Clock trees
 -----------
 
 Each clock pad drives its own tree: ``clk`` from pad 49, whose trunk runs south through the
-72 um channel between the program SRAMs, ``tdm_bclk`` from pad 21 on the south side and
+53.92 um channel between the program SRAMs, ``tdm_bclk`` from pad 21 on the south side and
 ``spi_sclk`` from pad 7 on the west side, each through its test clock mux. The library limits
 every cell to a fanout of 8, so the leaf clusters hold at most 8 sinks. The SRAM clock pins are
 sinks of the ``clk`` tree like the read registers beside their pins, so both ends of each read
@@ -216,7 +221,9 @@ without fill.
 Checks
 ------
 
-``make check-floorplan`` holds the placed design to this page: utilization, the square core,
+``make check-floorplan`` first holds the floorplan, with every flop swapped to its scan twin, to
+53% utilization within one row of rounding (0.12 points); the old 51.8% outline fails there. It
+then holds the placed design to this page: utilization, the square core,
 macro places and orientations, the 40 um halos, the register file's density, the pad order and
 sides, pad 49 on the channel, the six chains and their balance, the routing layers and the
 port layers. It ends with ``check_floorplan: N passed, N failed`` and exits 1 on any failure.
