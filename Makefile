@@ -13,6 +13,7 @@ include tools/tools.mk
 include ci.mk
 include checks.mk
 include em.mk
+include handoff.mk
 
 synth: $(BUILD)/synth/algieba.v
 floorplan: $(BUILD)/floorplan.odb

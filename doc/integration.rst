@@ -1,0 +1,246 @@
+Integration notes
+=================
+
+Algieba is one flat die in IHP SG13G2: a dual-MAC audio DSP with ten SRAMs in a square core,
+inside a ring of 56 pads with a 70 um bond pad on each. The core runs from a 1.2 V supply (VDD
+and VSS) and the pad ring from its own I/O supply (IOVDD and IOVSS). This page gives the package
+and board owners what they need to bond, supply, clock and test the part. Register and protocol
+details are in the Interface document.
+
+Figures below name the run that measured them, from the run table (Runs). ``full-5`` is the
+whole sign-off run of the routed layout of run 12, and ``bist-2`` the power and IR run at memory
+BIST activity on the same layout.
+
+Pads
+----
+
+The pad list (the Pad list document) is generated from the routed layout by ``make pad-list``.
+It gives every pad in ring order with its side, name, I/O cell, direction, supply domain,
+function in test mode and the centre of its bond pad in die coordinates. Pads are counted
+counter-clockwise from the top of the west edge, 14 to a side.
+
+The order is the specification's, which keeps the previous part's order because the amplifier
+board is reused. Both TDM ports sit on the south edge, input and output lanes interleaved, with
+their bit clock and frame sync between them, and no core supply pad is on that edge. The
+previous part's own pad list was not available to us, so the order must be confirmed against it
+before the first bonding.
+
+=====================  =====  ===========================================================
+Pads                   Count  Cell
+=====================  =====  ===========================================================
+Signal                 32     sg13g2_IOPadIn, sg13g2_IOPadOut16mA, sg13g2_IOPadTriOut16mA
+                              (spi_miso), sg13g2_IOPadInOut16mA (gpio)
+I/O supply             12     sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss, six of each
+Core supply            12     sg13g2_IOPadVdd and sg13g2_IOPadVss, six of each
+=====================  =====  ===========================================================
+
+Every supply pad must be bonded. The core grid is fed only from the twelve core supply pads (4, 5,
+11 and 12 on the west edge, 32, 33, 38 and 39 on the east, 46, 47, 51 and 52 on the north), and the
+IR and EM figures below assume that all twelve carry current. Signal pads take IOVDD and IOVSS for
+their drivers and VDD and VSS on their core side, so both supplies must be present whenever the pads
+are used.
+
+Die and package
+---------------
+
+The die outline, the bond pad size and the least pitch between bond pad centres head the pad
+list, read from the layout. For the layout of run 12 they are:
+
+=====================  ===========================================================
+Item                   Value
+=====================  ===========================================================
+Die                    2,402 x 2,402 um
+Bond pads              bondpad_70x70, 70 x 70 um, outer edge 70 um inside the die edge
+Least bond pad pitch   100 um, between pads 49 and 50
+Seal ring              the kit's seal ring cell, drawn to the die outline
+Fill                   Activ, GatPoly and Metal1 to Metal5, from 5 um inside the outline
+=====================  ===========================================================
+
+Pad 49 (clk) is centred on the clock channel between the two program SRAMs instead of on the
+even pitch of the north edge, so its neighbours stand 110 um (pad 48) and 100 um (pad 50) from it.
+Elsewhere the bond pads stand 120 to 140 um apart in that layout.
+
+Power
+-----
+
+IOVDD is 3.3 V, and the pads are timed at 3.0 V at the slow corner. Core currents below are the
+sign-off power divided by 1.2 V, at the typical corner (1.2 V, 25 C) on which the power check runs.
+VSS returns the same current. The static IR drop and the supply EM check cover the core grid from
+the twelve core supply pads to the cells and the SRAMs' supply pins.
+
+==================  ========  ==========  ============  ================  ===========================
+Activity            Run       Power       VDD current   IR drop, worse    Supply EM, worst ratio
+                                                        rail
+==================  ========  ==========  ============  ================  ===========================
+Peak workload       full-5    41.50 mW    34.6 mA       0.081% (0.97 mV)  0.53 (a Metal1 rail), pad
+                                                                          straps 0.36
+Memory BIST         bist-2    18.43 mW    15.4 mA       0.050% (0.60 mV)  0.43 (Metal1)
+pass 0
+==================  ========  ==========  ============  ================  ===========================
+
+The peak workload is a dual-channel 256-tap FIR with TDM streaming, which keeps both MACs, both
+load units and program fetch busy in every cycle. The BIST case is pass 0, in which program SRAM
+0 and data banks X0 and Y0 run March C- together. The limit on IR drop is 1.6% per rail at this
+power (2% at 1.25 times), and the EM ratio is the current over 35% of the technology LEF's DC
+limit, so any ratio below 1 passes.
+
+The supply EM check of ``full-5`` splits the current among the pads. Each VDD pad carries 5.10
+to 6.73 mA and each VSS pad 4.24 to 6.17 mA, 33.8 mA in all. This is less than 34.6 mA because
+the IR check leaves out the pads' own power (0.97 mW in ``full-5``).
+
+IOVDD current was not measured by any run. It depends on how often the board's loads are
+switched. As a hand estimate, an output into 10 pF at 3.3 V draws C x V x f, f being the rate of
+its rising edges. A TDM lane whose bits alternate at 12.288 MHz then draws 0.20 mA, and
+``spi_miso`` alternating at 25 MHz draws 0.41 mA.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other, and each has its own pad and tree.
+
+============  =====  ==========================  ==================================================
+Clock         Pad    Frequency                   Notes
+============  =====  ==========================  ==================================================
+clk           49     118 MHz (8.474 ns) at most  25 MHz (40 ns) during scan shift. Memory BIST
+                                                 runs at the clk frequency
+tdm_bclk      21     12.288 MHz (81.38 ns)       256 bit clocks a frame, 48 kHz frames
+spi_sclk      7      25 MHz (40 ns) at most      SPI mode 0, runs only during a frame, and at
+                                                 most two thirds of the clk frequency
+============  =====  ==========================  ==================================================
+
+Timing is closed at the slow corner (1.08 V, 125 C) for setup and at the slow and fast corners
+for hold, with 250 ps of setup and 50 ps of hold uncertainty on every clock and a 5% derate.
+Jitter of the board's clocks has to fit inside that uncertainty. Clocks are constrained with a 50%
+duty cycle.
+
+Resets
+------
+
+``rst_n`` is the chip reset. It asserts asynchronously, and its release is synchronized in the
+clk and tdm_bclk domains, so clk must run for the chip to leave reset. After chip reset the core
+and the TDM port are held in reset by their bits in CONTROL, all GPIO pins are inputs, and the
+host boots the program over SPI before it clears CORE_RESET.
+
+============  ==============================  =====================================================
+Reset         Asserted by                     Clears
+============  ==============================  =====================================================
+Chip          ``rst_n`` low                   everything. CONTROL comes up with CORE_RESET and
+                                              TDM_RESET set
+Core          CONTROL.CORE_RESET over SPI     sequencer, slots, register file and accumulators.
+                                              Memories, host registers, GPIO and TDM keep running
+TDM           CONTROL.TDM_RESET over SPI      both TDM FIFOs and the serializers. Each serializer
+                                              finishes its slot and then sends zeros
+SPI frame     ``spi_cs_n`` high, or chip      the SPI shift register, bit counter and held read
+              reset                           data
+============  ==============================  =====================================================
+
+After ``rst_n`` rises, the SPI port ignores the rest of any frame in progress. It answers only a
+frame whose ``spi_cs_n`` falls after ``spi_cs_n`` has been high with ``rst_n`` released, so the
+host must hold ``spi_cs_n`` high across the end of reset.
+
+Board timing
+------------
+
+Budgets count from the clock edge at the clock's own pad, as the board sees it. Every input is
+sampled and every output launched on the rising edge.
+
+==========================  ==========  ==============================================================
+Ports                       Clock       Budget
+==========================  ==========  ==============================================================
+tdm_din[3:0], tdm_fsync     tdm_bclk    valid at the pad at most 35 ns after the edge, held until the
+                                        next edge
+tdm_dout[3:0]               tdm_bclk    valid at the pad 35 ns before the next edge, changing no
+                                        earlier than that edge
+spi_mosi, spi_cs_n          spi_sclk    valid at the pad at most 16 ns after the edge, held until the
+                                        next edge
+spi_miso                    spi_sclk    valid at the pad 18 ns before the next edge (22 ns after the
+                                        edge at 25 MHz). Its level is guaranteed from the third rising
+                                        edge of a frame
+gpio[11:0], spi_irq,        none        asynchronous. GPIO inputs pass two-flop synchronizers in clk,
+core_run, rst_n                         and every path from or to these pads is bounded at 25 ns
+                                        (20 ns for rst_n)
+==========================  ==========  ==============================================================
+
+Every output drives a 10 pF board load. Inputs are timed with the board's edge at the pad at 1.1
+to 2.0 ns (10 to 90%), which is what a 3.3 V driver of 50 to 90 ohms gives into 10 pF. A slower
+board edge is outside what was timed. In ``full-5`` the board's driver was modelled as a buffer
+cell (sg13g2_buf_4) instead, and every port budget was met. The edge given here has not yet been
+through a whole sign-off run.
+
+Note that the gpio pads (sg13g2_IOPadInOut16mA) and ``spi_miso`` (sg13g2_IOPadTriOut16mA) see the
+board's 10 pF plus their own pad capacitance and wiring, 10.29 pF in ``full-5``, while the
+Liberty delay tables of these cells end at 10 pF. Timing at these 13 pads therefore rests on
+delays extrapolated about 3% past the kit's characterized load. The sign-off capacitance check
+reports them as over their limit, and that check stays open. Board loads above 10 pF at these
+pads widen the gap.
+
+Test
+----
+
+**Scan.** With ``test_mode`` high the TDM and SPI domains run on clk, the reset synchronizers are
+bypassed, and only ``rst_n`` resets anything. ``scan_en`` high shifts the six chains and opens
+every clock gate, and ``scan_en`` low captures. Both pins must be held low in normal use.
+
+=====  ============  ============  ======
+Chain  Scan in       Scan out      Flops
+=====  ============  ============  ======
+0      gpio[0]       gpio[6]       718
+1      gpio[1]       gpio[7]       719
+2      gpio[2]       gpio[8]       718
+3      gpio[3]       gpio[9]       719
+4      gpio[4]       gpio[10]      718
+5      gpio[5]       gpio[11]      719
+=====  ============  ============  ======
+
+The lengths are from the scan report on the ECO layout of run 12 (4,311 flops, 0.14% apart),
+which ``full-5`` ran. Shift runs at 25 MHz on clk, so a full load takes 719 clocks, 28.76 us.
+The tester drives every input and strobes every output against the rising edge of clk with a
+budget of 16 ns (0.4 of the 40 ns shift period) each way. The scan shift simulation passed all
+six chains on the ECO netlist in ``full-5``.
+
+**Memory BIST.** BIST runs March C- on all ten SRAMs at the clk frequency, with ``test_mode`` low.
+It is started and read over SPI, and takes about 15,400 clk cycles (130 us at 118 MHz). The
+memories' contents are lost, so the program must be booted again afterwards. The registers are
+described in the Interface document (Host registers and Memory BIST).
+
+1. Keep CONTROL.CORE_RESET at 1. It is 1 after chip reset, and a start is refused while the core
+   runs.
+2. Optionally set IRQ_ENABLE bit 2 (BIST_DONE), so that ``spi_irq`` rises at the end.
+   Frame: ``01 04 00 00 00 04``.
+3. Write CONTROL with CORE_RESET, TDM_RESET and BIST_START (0x0D). Frame: ``01 01 00 00 00 0D``.
+4. Wait for ``spi_irq``, or read STATUS (frame ``02 02``, a dummy byte, then 4 bytes) until
+   BIST_DONE (bit 3) is 1 and BIST_BUSY (bit 2) is 0.
+5. Read BIST_PASS in STATUS[17:8]: one bit per SRAM, bit 8 for program SRAM 0, bit 9 for program
+   SRAM 1, bits 10 to 13 for X0 to X3 and bits 14 to 17 for Y0 to Y3. 0x3FF means every SRAM
+   passed.
+6. Clear IRQ_STATUS.BIST_DONE by writing 1 to bit 2. Frame: ``01 03 00 00 00 04``.
+
+Bytes are sent most significant bit first, and register data most significant byte first. Memory
+BIST passed on the final netlist of ``full-5`` from three random start states and from all ones.
+The same netlist with bit 17 of Y bank 2 held at 0 read BIST_PASS 0x2FF, which marks Y2
+alone as failed (``make bist-fault``).
+
+Hand-off views
+--------------
+
+The views handed over with the GDS (LEF, Liberty, netlist, SPEF and SDC), and the make targets
+that build them, are listed in the table below.
+
+What rests on estimates
+-----------------------
+
+The kit gives slow, typical and fast Liberty views for both SRAMs, so their timing is
+characterized at every corner used. Some figures still rest on the SRAMs' models or on other
+estimates:
+
+* SRAM power comes from the internal energy per access in the kit's Liberty files, not from a
+  simulation of the array. It is 25.73 of the 41.50 mW in ``full-5`` and 12.32 of the 18.43 mW
+  in ``bist-2``, so these totals and the currents above are estimates.
+* The SRAMs are abstracts (LEF) in the supply grid. The IR and EM checks end at their supply
+  pins, and the drop and current density inside the arrays are not included.
+* Power is computed at the typical corner. Leakage at 125 C was not computed.
+* The pads' own current is left out of the IR check, and AC (RMS and peak) current limits of the
+  grid were not checked.
+* Timing at the 12 gpio pads and ``spi_miso`` rests on delays extrapolated past 10 pF, as noted
+  under Board timing.
+* IOVDD current is a hand estimate only.
