@@ -44,21 +44,22 @@ Die and package
 ---------------
 
 The die outline, the bond pad size and the least pitch between bond pad centres head the pad
-list, read from the layout. For the layout of run 12 they are:
+list, read from the layout. For the layout of the 53% core they are:
 
 =====================  ===========================================================
 Item                   Value
 =====================  ===========================================================
-Die                    2,402 x 2,402 um
+Die                    2,384 x 2,384 um
 Bond pads              bondpad_70x70, 70 x 70 um, outer edge 70 um inside the die edge
-Least bond pad pitch   100 um, between pads 49 and 50
+Least bond pad pitch   99 um, between pads 49 and 50
 Seal ring              the kit's seal ring cell, drawn to the die outline
 Fill                   Activ, GatPoly and Metal1 to Metal5, from 5 um inside the outline
 =====================  ===========================================================
 
 Pad 49 (clk) is centred on the clock channel between the two program SRAMs instead of on the
-even pitch of the north edge, so its neighbours stand 110 um (pad 48) and 100 um (pad 50) from it.
-Elsewhere the bond pads stand 120 to 140 um apart in that layout.
+even pitch of the north edge, so its neighbours stand 109 um (pad 48) and 99 um (pad 50) from it.
+Elsewhere the bond pads stand 119 to 139 um apart on the north edge and 124 to 125 um on the
+others.
 
 Power
 -----
