@@ -26,6 +26,7 @@ run  commit   stage reached          WNS ns     TNS ns     hold ns    overflow  
 13   0020ec2  whole sign-off full-4  +0.214     0.000      +0.097     0          0         596,725    11-clean-rebuild-signoff
 14   0020ec2  power and IR, bist-2   n/a        n/a        n/a        n/a        n/a       n/a        12-power-integrity
 15   4acd581  whole sign-off full-5  +0.214     0.000      +0.097     0          0         596,725    11-clean-rebuild-signoff
+16   55b2157  ECO, routed, pd-53     +0.543     0.000      +0.097     0          0 router  615,502    15-core-at-53, 14-pad-load-range
 ==== ======== ====================== ========== ========== ========== ========== ========= ========== ======================================
 
 The placed hold figures are before the clock tree and mean little. Run 5's
@@ -55,3 +56,7 @@ with supply EM on their currents. Run 12 is the layout that run 13 signs off, wi
 own timing at the ECO. ``runs/signoff.csv`` holds run 13's figures, written by the sign-off
 command's ``--record`` option, and later runs are compared with it. Run 15 repeated run 13 on
 the same layout at the commit that added the BIST fault case, and its record check passed.
+
+Run 16 is the layout of the 53% core with the board edge at every input, judged by the partial
+sign-off run ``pd-53`` (every layout and timing check but DRC and LVS). Its timing and area are
+sign-off's, and DRC is the router's marker count.
