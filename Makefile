@@ -14,6 +14,7 @@ include ci.mk
 include checks.mk
 include em.mk
 include handoff.mk
+include views.mk
 
 synth: $(BUILD)/synth/algieba.v
 floorplan: $(BUILD)/floorplan.odb
@@ -137,7 +138,7 @@ check-floorplan: $(BUILD)/scan_swap.odb $(BUILD)/detail_place.odb
 	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/reports $(BUILD)/final $(BUILD)/eco $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.guide $(BUILD)/*.log $(BUILD)/*.hash
+	rm -rf $(BUILD)/synth $(BUILD)/views $(BUILD)/reports $(BUILD)/final $(BUILD)/eco $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.guide $(BUILD)/*.log $(BUILD)/*.hash
 
 FORCE:
 .PHONY: all synth floorplan place cts route final gds eco check-floorplan check-clock-trunks clean FORCE

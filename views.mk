@@ -1,0 +1,180 @@
+# Hand-off views of the ECO layout, and the checks on them
+
+VIEWS := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/reports/views
+VIEW_CORNERS := slow typical fast
+ECO_DB := $(BUILD)/eco/algieba.odb
+SIGNOFF_CORNER_SLOW := slow_1p08V_125C
+
+VIEW_FILES := $(VIEWS)/algieba.gds $(VIEWS)/algieba.lef \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/algieba_$(corner).lib $(VIEWS)/algieba_$(corner).spef) \
+	$(VIEWS)/algieba.v $(VIEWS)/algieba_pg.v $(foreach mode,$(MODES),$(VIEWS)/$(mode).sdc)
+
+views: $(VIEW_FILES) $(VIEWS_WORK)/sdc.source
+	@{ echo "Hand-off views of $(abspath $(BUILD))/eco, written by make views"; echo; \
+	  echo "algieba.gds           GDS with seal ring and fill, the ECO stream; make views-check-gds against a sign-off run's DRC and LVS"; \
+	  echo "algieba.lef           abstract: die, a pin on TopMetal2 at every bond pad, every layer blocked but the pins; make views-check-lef"; \
+	  echo "algieba_CORNER.lib    timing model of the func mode, one session per corner; make views-check-timing"; \
+	  echo "algieba.v             netlist without supply pins, the one that make equiv proves (EQUIV_NETLIST of make signoff)"; \
+	  echo "algieba_pg.v          netlist with supply pins, the same cells; make views-check-netlists"; \
+	  echo "algieba_CORNER.spef   slow (max RC) and fast (min RC) from the ECO, typical extracted at nominal; make views-check-parasitics"; \
+	  echo "MODE.sdc              $$(cat $(VIEWS_WORK)/sdc.source)"; \
+	  echo; echo "Files:"; cd $(VIEWS) && ls -l --time-style=+ $(notdir $(VIEW_FILES)) $(notdir $(wildcard $(VIEWS)/*_typical.sdc $(VIEWS)/*_fast.sdc)); \
+	} > $(VIEWS)/MANIFEST
+	@cat $(VIEWS)/MANIFEST
+
+# Layout
+
+$(VIEWS)/algieba.gds: $(BUILD)/eco/algieba.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/algieba.lef: $(ECO_DB) flow/views/abstract.tcl
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	DB=$(ECO_DB) LEF=$@ $(call layout,flow/views/abstract.tcl,$(VIEWS_WORK)/abstract.log)
+
+# Parasitics. The slow and fast files are the ECO's own extraction; the typical one is extracted
+# from the sign-off database, which openroad reads, with the flow's rules.
+
+$(VIEWS)/algieba_slow.spef: $(BUILD)/eco/slow.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/algieba_fast.spef: $(BUILD)/eco/fast.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/algieba_typical.spef: $(BUILD)/eco/signoff.odb flow/views/parasitics.tcl
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	DB=$< SPEF=$@ openroad -exit -no_splash -threads $(THREADS) flow/views/parasitics.tcl \
+		> $(VIEWS_WORK)/parasitics.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/parasitics.log; exit 1; }
+
+# Timing models, one session for each corner
+
+VIEW_TIMING := flow/views/timing_model.tcl flow/views/corner.tcl flow/views/read_constraints.tcl $(CONSTRAINTS)
+
+$(VIEWS)/algieba_%.lib: $(ECO_DB) $(VIEWS)/algieba_%.spef $(VIEW_TIMING)
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	CORNER=$* DB=$(ECO_DB) SPEF=$(VIEWS)/algieba_$*.spef LIBERTY=$@ \
+		$(call layout,flow/views/timing_model.tcl,$(VIEWS_WORK)/timing_model_$*.log)
+
+# Netlists. The one without supply pins is the netlist of the ECO database that make equiv proves
+# equal to the RTL in make signoff.
+
+$(VIEWS)/algieba.v: $(BUILD)/netlists/eco/algieba.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/algieba_pg.v: $(ECO_DB) flow/views/netlist.tcl flow/kit.tcl
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	DB=$(ECO_DB) NETLIST=$@ $(call layout,flow/views/netlist.tcl,$(VIEWS_WORK)/netlist.log)
+
+# Constraints of each mode. A sign-off run named on the command line (make signoff does so) gives
+# them as it read them; otherwise they are read here the same way and written again. The source
+# is kept in a file of its own, so that a change of source rewrites them.
+
+VIEWS_SIGNOFF_RUN := $(if $(filter command line environment,$(origin SIGNOFF_RUN)),$(SIGNOFF_RUN))
+VIEWS_SDC_SOURCE := $(strip $(if $(VIEWS_SIGNOFF_RUN),\
+	as the sign-off run $(abspath $(VIEWS_SIGNOFF_RUN)) read and timed it (timing/MODE/$(SIGNOFF_CORNER_SLOW)/effective.sdc; capacitance in fF with no set_units line),\
+	constraints/MODE.sdc read on the ECO layout at the slow corner as sign-off reads it and written again by write_sdc; not checked))
+
+$(VIEWS_WORK)/sdc.source: FORCE
+	@mkdir -p $(@D)
+	@echo '$(VIEWS_SDC_SOURCE)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+ifneq ($(VIEWS_SIGNOFF_RUN),)
+# Sign-off reads each mode at every corner. Where another corner read it differently, that
+# corner's copy is kept beside it.
+$(VIEWS)/%.sdc: $(VIEWS_WORK)/sdc.source $(VIEWS_SIGNOFF_RUN)/timing/%/$(SIGNOFF_CORNER_SLOW)/effective.sdc
+	@mkdir -p $(@D)
+	cp $(VIEWS_SIGNOFF_RUN)/timing/$*/$(SIGNOFF_CORNER_SLOW)/effective.sdc $@
+	@rm -f $(VIEWS)/$*_typical.sdc $(VIEWS)/$*_fast.sdc
+	@for corner in typical:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+		sdc=$(VIEWS_SIGNOFF_RUN)/timing/$*/$${corner#*:}/effective.sdc; \
+		test -f $$sdc || { echo "$$sdc is missing"; exit 1; }; \
+		cmp -s $$sdc $@ || { cp $$sdc $(VIEWS)/$*_$${corner%%:*}.sdc; echo "$*: the $${corner%%:*} corner read other constraints"; }; \
+	done
+else
+$(VIEWS)/%.sdc: $(VIEWS_WORK)/sdc.source $(ECO_DB) $(VIEWS)/algieba_slow.spef flow/views/sdc.tcl flow/views/corner.tcl \
+		flow/views/read_constraints.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	@rm -f $(VIEWS)/$*_typical.sdc $(VIEWS)/$*_fast.sdc
+	MODE=$* DB=$(ECO_DB) SPEF=$(VIEWS)/algieba_slow.spef SDC=$@ $(call layout,flow/views/sdc.tcl,$(VIEWS_WORK)/sdc_$*.log)
+endif
+
+# Checks. Their logs go to VIEWS_CHECK_LOGS, which the bad inputs below move aside.
+
+VIEWS_CHECK_LOGS ?= $(VIEWS_WORK)
+
+views-check: views-check-timing views-check-lef views-check-netlists views-check-parasitics
+
+views-check-timing: $(foreach corner,$(VIEW_CORNERS),views-check-timing-$(corner))
+
+# The model of one corner against flat timing of the same corner. TIMING_MODEL names another
+# model to compare.
+views-check-timing-%: $(ECO_DB) $(VIEWS)/algieba_%.lib $(VIEWS)/algieba_%.spef scripts/check_timing_model.tcl $(VIEW_TIMING)
+	@mkdir -p $(VIEWS_CHECK_LOGS)
+	@CORNER=$* SIDE=flat DB=$(ECO_DB) SPEF=$(VIEWS)/algieba_$*.spef FIGURES=$(VIEWS_CHECK_LOGS)/timing_$*.flat \
+		WRAPPER=$(VIEWS_CHECK_LOGS)/algieba_board_$*.v \
+		$(call layout_check,scripts/check_timing_model.tcl,$(VIEWS_CHECK_LOGS)/check_timing_$*_flat.log)
+	@CORNER=$* SIDE=model MODEL=$(or $(TIMING_MODEL),$(VIEWS)/algieba_$*.lib) FIGURES=$(VIEWS_CHECK_LOGS)/timing_$*.flat \
+		WRAPPER=$(VIEWS_CHECK_LOGS)/algieba_board_$*.v \
+		$(call layout_check,scripts/check_timing_model.tcl,$(VIEWS_CHECK_LOGS)/check_timing_$*.log)
+	@grep "^timing model" $(VIEWS_CHECK_LOGS)/check_timing_$*.log
+
+LEF_ABSTRACT ?= $(VIEWS)/algieba.lef
+
+views-check-lef: $(ECO_DB) $(LEF_ABSTRACT) scripts/check_lef_abstract.tcl
+	@mkdir -p $(VIEWS_CHECK_LOGS)
+	@DB=$(ECO_DB) LEF=$(LEF_ABSTRACT) $(call layout_check,scripts/check_lef_abstract.tcl,$(VIEWS_CHECK_LOGS)/check_lef.log)
+	@grep "^lef abstract" $(VIEWS_CHECK_LOGS)/check_lef.log
+
+POWERED_NETLIST ?= $(VIEWS)/algieba_pg.v
+
+views-check-netlists: $(VIEWS)/algieba.v $(POWERED_NETLIST) $(BUILD)/netlists/eco/algieba.v scripts/check_netlists.tcl
+	@cmp $(VIEWS)/algieba.v $(BUILD)/netlists/eco/algieba.v \
+		|| { echo "netlists: FAIL, $(VIEWS)/algieba.v is not the netlist that make equiv proves"; exit 1; }
+	@tclsh scripts/check_netlists.tcl $(VIEWS)/algieba.v $(POWERED_NETLIST)
+
+TYPICAL_SPEF ?= $(VIEWS)/algieba_typical.spef
+
+views-check-parasitics: $(VIEWS)/algieba_slow.spef $(TYPICAL_SPEF) $(VIEWS)/algieba_fast.spef scripts/check_parasitics.tcl
+	@mkdir -p $(VIEWS_CHECK_LOGS)
+	@tclsh scripts/check_parasitics.tcl $(VIEWS)/algieba_slow.spef $(TYPICAL_SPEF) $(VIEWS)/algieba_fast.spef \
+		> $(VIEWS_CHECK_LOGS)/check_parasitics.log 2>&1 || { cat $(VIEWS_CHECK_LOGS)/check_parasitics.log; exit 1; }
+	@tail -n 1 $(VIEWS_CHECK_LOGS)/check_parasitics.log
+
+# The GDS is judged by a sign-off run's DRC and LVS: SIGNOFF_RUN must name the run that read it.
+GDS_VIEW ?= $(VIEWS)/algieba.gds
+
+views-check-gds: $(GDS_VIEW) scripts/check_gds.py
+	@python3 scripts/check_gds.py $(GDS_VIEW) $(SIGNOFF_RUN)
+
+# Inputs that the checks must reject, each one edit away from a view
+
+VIEWS_BAD := $(BUILD)/bad/views
+
+# $(call must_fail,TARGET AND VARIABLES,WHAT WAS BROKEN)
+must_fail = if $(MAKE) --no-print-directory $(1) VIEWS_CHECK_LOGS=$(VIEWS_BAD) > $(VIEWS_BAD)/$(word 1,$(1)).log 2>&1; then \
+		echo "views bad input: $(word 1,$(1)) accepted $(2)"; status=1; \
+	else grep -h "FAIL" $(VIEWS_BAD)/$(word 1,$(1)).log | tail -n 1; echo "views bad input: $(word 1,$(1)) rejected $(2)"; fi;
+
+views-bad-inputs: $(VIEW_FILES)
+	@mkdir -p $(VIEWS_BAD)
+	@awk '/PIN gpio\[3\]$$/ { moved = 1 } moved && $$1 == "RECT" { $$2 += 10; $$4 += 10; moved = 0 } { print }' \
+		$(VIEWS)/algieba.lef > $(VIEWS_BAD)/pin_moved.lef
+	@awk '!done && /^ sg13g2_buf_2 / { sub(/sg13g2_buf_2/, "sg13g2_buf_4"); done = 1 } { print }' \
+		$(VIEWS)/algieba_pg.v > $(VIEWS_BAD)/resized_pg.v
+	@awk '!done && /^\*D_NET/ { $$3 *= 1.5; done = 1 } { print }' $(VIEWS)/algieba_typical.spef > $(VIEWS_BAD)/typical.spef
+	@head -c 1000000 $(VIEWS)/algieba.gds > $(VIEWS_BAD)/cut.gds
+	@status=0; \
+	$(call must_fail,views-check-timing-fast TIMING_MODEL=$(VIEWS)/algieba_slow.lib,the slow model in place of the fast one) \
+	$(call must_fail,views-check-lef LEF_ABSTRACT=$(VIEWS_BAD)/pin_moved.lef,the pin of gpio[3] moved by 10 um) \
+	$(call must_fail,views-check-netlists POWERED_NETLIST=$(VIEWS_BAD)/resized_pg.v,one buffer resized in the netlist with supply pins) \
+	$(call must_fail,views-check-parasitics TYPICAL_SPEF=$(VIEWS_BAD)/typical.spef,one net's capacitance raised by half at typical) \
+	$(call must_fail,views-check-gds GDS_VIEW=$(VIEWS_BAD)/cut.gds,the GDS cut short after 1 MB) \
+	exit $$status
+
+.PHONY: views views-check views-check-timing views-check-lef views-check-netlists views-check-parasitics views-check-gds \
+	views-bad-inputs
