@@ -224,8 +224,45 @@ alone as failed (``make bist-fault``).
 Hand-off views
 --------------
 
-The views handed over with the GDS (LEF, Liberty, netlist, SPEF and SDC), and the make targets
-that build them, are listed in the table below.
+``make views`` writes the views into the build folder's ``views`` directory from the ECO
+database, and ``make signoff`` builds and checks them after its sign-off run. They are build
+results and are not kept in the repository. A ``MANIFEST`` beside them lists each file and its
+source.
+
+=====================  ==================================  ==================================================
+View                   File                                Checked by
+=====================  ==================================  ==================================================
+GDS, seal ring, fill   ``algieba.gds``                     ``views-check-gds``: the same SHA-256 as the GDS
+                                                           that the sign-off run read, and that run's DRC and
+                                                           LVS
+LEF abstract           ``algieba.lef``                     ``views-check-lef``: size equals the die, every
+                                                           port and supply net at its bond pads' centres on
+                                                           TopMetal2, every routing layer blocked but the pins
+Timing model, func     ``algieba_slow.lib``,               ``views-check-timing``: slack at 14 pad checks
+mode, per corner       ``algieba_typical.lib``,            against flat timing of the same corner, within
+                       ``algieba_fast.lib``                25 ps
+Netlist                ``algieba.v``                       ``make equiv`` in ``make signoff`` (the same file)
+Netlist with supplies  ``algieba_pg.v``                    ``views-check-netlists``: the same cells, masters
+                                                           and signal connections as ``algieba.v``
+SPEF, per corner       ``algieba_slow.spef``,              ``views-check-parasitics``: the three agree below
+                       ``algieba_typical.spef``,           the header, capacitance 1.12 and 0.88 times the
+                       ``algieba_fast.spef``               typical at slow and fast
+SDC, per mode          ``func.sdc``, ``shift.sdc``,        the sign-off run's timing, which read them. Written
+                       ``mbist.sdc``                       with ``write_sdc`` when no run is named: unchecked
+=====================  ==================================  ==================================================
+
+Note two limits of these views:
+
+* The timing model keeps no exception through a pad, so it times the GPIO inputs as if
+  synchronous to clk and shows hold misses at them (-1.9 ns at the slow corner) that flat
+  timing never checks, and it adds clock latency to the GPIO, ``spi_irq`` and ``core_run``
+  outputs that the constraints remove. Treat ``gpio[11:0]``, ``rst_n``, ``spi_irq`` and
+  ``core_run`` as asynchronous, as the board timing above does, and read the model only at the
+  TDM and SPI ports. The check compares those ports exactly, and holds the GPIO paths only to
+  being no looser than flat timing.
+* The SDC files taken from a sign-off run give loads in fF (``set_load 10000`` for the board's
+  10 pF) without a ``set_units`` line, while the kit's Liberty counts in pF. Convert the loads
+  before reading them with the kit's libraries, or the board load reads as 10,000 pF.
 
 What rests on estimates
 -----------------------
