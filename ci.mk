@@ -15,7 +15,7 @@ signoff-early: $(BUILD)/detail_place.def
 
 # The whole sign-off on the ECO layout, then the project's own checks on it, supply EM on the
 # run's own currents among them. SIGNOFF_ARGS passes options such as --record to the run.
-SIGNOFF_CHECKS := equiv reset-xcheck scan-sim scan-report bist-fault check-floorplan check-clock-trunks supply-em views views-check views-check-gds
+SIGNOFF_CHECKS := equiv reset-xcheck scan-sim scan-report bist-fault check-floorplan check-clock-trunks supply-em ir-report views views-check views-check-gds
 SIGNOFF_ARGS ?=
 
 signoff: $(BUILD)/eco/algieba.gds

@@ -1,4 +1,4 @@
-# Supply electromigration of the core grid, on the currents of a sign-off run
+# Supply electromigration and IR drop of the core grid, from a sign-off run
 
 SIGNOFF_RUN ?= build/signoff/algieba
 # The run's own copy of the layout, on which its currents were solved
@@ -34,6 +34,49 @@ supply-em-bist: $(BUILD)/eco/algieba.gds
 	$(SIGNOFF) run signoff/algieba_bist.toml -j $(THREADS) --only power,ir --out $(BIST_RUN) || true
 	@$(MAKE) --no-print-directory supply-em SIGNOFF_RUN=$(BIST_RUN) EM_REPORT=$(BUILD)/reports/supply_em_bist.rpt \
 		EM_ACTIVITY="memory BIST pass 0 (test=bist), program macro 0 with banks X0 and Y0"
+	@$(MAKE) --no-print-directory ir-report SIGNOFF_RUN=$(BIST_RUN) IR_REPORT=$(BUILD)/reports/ir_bist.rpt
 	python3 -c "import json, sys; sys.exit(json.load(open('$(BIST_RUN)/report.json'))['verdict'] not in ('PASS', 'PARTIAL'))"
 
-.PHONY: supply-em supply-em-bist supply-em-bad-input
+# Static IR drop per rail of a sign-off run, at its power and at 1.25 times it. IR_TYPICAL_RUN
+# names a run at the typical corner whose power the report compares with.
+
+IR_REPORT ?= $(BUILD)/reports/ir.rpt
+IR_TYPICAL_RUN ?=
+
+ir-report: scripts/ir_report.py
+	@python3 scripts/ir_report.py $(SIGNOFF_RUN) $(IR_REPORT) $(if $(IR_TYPICAL_RUN),--typical $(IR_TYPICAL_RUN))
+
+# A copy of the run's node voltages with 25 times the drop on both rails, which ir-report must fail
+
+IR_BAD_RUN := $(BUILD)/bad/ir_drop_x25
+
+ir-report-bad-input:
+	@mkdir -p $(IR_BAD_RUN)/ir
+	@for item in report.json power layout; do ln -sfn $(abspath $(SIGNOFF_RUN))/$$item $(IR_BAD_RUN)/$$item; done
+	@supply=$$(awk '/^Supply voltage/ { print $$4 }' $(SIGNOFF_RUN)/ir/VDD.log); \
+	for net in VDD VSS; do \
+		ln -sfn $(abspath $(SIGNOFF_RUN))/ir/$$net.log $(IR_BAD_RUN)/ir/$$net.log; \
+		ln -sfn $(abspath $(SIGNOFF_RUN))/ir/$$net.tcl $(IR_BAD_RUN)/ir/$$net.tcl; \
+		awk -F, -v OFS=, -v net=$$net -v supply=$$supply 'NR == 1 { print; next } \
+			{ $$6 = sprintf("%.6f", net == "VDD" ? supply - 25 * (supply - $$6) : 25 * $$6); print }' \
+			$(SIGNOFF_RUN)/ir/$$net.voltage.csv > $(IR_BAD_RUN)/ir/$$net.voltage.csv || exit 1; \
+	done
+	@echo "make ir-report SIGNOFF_RUN=$(IR_BAD_RUN) IR_REPORT=$(BUILD)/bad/ir.rpt must fail"
+
+# The fast corner (1.32 V, -40 C) at the peak workload: power and IR of the third configuration,
+# then the IR report, against the typical run's power, and supply EM on its currents
+
+FAST_RUN := build/signoff/fast
+
+power-fast: $(BUILD)/eco/algieba.gds
+	$(SIGNOFF) run signoff/algieba_fast.toml -j $(THREADS) --only power,ir --out $(FAST_RUN) || true
+	@status=0; \
+	$(MAKE) --no-print-directory ir-report SIGNOFF_RUN=$(FAST_RUN) IR_REPORT=$(BUILD)/reports/ir_fast.rpt \
+		IR_TYPICAL_RUN=$(SIGNOFF_RUN) || status=1; \
+	$(MAKE) --no-print-directory supply-em SIGNOFF_RUN=$(FAST_RUN) EM_REPORT=$(BUILD)/reports/supply_em_fast.rpt \
+		EM_ACTIVITY="the peak workload (test=workload) at the fast corner, 1.32 V and -40 C" || status=1; \
+	python3 -c "import json, sys; sys.exit(json.load(open('$(FAST_RUN)/report.json'))['verdict'] not in ('PASS', 'PARTIAL'))" \
+		|| status=1; \
+	exit $$status
+
+.PHONY: supply-em supply-em-bist supply-em-bad-input ir-report ir-report-bad-input power-fast

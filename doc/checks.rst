@@ -157,6 +157,40 @@ faulty macro.
 
 Note that ``make equiv`` with a bad netlist replaces the job folder of the good one.
 
+Clock trunk width
+-----------------
+
+Each clock's trunk runs from its pad through buffers, inverters, the test multiplexers and clock
+gates down to the nets that drive the leaf buffers. ``flow/clock_network.tcl`` finds these nets
+by query, and a net that drives a register or SRAM clock pin is a leaf and is not a trunk net.
+The router gives trunk nets the ``clock_trunk`` rule, whose width is twice each layer's minimum
+(0.40 um on Metal2 to Metal5, 3.28 um on TopMetal1). ``make check-clock-trunks`` runs
+``scripts/clock_trunk_width.tcl`` on the routed DEF of the ECO stage (``DEF`` names another) and
+writes ``build/algieba/reports/clock_trunk_width.rpt``.
+
+Every wire segment of a trunk net must be at least twice its layer's minimum width. Where a
+trunk wire leaves or enters a cell pin the router tapers it to the pin's own width, so a
+narrower segment that lies wholly within one row height (3.78 um) of a cell on the same net is
+a pin stub. Pin stubs are counted and listed but not judged. The report has three parts:
+
+* per clock (``clk``, ``tdm_bclk``, ``spi_sclk``): trunk nets, segments, judged segments, their
+  length, the judged segment with the least margin (its width, the needed width and its layer)
+  and the number of narrow segments, which must be 0
+* per clock: the number of pin stubs, and the longest one with its length, layer, net, place
+  and the pin nearest to it
+* every trunk net with its segments, judged segments, stubs and least width
+
+In test mode ``clk`` reaches the TDM and SPI logic through their clock multiplexers, so most
+trunk nets of ``tdm_bclk`` and ``spi_sclk`` are counted under ``clk`` as well. The last line
+reads ``clock_trunk_width: N passed, M failed, K pin stubs left out``, where N counts judged
+segments only. The check fails on a narrow judged segment, on a trunk net without wire and on a
+clock without any trunk wire. It takes about a second.
+
+A copy of the ECO DEF in which the ``clock_trunk`` rule gives Metal3 only 0.20 um fails, with
+about 2,500 narrow Metal3 segments. Note that the stub zone reaches 3.78 um beyond the whole
+cell outline, so on that bad copy stubs up to 11 um long were left out, while on a correct
+layout the longest stub is about 4 um.
+
 Supply electromigration
 -----------------------
 
@@ -196,14 +230,15 @@ within a few um, so a via line whose nodes both moved off the array is taken by 
 array within 5 um.
 
 A segment that no shape holds, a via with no array within reach, a missing or empty current
-file and a layer without a LEF limit all count as failures. The report gives, per layer, the
-number of segments or vias, the worst density or current per cut with its place, the limit and
-the ratio. Two tables follow:
+file, a layer without a LEF limit and a metal or cut layer of the grid without any segment or
+via all count as failures. The report gives, per metal and cut layer, the number of segments or
+vias, the worst density or current per cut with its place, the limit and the ratio. Two tables
+follow:
 
 * each core supply pad, with the current where its strap leaves the pad cell and the worst
-  ratio between the die edge and the core along the pad's span
+  ratio between the die edge and the core along the pad's span, with its layer and place
 * each SRAM, with the cuts, total current and worst current per cut of its Via4 and TopVia1
-  arrays on each net
+  arrays on each net, and the place and cut count of that worst via site
 
 The last line reads ``supply_em: N passed, M failed``, and the target fails on any failure. The
 check takes about 6 minutes. Via lines that the solver draws between the layers of a pad ring
@@ -219,10 +254,57 @@ The currents come from the activity of the sign-off run, which is the peak workl
 second configuration, ``signoff/algieba_bist.toml``, whose activity is BIST pass 0 (program
 macro 0 with the south-corner banks X0 and Y0), into ``build/signoff/bist``, and then runs
 ``supply-em`` on those currents into ``build/algieba/reports/supply_em_bist.rpt``. The bench
-prints the window of pass 0 as two figures of ``test=bist``. The check also leaves out AC (RMS and peak) limits, and the metal of the pad and standard cells
-beyond the supply pin shapes that the solver models.
+prints the window of pass 0 as two figures of ``test=bist``. ``make power-fast`` (below) adds
+the peak workload at the fast corner. The check leaves out AC (RMS and peak) limits, and the
+metal of the pad and standard cells beyond the supply pin shapes that the solver models.
 
 To see the check fail, ``make supply-em-bad-input`` writes a copy of the run's currents scaled by
 100 to ``build/algieba/bad/em_currents_x100/ir/``, with a link to the run's layout beside it. Then
 ``make supply-em SIGNOFF_RUN=build/algieba/bad/em_currents_x100 EM_REPORT=build/algieba/bad/supply_em.rpt``
 must fail.
+
+Static IR drop
+--------------
+
+The sign-off command's ir check feeds each rail only at the pin shapes of its six core supply
+pads on TopMetal2 and holds the worst static drop to ``ir_drop_pct`` of the limits file, 1.6% of
+the supply at the workload's power. The specification asks for 2% per rail at 1.25 times the
+peak workload's power. Static drop is linear in the current of a resistive grid, so 1.25 times
+the power gives 1.25 times the drop, and the two bars are the same. ``make ir-report`` runs
+``scripts/ir_report.py`` on the run folder (``SIGNOFF_RUN``) and writes
+``build/algieba/reports/ir.rpt`` (``IR_REPORT``) for the package and board owners. It gives:
+
+* the power, the corner and standard-cell Liberty that it was computed at, the workload and
+  mode, and the supply voltage of the solve
+* the feed points of each rail, each matched with the bond pad of the core supply pad that it
+  covers
+* per rail, the worst node (lowest VDD, highest VSS) with its cell pin, layer and place, and
+  the drop in mV and in percent of the supply, at the run's power and at 1.25 times it, each
+  against its limit
+
+VSS is measured against the VDD supply, since the ground solve reports 0 V. The check fails on
+a missing or unparsed file, on a power figure whose Liberty is not the named corner's, on feeds
+other than the six VDD and six VSS core supply pads, on a worst drop that differs by more than
+1% from the solver's own log, and on any drop over its limit. The last line reads
+``ir_report: N passed, M failed``. It takes about 2 s.
+
+The power of the sign-off run is at the typical corner (1.2 V, 25 C), which the ``[power]``
+section takes when it names no corner. ``make ir-report-bad-input`` writes a copy of the run's
+node voltages with 25 times the drop on both rails to ``build/algieba/bad/ir_drop_x25/``, and
+``make ir-report SIGNOFF_RUN=build/algieba/bad/ir_drop_x25 IR_REPORT=build/algieba/bad/ir.rpt``
+must fail.
+
+Fast corner
+-----------
+
+The fast corner (1.32 V, -40 C) draws the most current. ``make power-fast`` runs only the power
+and ir checks of ``signoff/algieba_fast.toml``, which is the peak workload in the ``func`` mode
+over the same window as the sign-off run, with ``[power] corner = "fast_1p32V_m40C"``, into
+``build/signoff/fast``. It then writes ``build/algieba/reports/ir_fast.rpt`` and
+``supply_em_fast.rpt`` from that run, and fails if the run or either report fails. The IR report compares
+the fast corner's power and current (power over supply) with those of the typical run in
+``SIGNOFF_RUN``, and says whether 1.25 times the typical figure covers them. The kit has SRAM
+views at -55 C only for the fast corner, so the SRAMs' share of this power is taken at -55 C.
+The EM limits stay those for 125 C, so this case pairs the largest current with the lowest
+limit, which is pessimistic. The run takes about 9 minutes with 4 threads, and supply EM another
+5.

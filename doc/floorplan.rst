@@ -231,6 +231,7 @@ Moving one X bank up by 10 um, for example, fails ``data_banks`` and ``macro_hal
 
 ``make check-clock-trunks`` measures every wire segment of the three trunks in the routed DEF
 and fails on any segment under twice its layer's minimum width, except the tapered stubs within
-one row height (3.78 um) of a cell that the net connects. It ends with
-``clock_trunk_width: N passed, N failed``. Run on a copy of the DEF without the trunk rule
+one row height (3.78 um) of a cell that the net connects. Its report gives, for each clock, the
+judged segments, the least width against the needed one, and the stubs left out with the
+longest of them. It ends with ``clock_trunk_width: N passed, N failed, N pin stubs left out``. Run on a copy of the DEF without the trunk rule
 (``DEF=... make check-clock-trunks``), it fails on over 3,000 segments.

@@ -262,14 +262,14 @@ proc inside {region x y} {
     return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
 }
 
-proc note_pad {net x y ratio} {
+proc note_pad {net layer location x y ratio} {
     global pads pad_worst core_box
     if {[inside $core_box $x $y]} return
     foreach pad $pads {
         lassign $pad name pad_net side region
         if {$pad_net ne $net || ![inside $region $x $y]} continue
-        if {![dict exists $pad_worst $name] || $ratio > [dict get $pad_worst $name]} {
-            dict set pad_worst $name $ratio
+        if {![dict exists $pad_worst $name] || $ratio > [lindex [dict get $pad_worst $name] 0]} {
+            dict set pad_worst $name [list $ratio $layer $location]
         }
     }
 }
@@ -285,7 +285,7 @@ proc judge {layer value location net x y} {
     if {![dict exists $worst $layer] || $ratio > [lindex [dict get $worst $layer] 0]} {
         dict set worst $layer [list $ratio $value $location]
     }
-    note_pad $net $x $y $ratio
+    note_pad $net $layer $location $x $y $ratio
     if {$ratio >= 1.0} {
         lappend failures [format "%s %s: %.4g at %s, limit %.4g" $net $layer $value $location [dict get $limit $layer]]
     } else {
@@ -492,8 +492,12 @@ dict for {key points} $sites {
             lassign $sram sram_name sx0 sy0 sx1 sy1
             if {![inside [list $sx0 $sy0 $sx1 $sy1] $x $y]} continue
             set total_key "$sram_name $name $cut"
-            lassign [value_or $sram_totals {0 0.0 0.0} $total_key] cuts sum top
-            dict set sram_totals $total_key [list [expr {$cuts + $count}] [expr {$sum + $current}] [expr {max($top, $per_cut)}]]
+            lassign [value_or $sram_totals {0 0.0 0.0 {}} $total_key] cuts sum top where
+            if {$per_cut > $top} {
+                set top $per_cut
+                set where "([um $x] [um $y]), $count cuts"
+            }
+            dict set sram_totals $total_key [list [expr {$cuts + $count}] [expr {$sum + $current}] $top $where]
         }
     }
 }
@@ -517,7 +521,11 @@ foreach layer $layer_order {
 puts $report ""
 puts $report [format "%-10s %9s %10s %10s %7s   %s" layer items worst limit ratio "worst at"]
 foreach layer $layer_order {
-    if {![dict exists $counted $layer]} continue
+    if {![dict exists $counted $layer]} {
+        lappend failures "$layer: no segment or via in the current files"
+        puts $report [format "%-10s %9s" $layer none]
+        continue
+    }
     lassign [dict get $worst $layer] ratio value location
     puts $report [format "%-10s %9d %10.4g %10.4g %7.3f   %s" $layer [dict get $counted $layer] $value \
         [dict get $limit $layer] $ratio $location]
@@ -525,19 +533,20 @@ foreach layer $layer_order {
 
 puts $report ""
 puts $report "Core supply pads: current leaving the pad cell, worst ratio in the strap from the die edge to the core"
-puts $report [format "%-28s %-4s %-6s %12s %11s" pad net side "current mA" "worst ratio"]
+puts $report [format "%-28s %-4s %-6s %12s %11s   %-10s %s" pad net side "current mA" "worst ratio" layer "worst at"]
 foreach pad $pads {
     lassign $pad pad_name net side
     if {![dict exists $pad_current $pad_name]} {
         lappend failures "pad $pad_name: no segment leaves the pad cell"
     }
-    puts $report [format "%-28s %-4s %-6s %12.3f %11.3f" $pad_name $net $side \
-        [value_or $pad_current 0.0 $pad_name] [value_or $pad_worst 0.0 $pad_name]]
+    lassign [value_or $pad_worst {0.0 - -} $pad_name] ratio layer location
+    puts $report [format "%-28s %-4s %-6s %12.3f %11.3f   %-10s %s" $pad_name $net $side \
+        [value_or $pad_current 0.0 $pad_name] $ratio $layer $location]
 }
 
 puts $report ""
 puts $report "SRAM supply connections: via arrays over each macro"
-puts $report [format "%-42s %-4s %-8s %6s %10s %14s %7s" SRAM net layer cuts "total mA" "worst mA/cut" ratio]
+puts $report [format "%-42s %-4s %-8s %6s %10s %14s %7s   %s" SRAM net layer cuts "total mA" "worst mA/cut" ratio "worst at"]
 foreach sram $srams {
     set sram_name [lindex $sram 0]
     foreach name $nets {
@@ -548,9 +557,9 @@ foreach sram $srams {
                 puts $report [format "%-42s %-4s %-8s %6s" $sram_name $name $cut none]
                 continue
             }
-            lassign [dict get $sram_totals $total_key] cuts sum top
-            puts $report [format "%-42s %-4s %-8s %6d %10.3f %14.5f %7.3f" $sram_name $name $cut $cuts $sum $top \
-                [expr {$top / [dict get $limit $cut]}]]
+            lassign [dict get $sram_totals $total_key] cuts sum top where
+            puts $report [format "%-42s %-4s %-8s %6d %10.3f %14.5f %7.3f   %s" $sram_name $name $cut $cuts $sum $top \
+                [expr {$top / [dict get $limit $cut]}] $where]
         }
     }
 }
