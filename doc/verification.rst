@@ -97,8 +97,8 @@ test=spi       A register burst as the first frame after rst_n, register and mem
                meets an event in every cycle.
 test=tdm       All 32 receive channels in order, transmit words checked against the     S5
                transmit rule with in-order, missing, late and early words and a
-               transmit FIFO overflow, flags read and cleared by the core, TX_CHAN, and
-               a receive overflow behind a halted core.
+               transmit FIFO overflow, flags read and cleared by the core just after
+               a frame sync, TX_CHAN, and a receive overflow behind a halted core.
 test=bist      BIST started over SPI in core reset passes on all ten SRAMs. Memory      R4
                access, a second start and clearing CORE_RESET are refused while it
                runs, a start while the core runs is refused, and a second run clears
@@ -186,9 +186,24 @@ host's read takes it, and a TDM status event meeting the clearing OUT.
 
 Known weak points of the testbench, found while writing and running it:
 
-* ``test=tdm`` clears the sticky TDM flags close to the last frame edge, so
-  its final check depends on where that edge falls. It passes at the
-  specified clock periods but would be fragile if they changed.
+* ``test=tdm`` used to clear the sticky TDM flags inside a transmit fetch
+  window, so a TX_LATE could land between the clear and the read behind it,
+  depending on the clock phases. It now reads and clears them just after a
+  frame sync, about 20 bit clocks before the next window, and passed 94 cases
+  of clk, tdm_bclk and start phase in both simulators, where the old test
+  failed 18 in Verilator. The fix also found that in Verilator 5.046 the
+  script's entries piled up from one iteration into the next (376 entries
+  instead of 73), so the sign-off bench runs before this fix tested another
+  script than the designed one. The test now builds each iteration in a local
+  queue and checks the entry count. The other tests were not searched for the
+  same construct.
+* A transmit fetch window that finds the FIFO empty raises TX_UNDERRUN on each
+  of its eight actions and does not step to the next lane, as seen in the
+  simulation of ``test=tdm``. The interface document asks for a zero,
+  TX_UNDERRUN and the next lane. The outputs and flags differ from that only
+  for a word pushed inside the window, which the transmit rule does not
+  promise to send, so no test fails on it. The RTL is frozen and was not
+  changed.
 * The two-cycle timing of ``spi_miso``'s turn-on after ``spi_cs_n`` falls
   (the SPI constraints) rests on the SPI host's assertion that it never
   samples ``spi_miso`` in the first two bits of a frame.

@@ -9,6 +9,7 @@ module test_tdm;
     localparam int LOG_Y = 'h200;
     localparam int TAIL_Y = 'h2F0;
     localparam int ITERATIONS = 20;
+    localparam int SCRIPT_ENTRIES = 73;
 
     bundle_list code;
 
@@ -23,34 +24,38 @@ module test_tdm;
         return {5'(4 * (slot % 8) + lane), sample_of(slot, lane)};
     endfunction
 
-    // Iteration i runs after slot i is received and feeds slot i+2
+    // Iteration i runs after slot i is received and feeds slot i+2. The
+    // entries of an iteration are built in a local queue and then copied,
+    // because in Verilator 5.046 push_back on pushes[iteration] in these loops
+    // piled entries up from one iteration to the next.
     function automatic void make_script();
         foreach (pushes[iteration]) begin
-            pushes[iteration].delete();
+            logic [28:0] entries[$];
             case (iteration)
                 6:  for (int lane = 0; lane < 3; lane++)
-                        pushes[iteration].push_back(normal(iteration + 2, lane));
+                        entries.push_back(normal(iteration + 2, lane));
                 7: begin
-                    pushes[iteration].push_back({5'((4 * ((iteration + 2) % 8) + 29) % 32), 24'h7A7A7A});
+                    entries.push_back({5'((4 * ((iteration + 2) % 8) + 29) % 32), 24'h7A7A7A});
                     for (int lane = 0; lane < 4; lane++)
-                        pushes[iteration].push_back(normal(iteration + 2, lane));
+                        entries.push_back(normal(iteration + 2, lane));
                 end
-                8:  pushes[iteration].push_back({5'(4 * ((iteration + 3) % 8)), 24'h0E0E0E});
+                8:  entries.push_back({5'(4 * ((iteration + 3) % 8)), 24'h0E0E0E});
                 11, 13: ;
                 12: begin
                     for (int lane = 0; lane < 4; lane++)
-                        pushes[iteration].push_back(normal(iteration + 2, lane));
+                        entries.push_back(normal(iteration + 2, lane));
                     for (int lane = 0; lane < 4; lane++)
-                        pushes[iteration].push_back(normal(iteration + 3, lane));
+                        entries.push_back(normal(iteration + 3, lane));
                     for (int lane = 0; lane < 2; lane++)
-                        pushes[iteration].push_back(normal(iteration + 4, lane));
+                        entries.push_back(normal(iteration + 4, lane));
                 end
                 14: for (int lane = 2; lane < 4; lane++)
-                        pushes[iteration].push_back(normal(iteration + 2, lane));
+                        entries.push_back(normal(iteration + 2, lane));
                 default:
                     for (int lane = 0; lane < 4; lane++)
-                        pushes[iteration].push_back(normal(iteration + 2, lane));
+                        entries.push_back(normal(iteration + 2, lane));
             endcase
+            pushes[iteration] = entries;
         end
     endfunction
 
@@ -150,6 +155,14 @@ module test_tdm;
         code.set_seq(outer, loop(code.here(), ITERATIONS));
         code.nops(1);
 
+        // The last iteration ends while the next slot's fetch window runs, and a
+        // TX event of that window could land between the clear and the read
+        // behind it. We read and clear just after a frame sync instead, about
+        // 20 bit clocks before the next window. The first WAIT takes the event
+        // that earlier frames left pending.
+        void'(code.put(.seq(wait_frame())));
+        void'(code.put(.seq(wait_frame())));
+
         // Status flags, clear of the flags, TX_CHAN written, pushed and read
         void'(code.put(.alu(io_in(10, IO_TDM_STATUS))));
         void'(code.put(.alu(io_out(13, IO_TDM_STATUS))));
@@ -175,10 +188,16 @@ module test_tdm;
         logic [31:0] value;
         int first_frame;
         int mismatches;
+        int entry_count;
 
         make_script();
         emulate();
         build();
+        entry_count = 0;
+        foreach (pushes[iteration])
+            entry_count += pushes[iteration].size();
+        algieba_tb.check(entry_count == SCRIPT_ENTRIES,
+                         $sformatf("TDM script has %0d entries, expected %0d", entry_count, SCRIPT_ENTRIES));
         foreach (pushes[iteration]) begin
             script.push_back(128'({24'(pushes[iteration].size()), 24'h0}));
             foreach (pushes[iteration][index])
@@ -226,11 +245,13 @@ module test_tdm;
                                    {24'(channel), algieba_tb.u_tdm_in.word(first_frame + slot / 8, channel)});
         end
 
-        // Flags seen by the core, cleared by it, then TX_CHAN
+        // Flags seen by the core, cleared by it, then TX_CHAN. The windows after
+        // slot 21 find the FIFO empty and can add TX_UNDERRUN alone.
         algieba_tb.read_memory(SPACE_Y, TAIL_Y, 2, values);
         algieba_tb.check_equal("TDM flags after the script", values[0][35:33],
                                {flag_overflow, flag_late, flag_underrun});
         algieba_tb.check_equal("TX_LATE and TX_OVERFLOW after OUT clears them", values[0][11:10], 2'b00);
+        algieba_tb.check_equal("RX_OVERFLOW and TX_UNDERRUN after OUT clears them", values[0][9:8], 2'b00);
         algieba_tb.check_equal("TX_CHAN written and read", values[1][47:24], 24'h13);
         algieba_tb.check_equal("TX_CHAN after a push", values[1][23:0], 24'h14);
 
