@@ -7,8 +7,9 @@ and VSS) and the pad ring from its own I/O supply (IOVDD and IOVSS). This page g
 and board owners what they need to bond, supply, clock and test the part. Register and protocol
 details are in the Interface document.
 
-Figures below name the run that measured them, from the run table (Runs). ``full-5`` is the
-whole sign-off run of the routed layout of run 12, and ``bist-2`` the power and IR run at memory
+Figures below name the run that measured them, from the run table (Runs). ``full-6`` is the
+whole sign-off run of the routed layout of run 16, ``fast-1`` the power and IR run at the fast
+corner on that layout, and ``bist-3`` the power and IR run at memory
 BIST activity on the same layout.
 
 Pads
@@ -69,25 +70,30 @@ sign-off power divided by 1.2 V, at the typical corner (1.2 V, 25 C) on which th
 VSS returns the same current. The static IR drop and the supply EM check cover the core grid from
 the twelve core supply pads to the cells and the SRAMs' supply pins.
 
-==================  ========  ==========  ============  ================  ===========================
-Activity            Run       Power       VDD current   IR drop, worse    Supply EM, worst ratio
-                                                        rail
-==================  ========  ==========  ============  ================  ===========================
-Peak workload       full-5    41.50 mW    34.6 mA       0.081% (0.97 mV)  0.53 (a Metal1 rail), pad
-                                                                          straps 0.36
-Memory BIST         bist-2    18.43 mW    15.4 mA       0.050% (0.60 mV)  0.43 (Metal1)
+==================  ========  ==========  ============  ==========================  =====================
+Activity            Run       Power       VDD current   IR drop per rail            Supply EM, worst ratio
+==================  ========  ==========  ============  ==========================  =====================
+Peak workload,      full-6    42.53 mW    35.4 mA       VDD 0.104%, VSS 0.085%      0.53 (Metal1 rail),
+typical corner                                                                      pad connections 0.36
+Peak workload,      fast-1    53.78 mW    40.7 mA       VDD 0.105%, VSS 0.086%      0.62 (Metal1 rail),
+fast corner                               at 1.32 V                                 pad connections 0.42
+Memory BIST         bist-3    18.96 mW    15.8 mA       VDD 0.058%, VSS 0.057%      0.30 (Metal1 rail)
 pass 0
-==================  ========  ==========  ============  ================  ===========================
+==================  ========  ==========  ============  ==========================  =====================
 
 The peak workload is a dual-channel 256-tap FIR with TDM streaming, which keeps both MACs, both
 load units and program fetch busy in every cycle. The BIST case is pass 0, in which program SRAM
-0 and data banks X0 and Y0 run March C- together. The limit on IR drop is 1.6% per rail at this
-power (2% at 1.25 times), and the EM ratio is the current over 35% of the technology LEF's DC
-limit, so any ratio below 1 passes.
+0 and data banks X0 and Y0 run March C- together. The specification's limit on IR drop is 2% per
+rail at 1.25 times the peak workload's power, and the locked limit 1.6% at that power. At
+1.25 times the typical corner's power the worse rail drops 0.130% (VDD). The fast corner draws
+1.265 times the typical power but only 1.150 times the current, which sets the drop, so the
+1.25 times case covers it. The worst nodes, and the place of the worst EM ratio of every layer,
+via class and pad connection, are in the IR and supply EM records of the run table. The EM ratio
+is the current over 35% of the technology LEF's DC limit, so any ratio below 1 passes.
 
-The supply EM check of ``full-5`` splits the current among the pads. Each VDD pad carries 5.10
-to 6.73 mA and each VSS pad 4.24 to 6.17 mA, 33.8 mA in all. This is less than 34.6 mA because
-the IR check leaves out the pads' own power (0.97 mW in ``full-5``).
+The supply EM check of ``full-6`` splits the current among the pads. Each VDD pad carries 5.12
+to 6.78 mA and each VSS pad 4.22 to 6.29 mA, 34.6 mA on each rail. This is less than 35.4 mA
+because the IR check leaves out the pads' own power (0.97 mW in ``full-6``).
 
 IOVDD current was not measured by any run. It depends on how often the board's loads are
 switched. As a hand estimate, an output into 10 pF at 3.3 V draws C x V x f, f being the rate of
@@ -164,12 +170,10 @@ core_run, rst_n                         and every path from or to these pads is 
 
 Every output drives a 10 pF board load. Inputs are timed with the board's edge at the pad at 1.1
 to 2.0 ns (10 to 90%), which is what a 3.3 V driver of 50 to 90 ohms gives into 10 pF. A slower
-board edge is outside what was timed. In ``full-5`` the board's driver was modelled as a buffer
-cell (sg13g2_buf_4) instead, and every port budget was met. The edge given here has not yet been
-through a whole sign-off run.
+board edge is outside what was timed. ``full-6`` met every port budget with this edge.
 
 Note that the gpio pads (sg13g2_IOPadInOut16mA) and ``spi_miso`` (sg13g2_IOPadTriOut16mA) see the
-board's 10 pF plus their own pad capacitance and wiring, 10.29 pF in ``full-5``, while the
+board's 10 pF plus their own pad capacitance and wiring, 10.29 pF in ``full-6``, while the
 Liberty delay tables of these cells end at 10 pF. Timing at these 13 pads therefore rests on
 delays extrapolated about 3% past the kit's characterized load. The sign-off capacitance check
 reports them as over their limit, and that check stays open. Board loads above 10 pF at these
@@ -187,17 +191,17 @@ Chain  Scan in       Scan out      Flops
 =====  ============  ============  ======
 0      gpio[0]       gpio[6]       718
 1      gpio[1]       gpio[7]       719
-2      gpio[2]       gpio[8]       718
-3      gpio[3]       gpio[9]       719
-4      gpio[4]       gpio[10]      718
-5      gpio[5]       gpio[11]      719
+2      gpio[2]       gpio[8]       719
+3      gpio[3]       gpio[9]       718
+4      gpio[4]       gpio[10]      719
+5      gpio[5]       gpio[11]      718
 =====  ============  ============  ======
 
-The lengths are from the scan report on the ECO layout of run 12 (4,311 flops, 0.14% apart),
-which ``full-5`` ran. Shift runs at 25 MHz on clk, so a full load takes 719 clocks, 28.76 us.
+The lengths are from the scan report on the ECO layout of run 16 (4,311 flops, 0.14% apart),
+which ``make signoff`` ran with ``full-6``. Shift runs at 25 MHz on clk, so a full load takes 719 clocks, 28.76 us.
 The tester drives every input and strobes every output against the rising edge of clk with a
 budget of 16 ns (0.4 of the 40 ns shift period) each way. The scan shift simulation passed all
-six chains on the ECO netlist in ``full-5``.
+six chains on the ECO netlist with ``full-6``.
 
 **Memory BIST.** BIST runs March C- on all ten SRAMs at the clk frequency, with ``test_mode`` low.
 It is started and read over SPI, and takes about 15,400 clk cycles (130 us at 118 MHz). The
@@ -217,7 +221,7 @@ described in the Interface document (Host registers and Memory BIST).
 6. Clear IRQ_STATUS.BIST_DONE by writing 1 to bit 2. Frame: ``01 03 00 00 00 04``.
 
 Bytes are sent most significant bit first, and register data most significant byte first. Memory
-BIST passed on the final netlist of ``full-5`` from three random start states and from all ones.
+BIST passed on the final netlist of ``full-6`` from three random start states and from all ones.
 The same netlist with bit 17 of Y bank 2 held at 0 read BIST_PASS 0x2FF, which marks Y2
 alone as failed (``make bist-fault``).
 
@@ -272,11 +276,13 @@ characterized at every corner used. Some figures still rest on the SRAMs' models
 estimates:
 
 * SRAM power comes from the internal energy per access in the kit's Liberty files, not from a
-  simulation of the array. It is 25.73 of the 41.50 mW in ``full-5`` and 12.32 of the 18.43 mW
-  in ``bist-2``, so these totals and the currents above are estimates.
+  simulation of the array. It is 25.73 of the 42.53 mW in ``full-6``, 33.65 of the 53.78 mW in
+  ``fast-1`` and 12.32 of the 18.96 mW in ``bist-3``, so these totals and the currents above are
+  estimates.
 * The SRAMs are abstracts (LEF) in the supply grid. The IR and EM checks end at their supply
   pins, and the drop and current density inside the arrays are not included.
-* Power is computed at the typical corner. Leakage at 125 C was not computed.
+* Power is computed at the typical corner, and at the fast corner for current. Leakage at 125 C
+  was not computed.
 * The pads' own current is left out of the IR check, and AC (RMS and peak) current limits of the
   grid were not checked.
 * Timing at the 12 gpio pads and ``spi_miso`` rests on delays extrapolated past 10 pF, as noted

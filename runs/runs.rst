@@ -27,6 +27,9 @@ run  commit   stage reached          WNS ns     TNS ns     hold ns    overflow  
 14   0020ec2  power and IR, bist-2   n/a        n/a        n/a        n/a        n/a       n/a        12-power-integrity
 15   4acd581  whole sign-off full-5  +0.214     0.000      +0.097     0          0         596,725    11-clean-rebuild-signoff
 16   55b2157  ECO, routed, pd-53     +0.543     0.000      +0.097     0          0 router  615,502    15-core-at-53, 14-pad-load-range
+17   0cebe59  whole sign-off full-6  +0.543     0.000      +0.097     0          0         615,503    16-closure-signoff
+18   0cebe59  power and IR, bist-3   n/a        n/a        n/a        n/a        n/a       n/a        17-ir-drop, 18-supply-em
+19   0cebe59  power and IR, fast-1   n/a        n/a        n/a        n/a        n/a       n/a        17-ir-drop, 18-supply-em
 ==== ======== ====================== ========== ========== ========== ========== ========= ========== ======================================
 
 The placed hold figures are before the clock tree and mean little. Run 5's
@@ -60,3 +63,9 @@ the same layout at the commit that added the BIST fault case, and its record che
 Run 16 is the layout of the 53% core with the board edge at every input, judged by the partial
 sign-off run ``pd-53`` (every layout and timing check but DRC and LVS). Its timing and area are
 sign-off's, and DRC is the router's marker count.
+
+Run 17 is the whole sign-off of run 16's layout, made by ``make signoff`` with ``--record`` in a
+fresh clone with an empty build folder, which rebuilt the same layout from synthesis.
+``runs/signoff.csv`` now holds its figures. Runs 18 and 19 are the power and IR checks on that
+layout at BIST pass 0 and at the fast corner, with supply EM on their currents. Records 17 to
+20 give the hand-off reports of that layout.
