@@ -308,3 +308,41 @@ views at -55 C only for the fast corner, so the SRAMs' share of this power is ta
 The EM limits stay those for 125 C, so this case pairs the largest current with the lowest
 limit, which is pessimistic. The run takes about 9 minutes with 4 threads, and supply EM another
 5.
+
+Note that the typical run must have finished first: started beside a whole run, the IR report's
+comparison fails until that run's ``report.json`` exists, and ``make ir-report`` is then run
+again on the fast run with ``IR_TYPICAL_RUN`` set.
+
+Hand-off views
+--------------
+
+``make views-check`` holds each view of ``make views`` to the layout it came from:
+
+======================  =========================================================================
+Target                  What it compares
+======================  =========================================================================
+views-check-timing      each corner's timing model against flat timing of the routed database at
+                        the same corner, at 14 pad checks (TDM and SPI ports exactly within 25 ps,
+                        GPIO paths only as never looser than flat timing)
+views-check-lef         the LEF abstract's size with the die, and a pin of every port and supply
+                        net at each of its bond pads' centres
+views-check-netlists    the netlist with supply pins against the one that ``make equiv`` proves,
+                        cell for cell, master for master and pin for pin
+views-check-parasitics  the three SPEF files, equal below the header but for the capacitance
+                        scale of each corner
+views-check-gds         the GDS view's SHA-256 against the GDS that the named sign-off run read,
+                        and that run's DRC and LVS verdicts
+======================  =========================================================================
+
+``make views-bad-inputs`` gives each of them a broken view (the slow model in place of the fast
+one, one LEF pin moved by 10 um, one buffer resized in the netlist with supply pins, one net's
+capacitance raised by half, a GDS cut after 1 MB) and fails unless every check rejects its own.
+The SDC views are not checked when they are written without a sign-off run.
+
+Pad list
+--------
+
+``make pad-list`` stops unless it finds exactly 56 pad cells, each with exactly one bond pad
+on its net, a direction that agrees with its port, and 32 signal, 12 I/O supply and 12 core
+supply pads. ``make pad-list-bad-inputs`` removes one bond pad and one pad cell from copies of
+the ECO DEF and fails unless both are refused.
