@@ -30,6 +30,9 @@ run  commit   stage reached          WNS ns     TNS ns     hold ns    overflow  
 17   0cebe59  whole sign-off full-6  +0.543     0.000      +0.097     0          0         615,503    16-closure-signoff
 18   0cebe59  power and IR, bist-3   n/a        n/a        n/a        n/a        n/a       n/a        17-ir-drop, 18-supply-em
 19   0cebe59  power and IR, fast-1   n/a        n/a        n/a        n/a        n/a       n/a        17-ir-drop, 18-supply-em
+20   7f84364  whole sign-off full-7  +0.543     0.000      +0.097     0          0         615,503    21-release-1.0
+21   7f84364  power and IR, bist-4   n/a        n/a        n/a        n/a        n/a       n/a        21-release-1.0
+22   7f84364  power and IR, fast-2   n/a        n/a        n/a        n/a        n/a       n/a        21-release-1.0
 ==== ======== ====================== ========== ========== ========== ========== ========= ========== ======================================
 
 The placed hold figures are before the clock tree and mean little. Run 5's
@@ -69,3 +72,8 @@ fresh clone with an empty build folder, which rebuilt the same layout from synth
 ``runs/signoff.csv`` now holds its figures. Runs 18 and 19 are the power and IR checks on that
 layout at BIST pass 0 and at the fast corner, with supply EM on their currents. Records 17 to
 20 give the hand-off reports of that layout.
+
+Run 20 is the release run of release 1.0, ``make signoff`` in a fresh clone of the release
+commit with an empty build folder, and runs 21 and 22 its BIST and fast-corner cases. They
+rebuilt the layout of run 16 and gave the figures of runs 17 to 19 again, and the record check
+passed against ``runs/signoff.csv``.
