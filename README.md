@@ -8,51 +8,78 @@ four-lane TDM8 audio in and out, an SPI slave for boot and control, and twelve G
 
 ![Layout of the routed chip](doc/images/layout.png)
 
+## Release 1.0
+
+Release 1.0 is commit 7f84364 (tag `v1.0`). Its release run `full-7` (run 20 of
+[runs/runs.rst](runs/runs.rst)), `make signoff` in a fresh clone of that commit with an empty
+build folder, ends:
+
+    SIGNOFF OPEN algieba (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
+
+**Release 1.0 is not signed off.** The one open row is the pad capacitance of the gpio and
+spi_miso pads (see Status). Every own check of `make signoff` passed on the same layout, and the
+hand-off views were built and checked:
+
+- GDS with seal ring and fill (`algieba.gds`), the stream that the run's DRC and LVS judged clean
+- LEF abstract (`algieba.lef`): die outline, a pin at each of the 56 bond pads, obstructions
+- timing models of the func mode at the slow, typical and fast corners (`algieba_slow.lib`,
+  `algieba_typical.lib`, `algieba_fast.lib`), within 5 ps of flat timing at 14 pad paths
+- final netlist without and with supply pins (`algieba.v`, `algieba_pg.v`), the first proved
+  equal to the RTL
+- parasitics of each corner (`algieba_slow.spef`, `algieba_typical.spef`, `algieba_fast.spef`)
+- constraints of each mode as the sign-off run read them (`func.sdc`, `shift.sdc`, `mbist.sdc`)
+
+They are build results, written into `build/algieba/views/` by `make views` and `make signoff`.
+The integration notes ([doc/integration.rst](doc/integration.rst)) and the pad list
+([doc/pad_list.rst](doc/pad_list.rst)) go with them, and records 17 to 20 hold the IR, supply EM,
+clock trunk and memory BIST reports. Commits after the release change documents only.
+
 ## Targets and results
 
-Figures are from the whole sign-off run `full-6` (run 17 of [runs/runs.rst](runs/runs.rst)),
-made by `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 0cebe59 with an empty build folder,
+Figures are from the whole sign-off run `full-7` (run 20 of [runs/runs.rst](runs/runs.rst)),
+made by `make signoff` in a fresh clone of commit 7f84364 with an empty build folder,
 from synthesis to GDS, and from the project's own checks that `make signoff` ran on the same ECO
-layout, unless the run column says otherwise. `bist-3` is the power and IR run at memory BIST
-activity and `fast-1` the one at the fast corner, both on that layout (runs 18 and 19).
+layout, unless the run column says otherwise. `bist-4` is the power and IR run at memory BIST
+activity and `fast-2` the one at the fast corner, both in the same clone on that layout (runs
+21 and 22). The same layout gave the same figures in `full-6`, which recorded them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), func / mbist / shift | >= 0 ns | +0.543 ns worst (func and mbist), +0.808 ns in shift | full-6 (slack PASS, 63 of 63 items) |
-| Hold, slow and fast corners, all modes | >= 0 ns | +0.097 ns worst | full-6 (slack PASS) |
-| Static IR drop per rail at the peak workload, fed only from the twelve core supply pads | specification: 2 % per rail at 1.25 x the workload's power; locked: 1.6 % at the workload's power | typical corner (the sign-off power corner), 42.53 mW at 1.20 V: VDD 0.104 % (1.24 mV), VSS 0.085 % (1.02 mV); at 1.25 x the power VDD 0.130 %, VSS 0.106 % | full-6 (ir PASS), own check `make ir-report` |
-| Static IR drop at the fast corner (1.32 V, -40 C), the largest current | as above | 53.78 mW at 1.32 V: VDD 0.105 %, VSS 0.086 %; at 1.25 x VDD 0.131 % | fast-1 (ir PASS), `make power-fast` |
-| Static IR drop at memory BIST pass 0 (R16) | as above | 18.96 mW: VDD 0.058 %, VSS 0.057 % | bist-3 (ir PASS), `make supply-em-bist` |
-| Supply EM, 35 % of the LEF DC limit, every layer, via, pad connection and SRAM via array | ratio < 1 | 754,975 pass, 0 fail; worst 0.53 (a Metal1 rail at the east core edge beside VDD pad 33), pad connections 0.36, SRAM TopVia1 arrays 0.15 | own check `make supply-em` on full-6's currents |
-| Supply EM at the fast corner and at memory BIST pass 0 | ratio < 1 | 754,975 pass in each; worst 0.62 at the fast corner (the same rail, judged at the 125 C limits), 0.30 at BIST pass 0 | fast-1 and bist-3 |
+| Setup, slow corner (1.08 V, 125 C), func / mbist / shift | >= 0 ns | +0.543 ns worst (func and mbist), +0.808 ns in shift | full-7 (slack PASS, 63 of 63 items) |
+| Hold, slow and fast corners, all modes | >= 0 ns | +0.097 ns worst | full-7 (slack PASS) |
+| Static IR drop per rail at the peak workload, fed only from the twelve core supply pads | specification: 2 % per rail at 1.25 x the workload's power; locked: 1.6 % at the workload's power | typical corner (the sign-off power corner), 42.53 mW at 1.20 V: VDD 0.104 % (1.24 mV), VSS 0.085 % (1.02 mV); at 1.25 x the power VDD 0.130 %, VSS 0.106 % | full-7 (ir PASS), own check `make ir-report` |
+| Static IR drop at the fast corner (1.32 V, -40 C), the largest current | as above | 53.78 mW at 1.32 V: VDD 0.105 %, VSS 0.086 %; at 1.25 x VDD 0.131 % | fast-2 (ir PASS), `make power-fast` |
+| Static IR drop at memory BIST pass 0 (R16) | as above | 18.96 mW: VDD 0.058 %, VSS 0.057 % | bist-4 (ir PASS), `make supply-em-bist` |
+| Supply EM, 35 % of the LEF DC limit, every layer, via, pad connection and SRAM via array | ratio < 1 | 754,975 pass, 0 fail; worst 0.53 (a Metal1 rail at the east core edge beside VDD pad 33), pad connections 0.36, SRAM TopVia1 arrays 0.15 | own check `make supply-em` on full-7's currents |
+| Supply EM at the fast corner and at memory BIST pass 0 | ratio < 1 | 754,975 pass in each; worst 0.62 at the fast corner (the same rail, judged at the 125 C limits), 0.30 at BIST pass 0 | fast-2 and bist-4 |
 | Clock trunks from pad to the level above the leaves | >= 2 x minimum width | 6,869 judged segments, none narrow (clk 5,944, tdm_bclk 673, spi_sclk 252); 3,454 pin stubs left out, the longest 4.29 um | own check, clock trunk width report |
 | Scan chains balanced | within 5 % | 718 to 719 flops, 0.14 % | own check, scan report |
 | Scan shift and capture on the ECO netlist | every chain | 6 chains, 4,704 bits compared, capture cycle passes | own check `make scan-sim` |
 | No control output unknown after reset | 19 output pads known | RTL, synthesized and ECO netlists pass | own check `make reset-xcheck` |
-| Cells (planned 31,000) | about 31,000 | 30,496 at synthesis, NUM_DREGS = 24; 27,458 without buffers and ties | synthesis log; full-6 (size PASS) |
-| 256-tap FIR output | <= 136 cycles | 134 | full-6 (goals PASS) |
-| Accumulator issue to readable | <= 5 cycles | 3 | full-6 (goals PASS) |
-| Line and branch coverage of the RTL | >= 90 % | 99.7 % lines, 99.6 % branches | full-6 (coverage PASS) |
-| Memory BIST on the final netlist, all ten SRAMs | passes, and fails on a stuck bit | passes from three random starts and all ones; with bit 17 of Y bank 2 held at 0 it reads BIST_PASS 2ff | full-6 (gatesim PASS); own check `make bist-fault` |
+| Cells (planned 31,000) | about 31,000 | 30,496 at synthesis, NUM_DREGS = 24; 27,458 without buffers and ties | synthesis log; full-7 (size PASS) |
+| 256-tap FIR output | <= 136 cycles | 134 | full-7 (goals PASS) |
+| Accumulator issue to readable | <= 5 cycles | 3 | full-7 (goals PASS) |
+| Line and branch coverage of the RTL | >= 90 % | 99.7 % lines, 99.6 % branches | full-7 (coverage PASS) |
+| Memory BIST on the final netlist, all ten SRAMs | passes, and fails on a stuck bit | passes from three random starts and all ones; with bit 17 of Y bank 2 held at 0 it reads BIST_PASS 2ff | full-7 (gatesim PASS); own check `make bist-fault` |
 | Core at start | square, 53 % | 1,622.88 x 1,621.62 um, 53.01 % at the floorplan, 54.3 % placed | own floorplan check |
-| Die area | <= 5,693,000 um2 | 2,384 x 2,384 um, 5,683,456 um2 | full-6 (goals PASS) |
-| DRC with seal ring and fill | clean | 0 markers (863 rules and density) | full-6 (drc PASS) |
-| LVS | clean | clean, 27 of 27 items | full-6 (lvs PASS) |
-| Pad capacitance, every pad pin | within Liberty's range | 13 pins at 10.29 pF against tables ending at 10 pF (gpio, spi_miso) | full-6 (electrical OPEN, pending) |
+| Die area | <= 5,693,000 um2 | 2,384 x 2,384 um, 5,683,456 um2 | full-7 (goals PASS) |
+| DRC with seal ring and fill | clean | 0 markers (863 rules and density) | full-7 (drc PASS) |
+| LVS | clean | clean, 27 of 27 items | full-7 (lvs PASS) |
+| Pad capacitance, every pad pin | within Liberty's range | 13 pins at 10.29 pF against tables ending at 10 pF (gpio, spi_miso) | full-7 (electrical OPEN, pending) |
 
 ## Status
 
-The chip is **not signed off**: `full-6` ends SIGNOFF OPEN with 28 checks passing and one open,
-the pad capacitance below, which stands in `signoff/pending` with its figure. `make signoff`
-therefore exits with an error, since only SIGNOFF PASS is a sign-off. The record check is not
-applicable in a run with `--record`, which wrote `runs/signoff.csv`.
+The chip is **not signed off**: `full-7` ends SIGNOFF OPEN with 29 checks passing, the record
+among them (22 figures within 2 % of `runs/signoff.csv`, which `full-6` wrote), and one open, the
+pad capacitance below, which stands in `signoff/pending` with its figure. `make signoff`
+therefore exits with an error, since only SIGNOFF PASS is a sign-off.
 
 Closed: function (bench, coverage, mutants), gate-level simulation of every run on the
 synthesized and final netlists, equivalence of the final netlist with the RTL, crossings,
 timing in all three modes at all three corners, clocks, port budgets and constraints,
 placement, macros, the power grid, routing, antennas, power, static IR drop, DRC, LVS, the
-goals (the die area among them) and the lock. The own checks that `make signoff` runs all
-passed on the same layout, the core at 53 % among them.
+goals (the die area among them), the lock and the record. The own checks that `make signoff`
+runs all passed on the same layout, the core at 53 % among them.
 
 Open, the one pending row:
 
