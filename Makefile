@@ -12,6 +12,7 @@ all: place
 include tools/tools.mk
 include ci.mk
 include checks.mk
+include races.mk
 include em.mk
 include handoff.mk
 include views.mk
