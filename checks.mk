@@ -103,6 +103,47 @@ bist-fault: $(BIST_FAULT_NETLIST) $(SCAN_DIR)/cells.v tests/bist_fault.sv $(BENC
 		|| { echo "bist fault: FAIL, the stuck bit in Y bank 2 was not reported as expected"; exit 1; }
 	@echo "bist fault: PASS, clean run passes and the stuck bit fails Y bank 2 alone"
 
+# test_mode changed while rst_n is low, on the ECO netlist: every flop must keep its reset state
+# and no SRAM may be accessed. It runs with the Liberty-made cell models of the scan simulation
+# and with the kit's own. The bad input makes the same changes with rst_n released, which the
+# check must reject.
+
+TEST_MODE_NETLIST ?= $(BUILD)/netlists/eco/algieba.v
+TEST_MODE_DIR := $(BUILD)/test_mode_reset
+TEST_MODE_INPUTS := $(TEST_MODE_DIR)/flops.txt $(SCAN_DIR)/cells.v tests/clock_gate_model.v tests/test_mode_reset_tb.sv
+LIBERTY_CELL_MODELS := $(SCAN_DIR)/cells.v tests/clock_gate_model.v
+
+$(TEST_MODE_DIR)/flops.txt: $(TEST_MODE_NETLIST) $(STDCELL_LIB) scripts/list_flops.py
+	@mkdir -p $(@D)
+	python3 scripts/list_flops.py $(STDCELL_LIB) $(TEST_MODE_NETLIST) $@
+
+# $(call test_mode_files,NAME,CELL_MODELS)
+test_mode_files = printf '%s\n' -DFUNCTIONAL $(TEST_MODE_NETLIST) $(2) $(MACRO_MODELS) tests/test_mode_reset_tb.sv \
+	> $(TEST_MODE_DIR)/$(1).f
+
+# $(call test_mode_reset,NAME,CELL_MODELS)
+define test_mode_reset
+	@$(call test_mode_files,$(1),$(2))
+	@$(call simulate,$(TEST_MODE_DIR)/$(1).f,test_mode_reset_tb,1,+flops=$(TEST_MODE_DIR)/flops.txt +change_in_reset=1) \
+		> $(TEST_MODE_DIR)/$(1).log 2>&1 || { grep -m 10 ERROR $(TEST_MODE_DIR)/$(1).log; tail -n 3 $(TEST_MODE_DIR)/$(1).log; exit 1; }
+	@grep -E "^(case|flops compared|SRAM clock|TEST MODE RESET)" $(TEST_MODE_DIR)/$(1).log | sed 's/^/$(1): /'
+	@grep -q "^TEST MODE RESET PASS" $(TEST_MODE_DIR)/$(1).log
+
+endef
+
+test-mode-reset: $(TEST_MODE_INPUTS)
+	$(call test_mode_reset,liberty_models,$(LIBERTY_CELL_MODELS))
+	$(call test_mode_reset,kit_models,$(KIT_CELL_MODELS))
+
+test-mode-reset-bad-input: $(TEST_MODE_INPUTS)
+	@$(call test_mode_files,bad_input,$(LIBERTY_CELL_MODELS))
+	@$(call simulate,$(TEST_MODE_DIR)/bad_input.f,test_mode_reset_tb,1,+flops=$(TEST_MODE_DIR)/flops.txt +change_in_reset=0) \
+		> $(TEST_MODE_DIR)/bad_input.log 2>&1; \
+		grep -E "^(case|flops compared|SRAM clock|TEST MODE RESET)" $(TEST_MODE_DIR)/bad_input.log; \
+		grep -q "^TEST MODE RESET FAIL: [1-9][0-9]* faults .* with rst_n high$$" $(TEST_MODE_DIR)/bad_input.log \
+		|| { echo "test mode reset bad input: FAIL, the changes with rst_n high were not rejected"; exit 1; }
+	@echo "test mode reset bad input: PASS, the changes with rst_n high were rejected"
+
 # Inputs that the checks above must reject, each one edit away from the placed layout
 
 BAD_DIR := $(BUILD)/bad
@@ -118,3 +159,4 @@ bad-inputs: $(PLACED_NETLIST) $(BUILD)/detail_place.odb
 		$(call layout_check,tests/cases/recut_chain.tcl,$(BAD_DIR)/recut_stage1.log)
 
 .PHONY: equiv reset-xcheck scan-sim scan-report bist-fault bad-inputs
+.PHONY: test-mode-reset test-mode-reset-bad-input
