@@ -73,10 +73,16 @@ $(VIEWS)/algieba_pg.v: $(ECO_DB) flow/views/netlist.tcl flow/kit.tcl
 # them as it read them; otherwise they are read here the same way and written again. The source
 # is kept in a file of its own, so that a change of source rewrites them.
 
+# Sign-off writes its constraints with capacitance in fF, while the kit's Liberty counts it in pF
+# (time in ns and resistance in kOhm agree), so every view begins with a set_units line. OpenSTA
+# only compares that line with the units in force, so a session there must give set_cmd_units with
+# the same arguments before read_sdc.
+SIGNOFF_SDC_UNITS := -time ns -capacitance fF -resistance kOhm
+
 VIEWS_SIGNOFF_RUN := $(if $(filter command line environment,$(origin SIGNOFF_RUN)),$(SIGNOFF_RUN))
 VIEWS_SDC_SOURCE := $(strip $(if $(VIEWS_SIGNOFF_RUN),\
-	as the sign-off run $(abspath $(VIEWS_SIGNOFF_RUN)) read and timed it (timing/MODE/$(SIGNOFF_CORNER_SLOW)/effective.sdc; capacitance in fF with no set_units line),\
-	constraints/MODE.sdc read on the ECO layout at the slow corner as sign-off reads it and written again by write_sdc; not checked))
+	as the sign-off run $(abspath $(VIEWS_SIGNOFF_RUN)) read and timed it (timing/MODE/$(SIGNOFF_CORNER_SLOW)/effective.sdc) with the line "set_units $(SIGNOFF_SDC_UNITS)" added at the top; make views-check-sdc,\
+	constraints/MODE.sdc read on the ECO layout at the slow corner as sign-off reads it and written again by write_sdc in the units of the Liberty files (capacitance in pF) as its first line states; not timed by sign-off; make views-check-sdc))
 
 $(VIEWS_WORK)/sdc.source: FORCE
 	@mkdir -p $(@D)
@@ -88,12 +94,14 @@ ifneq ($(VIEWS_SIGNOFF_RUN),)
 # corner's copy is kept beside it.
 $(VIEWS)/%.sdc: $(VIEWS_WORK)/sdc.source $(VIEWS_SIGNOFF_RUN)/timing/%/$(SIGNOFF_CORNER_SLOW)/effective.sdc
 	@mkdir -p $(@D)
-	cp $(VIEWS_SIGNOFF_RUN)/timing/$*/$(SIGNOFF_CORNER_SLOW)/effective.sdc $@
+	{ echo 'set_units $(SIGNOFF_SDC_UNITS)'; cat $(word 2,$^); } > $@.new && mv $@.new $@
 	@rm -f $(VIEWS)/$*_typical.sdc $(VIEWS)/$*_fast.sdc
 	@for corner in typical:typ_1p20V_25C fast:fast_1p32V_m40C; do \
 		sdc=$(VIEWS_SIGNOFF_RUN)/timing/$*/$${corner#*:}/effective.sdc; \
+		copy=$(VIEWS)/$*_$${corner%%:*}.sdc; \
 		test -f $$sdc || { echo "$$sdc is missing"; exit 1; }; \
-		cmp -s $$sdc $@ || { cp $$sdc $(VIEWS)/$*_$${corner%%:*}.sdc; echo "$*: the $${corner%%:*} corner read other constraints"; }; \
+		cmp -s $$sdc $(word 2,$^) || { { echo 'set_units $(SIGNOFF_SDC_UNITS)'; cat $$sdc; } > $$copy.new && mv $$copy.new $$copy \
+			&& echo "$*: the $${corner%%:*} corner read other constraints"; } || exit 1; \
 	done
 else
 $(VIEWS)/%.sdc: $(VIEWS_WORK)/sdc.source $(ECO_DB) $(VIEWS)/algieba_slow.spef flow/views/sdc.tcl flow/views/corner.tcl \
@@ -107,7 +115,7 @@ endif
 
 VIEWS_CHECK_LOGS ?= $(VIEWS_WORK)
 
-views-check: views-check-timing views-check-lef views-check-netlists views-check-parasitics
+views-check: views-check-timing views-check-lef views-check-netlists views-check-parasitics views-check-sdc
 
 views-check-timing: $(foreach corner,$(VIEW_CORNERS),views-check-timing-$(corner))
 
@@ -145,6 +153,27 @@ views-check-parasitics: $(VIEWS)/algieba_slow.spef $(TYPICAL_SPEF) $(VIEWS)/algi
 		> $(VIEWS_CHECK_LOGS)/check_parasitics.log 2>&1 || { cat $(VIEWS_CHECK_LOGS)/check_parasitics.log; exit 1; }
 	@tail -n 1 $(VIEWS_CHECK_LOGS)/check_parasitics.log
 
+# Each mode's constraints, and any other corner's copy of them, read by OpenSTA with the kit's
+# Liberty and the netlist view, for the board's load at every output. SDC_VIEW names another file
+# to read in place of the mode's own.
+BOARD_LOAD_PF := 10
+
+views-check-sdc: $(foreach mode,$(MODES),views-check-sdc-$(mode))
+
+views-check-sdc-%: $(VIEWS)/%.sdc $(VIEWS)/algieba.v scripts/check_sdc_view.tcl flow/views/corner.tcl
+	@mkdir -p $(VIEWS_CHECK_LOGS)
+	@status=0; \
+	for view in $(if $(SDC_VIEW),slow:$(SDC_VIEW),slow:$(VIEWS)/$*.sdc typical:$(VIEWS)/$*_typical.sdc fast:$(VIEWS)/$*_fast.sdc); do \
+		corner=$${view%%:*}; sdc=$${view#*:}; \
+		if [ $$corner != slow ] && [ ! -f $$sdc ]; then continue; fi; \
+		log=$(VIEWS_CHECK_LOGS)/check_sdc_$$(basename $$sdc .sdc).log; \
+		CORNER=$$corner SDC=$$sdc NETLIST=$(VIEWS)/algieba.v BOARD_LOAD=$(BOARD_LOAD_PF) \
+			sta -no_splash -exit scripts/check_sdc_view.tcl > $$log 2>&1 || status=1; \
+		grep "^sdc view" $$log || { tail -n 20 $$log; echo "sdc view $$sdc: FAIL, no verdict"; status=1; }; \
+		grep -q "^sdc view .*: PASS" $$log || status=1; \
+	done; \
+	exit $$status
+
 # The GDS is judged by a sign-off run's DRC and LVS: SIGNOFF_RUN must name the run that read it.
 GDS_VIEW ?= $(VIEWS)/algieba.gds
 
@@ -154,6 +183,16 @@ views-check-gds: $(GDS_VIEW) scripts/check_gds.py
 # Inputs that the checks must reject, each one edit away from a view
 
 VIEWS_BAD := $(BUILD)/bad/views
+
+# A view from sign-off without its units line reads in the Liberty's pF. A view written here is
+# in pF already, so its units line is changed to fF instead.
+ifneq ($(VIEWS_SIGNOFF_RUN),)
+SDC_BREAK := sed '/^set_units /d'
+SDC_BROKEN := the func constraints without their set_units line
+else
+SDC_BREAK := sed '1s/-capacitance pF/-capacitance fF/'
+SDC_BROKEN := the func constraints with fF in place of pF in their set_units line
+endif
 
 # $(call must_fail,TARGET AND VARIABLES,WHAT WAS BROKEN)
 must_fail = if $(MAKE) --no-print-directory $(1) VIEWS_CHECK_LOGS=$(VIEWS_BAD) > $(VIEWS_BAD)/$(word 1,$(1)).log 2>&1; then \
@@ -168,13 +207,15 @@ views-bad-inputs: $(VIEW_FILES)
 		$(VIEWS)/algieba_pg.v > $(VIEWS_BAD)/resized_pg.v
 	@awk '!done && /^\*D_NET/ { $$3 *= 1.5; done = 1 } { print }' $(VIEWS)/algieba_typical.spef > $(VIEWS_BAD)/typical.spef
 	@head -c 1000000 $(VIEWS)/algieba.gds > $(VIEWS_BAD)/cut.gds
+	@$(SDC_BREAK) $(VIEWS)/func.sdc > $(VIEWS_BAD)/func_units.sdc
 	@status=0; \
 	$(call must_fail,views-check-timing-fast TIMING_MODEL=$(VIEWS)/algieba_slow.lib,the slow model in place of the fast one) \
 	$(call must_fail,views-check-lef LEF_ABSTRACT=$(VIEWS_BAD)/pin_moved.lef,the pin of gpio[3] moved by 10 um) \
 	$(call must_fail,views-check-netlists POWERED_NETLIST=$(VIEWS_BAD)/resized_pg.v,one buffer resized in the netlist with supply pins) \
 	$(call must_fail,views-check-parasitics TYPICAL_SPEF=$(VIEWS_BAD)/typical.spef,one net's capacitance raised by half at typical) \
 	$(call must_fail,views-check-gds GDS_VIEW=$(VIEWS_BAD)/cut.gds,the GDS cut short after 1 MB) \
+	$(call must_fail,views-check-sdc-func SDC_VIEW=$(VIEWS_BAD)/func_units.sdc,$(SDC_BROKEN)) \
 	exit $$status
 
-.PHONY: views views-check views-check-timing views-check-lef views-check-netlists views-check-parasitics views-check-gds \
-	views-bad-inputs
+.PHONY: views views-check views-check-timing views-check-lef views-check-netlists views-check-parasitics views-check-sdc \
+	views-check-gds views-bad-inputs
