@@ -80,3 +80,49 @@ power-fast: $(BUILD)/eco/algieba.gds
 	exit $$status
 
 .PHONY: supply-em supply-em-bist supply-em-bad-input ir-report ir-report-bad-input power-fast
+
+# The slow corner (1.08 V, 125 C junction) at the peak workload: power and IR of the fourth
+# configuration, for the leakage at the hottest junction, then the IR report and supply EM on
+# its currents
+
+SLOW_RUN := build/signoff/slow
+
+power-slow: $(BUILD)/eco/algieba.gds
+	$(SIGNOFF) run signoff/algieba_slow.toml -j $(THREADS) --only power,ir --out $(SLOW_RUN) || true
+	@status=0; \
+	$(MAKE) --no-print-directory ir-report SIGNOFF_RUN=$(SLOW_RUN) IR_REPORT=$(BUILD)/reports/ir_slow.rpt \
+		IR_TYPICAL_RUN=$(SIGNOFF_RUN) || status=1; \
+	$(MAKE) --no-print-directory supply-em SIGNOFF_RUN=$(SLOW_RUN) EM_REPORT=$(BUILD)/reports/supply_em_slow.rpt \
+		EM_ACTIVITY="the peak workload (test=workload) at the slow corner, 1.08 V and 125 C" || status=1; \
+	python3 -c "import json, sys; sys.exit(json.load(open('$(SLOW_RUN)/report.json'))['verdict'] not in ('PASS', 'PARTIAL'))" \
+		|| status=1; \
+	exit $$status
+
+.PHONY: power-slow
+
+# Leakage at 125 C taken to 1.32 V, on top of the fast corner's current, against the room that
+# the IR target's 1.25 times and the supply EM margin leave. Both runs must have finished.
+
+STDCELL_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+LEAKAGE_SLOW_RUN ?= $(SLOW_RUN)
+LEAKAGE_REPORT ?= $(BUILD)/reports/leakage_125c.rpt
+
+leakage-125c: scripts/leakage_125c.py
+	@python3 scripts/leakage_125c.py $(LEAKAGE_SLOW_RUN) $(FAST_RUN) $(BUILD)/reports/supply_em_fast.rpt \
+		$(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p35V_125C.lib \
+		$(LEAKAGE_REPORT) > /dev/null || { tail -n 4 $(LEAKAGE_REPORT) 2>/dev/null; exit 1; }
+	@tail -n 1 $(LEAKAGE_REPORT)
+
+# A copy of the slow run with 1,000 times the leakage of every instance, which leakage-125c must fail
+
+LEAKAGE_BAD_RUN := $(BUILD)/bad/leakage_x1000
+
+leakage-125c-bad-input:
+	@mkdir -p $(LEAKAGE_BAD_RUN)/power
+	@awk -F'\t' -v OFS='\t' 'NR == 1 { print; next } { $$5 = $$5 * 1000; $$6 = $$3 + $$4 + $$5; print }' \
+		$(SLOW_RUN)/power/instances.tsv > $(LEAKAGE_BAD_RUN)/power/instances.tsv
+	@python3 -c "import json; r = json.load(open('$(SLOW_RUN)/report.json')); \
+		r['figures']['leakage_power_mw'] *= 1000; json.dump(r, open('$(LEAKAGE_BAD_RUN)/report.json', 'w'))"
+	@echo "make leakage-125c LEAKAGE_SLOW_RUN=$(LEAKAGE_BAD_RUN) LEAKAGE_REPORT=$(BUILD)/bad/leakage_125c.rpt must fail"
+
+.PHONY: leakage-125c leakage-125c-bad-input

@@ -121,6 +121,38 @@ def read_sources(run, rail, nodes):
     return sources
 
 
+def read_pad_power(run):
+    """Upper bound of the pads' own power on the core supply, from the run's power per instance.
+
+    The pad cells' Liberty splits their internal power and leakage between VDD and IOVDD; all of
+    it is counted here. Only the switching of the pad pin of output-only pads is left out, since
+    their drivers and the board's load are on IOVDD."""
+    path = run / "power" / "instances.tsv"
+    rows = read_text(path).splitlines()
+    if not rows or rows[0].split("\t")[:6] != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+        raise InputError(f"{path}: unexpected header")
+    core_side = io_side = 0.0
+    pads = 0
+    for number, row in enumerate(rows[1:], start=2):
+        fields = row.split("\t")
+        try:
+            cell = fields[1]
+            internal, switching, leakage = (float(value) for value in fields[2:5])
+        except (IndexError, ValueError):
+            raise InputError(f"{path}: line {number} does not parse")
+        if not cell.startswith("sg13g2_IOPad"):
+            continue
+        pads += 1
+        core_side += internal + leakage
+        if "Out" in cell and "InOut" not in cell:
+            io_side += switching
+        else:
+            core_side += switching
+    if pads == 0:
+        raise InputError(f"{path}: no pad cell")
+    return core_side, io_side, pads
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", type=Path, help="sign-off run folder")
@@ -217,6 +249,29 @@ def main():
         if scaled > SPEC_LIMIT_PCT:
             failures.append(f"{rail}: {scaled:.4f}% at {LOAD_FACTOR} times the run's power, over {SPEC_LIMIT_PCT}%")
         else:
+            passed += 1
+    lines.append("")
+
+    # Pads' own power on the core supply, which the solve leaves out, added as an upper bound
+    try:
+        pad_core_w, pad_io_w, pad_count = read_pad_power(args.run)
+    except InputError as error:
+        failures.append(f"input: {error}")
+        pad_core_w = None
+    if pad_core_w is not None and supply and rails:
+        lines.append(f"Pads' own power on the core supply, at most {pad_core_w * 1000:.3f} mW "
+                     f"({pad_core_w / supply * 1000:.3f} mA) over {pad_count} pad cells: internal power and "
+                     f"leakage on both of their supplies, and the switching of every pin but the pad pin of "
+                     f"output-only pads ({pad_io_w * 1000:.3f} mW, drawn from IOVDD by the board's load)")
+        worst_pads = 0.0
+        for rail, (worst, drop, volts, watts, logged_drop, sources) in rails.items():
+            scaled = LOAD_FACTOR * 100.0 * drop / supply * (watts + pad_core_w) / watts
+            worst_pads = max(worst_pads, scaled)
+            lines.append(f"{rail} with it: {watts * 1000 + pad_core_w * 1000:.2f} mW, at {LOAD_FACTOR} times "
+                         f"{scaled:.4f}% (limit {SPEC_LIMIT_PCT}%)")
+            if scaled > SPEC_LIMIT_PCT:
+                failures.append(f"{rail}: {scaled:.4f}% at {LOAD_FACTOR} times the run's power with the pads' own")
+        if worst_pads <= SPEC_LIMIT_PCT:
             passed += 1
     lines.append("")
     lines.append(f"Static drop is linear in the current of the resistive grid, so the drop at {LOAD_FACTOR} times "
