@@ -87,6 +87,7 @@
       "tb/test_sequencer.sv",
       "tb/test_spi.sv",
       "tb/test_tdm.sv",
+      "tb/test_tx_underrun.sv",
       "tb/test_workload.sv",
       "tb/algieba_tb.sv"
     ],
@@ -102,6 +103,7 @@
       "+test=resets",
       "+test=spi",
       "+test=tdm",
+      "+test=tx_underrun",
       "+test=bist",
       "+test=gpio"
     ],

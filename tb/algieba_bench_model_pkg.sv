@@ -76,4 +76,110 @@ package algieba_bench_model_pkg;
 
     endclass
 
+    // Transmit FIFO and fetch windows of the TDM port, one action per bit clock.
+    // Times are bit clock edges. A push made between edges p and p+1 is given
+    // as p: its word is in the FIFO location from edge p+1, but the FIFO counts
+    // it only from edge p+3, once the write pointer has crossed. While the FIFO
+    // is empty, the transmitter compares the location at the read pointer
+    // anyway, which holds the word accepted eight pushes earlier, or zero after
+    // a reset.
+    class tdm_transmit_model;
+
+        typedef struct {
+            logic [28:0] word;
+            int          edge_before;
+        } push_t;
+
+        // Words are {channel, sample}
+        logic [28:0] storage[8];
+        int          accepted;
+        int          popped;
+        int          counted_from[$];
+        push_t       waiting[$];
+
+        bit underrun;
+        bit late;
+        bit overflow;
+
+        function new();
+            reset();
+        endfunction
+
+        function void reset();
+            foreach (storage[index])
+                storage[index] = '0;
+            accepted = 0;
+            popped = 0;
+            counted_from.delete();
+            waiting.delete();
+            clear_flags();
+        endfunction
+
+        function void clear_flags();
+            underrun = 0;
+            late = 0;
+            overflow = 0;
+        endfunction
+
+        function void push(logic [28:0] word, int edge_before);
+            push_t entry;
+            entry.word = word;
+            entry.edge_before = edge_before;
+            waiting.push_back(entry);
+        endfunction
+
+        // Pushes made before the given edge, in order. The core side sees the
+        // pops of earlier edges.
+        function void land(int now);
+            while (waiting.size() > 0 && waiting[0].edge_before < now) begin
+                push_t entry;
+                entry = waiting.pop_front();
+                if (accepted - popped >= 8) begin
+                    overflow = 1;
+                end else begin
+                    storage[accepted % 8] = entry.word;
+                    counted_from.push_back(entry.edge_before + 3);
+                    accepted++;
+                end
+            end
+        endfunction
+
+        // Fetch window of a slot, eight actions from its first edge
+        function void window(int slot, int first_edge, output logic [23:0] words[4]);
+            int lane;
+            lane = 0;
+            foreach (words[index])
+                words[index] = '0;
+            for (int now = first_edge; now < first_edge + 8 && lane < 4; now++) begin
+                logic [28:0] head;
+                int behind;
+                land(now);
+                head = storage[popped % 8];
+                behind = (4 * (slot % 8) + lane - int'(head[28:24]) + 32) % 32;
+                if (popped == accepted || counted_from[popped] > now) begin
+                    // Empty: the lane waits while the stale location reads as late
+                    underrun = 1;
+                    if (behind == 0 || behind > 16)
+                        lane++;
+                end else if (behind == 0) begin
+                    words[lane] = head[23:0];
+                    popped++;
+                    lane++;
+                end else if (behind <= 16) begin
+                    late = 1;
+                    popped++;
+                end else begin
+                    underrun = 1;
+                    lane++;
+                end
+            end
+        endfunction
+
+        // TX_OVERFLOW, TX_LATE, TX_UNDERRUN
+        function logic [2:0] flags();
+            return {overflow, late, underrun};
+        endfunction
+
+    endclass
+
 endpackage

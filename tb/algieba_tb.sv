@@ -110,6 +110,7 @@ module algieba_tb;
     test_resets    u_resets ();
     test_spi       u_spi_test ();
     test_tdm       u_tdm_test ();
+    test_tx_underrun u_tx_underrun ();
     test_bist      u_bist ();
     test_gpio      u_gpio ();
 
@@ -367,6 +368,7 @@ module algieba_tb;
             "resets":    u_resets.run();
             "spi":       u_spi_test.run();
             "tdm":       u_tdm_test.run();
+            "tx_underrun": u_tx_underrun.run();
             "bist":      u_bist.run();
             "gpio":      u_gpio.run();
             default:     fail($sformatf("unknown test '%s'", test_name));

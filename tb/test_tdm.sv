@@ -4,6 +4,7 @@ module test_tdm;
 
     import dsp_pkg::*;
     import algieba_bench_pkg::*;
+    import algieba_bench_model_pkg::*;
 
     localparam int SCRIPT_X = 'h200;
     localparam int LOG_Y = 'h200;
@@ -24,10 +25,12 @@ module test_tdm;
         return {5'(4 * (slot % 8) + lane), sample_of(slot, lane)};
     endfunction
 
-    // Iteration i runs after slot i is received and feeds slot i+2. The
-    // entries of an iteration are built in a local queue and then copied,
-    // because in Verilator 5.046 push_back on pushes[iteration] in these loops
-    // piled entries up from one iteration to the next.
+    // Iteration i runs after slot i is received and feeds slot i+2. Each
+    // iteration is built in a local queue and stored whole, because Verilator
+    // 5.046 runs a queue method on an element of a fixed array whose size is not
+    // a power of two (pushes[iteration].push_back) on a temporary that it never
+    // reloads from the element, so entries piled up from one iteration into the
+    // next.
     function automatic void make_script();
         foreach (pushes[iteration]) begin
             logic [28:0] entries[$];
@@ -59,53 +62,28 @@ module test_tdm;
         end
     endfunction
 
-    // Transmit rule of the specification, one window per slot. Iteration i pushes after the window of slot i+1.
+    // Transmit rule, one window per slot. Iteration i pushes about the end of
+    // the window of slot i+1, and only words that are early or late there, so
+    // the model lets them land after that window.
     logic [23:0] expected_out[ITERATIONS + 2][4];
     bit flag_underrun;
     bit flag_late;
     bit flag_overflow;
 
     function automatic void emulate();
-        logic [28:0] fifo[$];
-        flag_underrun = 0;
-        flag_late = 0;
-        flag_overflow = 0;
+        tdm_transmit_model transmit;
+        transmit = new();
         for (int slot = 0; slot < ITERATIONS + 2; slot++) begin
-            int lane;
-            lane = 0;
-            for (int action = 0; action < 8 && lane < 4; action++) begin
-                int expected_channel;
-                int head;
-                expected_channel = 4 * (slot % 8) + lane;
-                if (fifo.size() == 0) begin
-                    expected_out[slot][lane] = '0;
-                    flag_underrun = 1;
-                    lane++;
-                    continue;
-                end
-                head = fifo[0][28:24];
-                if (head == expected_channel) begin
-                    expected_out[slot][lane] = fifo.pop_front();
-                    lane++;
-                end else if ((expected_channel - head + 32) % 32 >= 1 && (expected_channel - head + 32) % 32 <= 16) begin
-                    void'(fifo.pop_front());
-                    flag_late = 1;
-                end else begin
-                    expected_out[slot][lane] = '0;
-                    flag_underrun = 1;
-                    lane++;
-                end
-            end
-            for (; lane < 4; lane++)
-                expected_out[slot][lane] = '0;
+            logic [23:0] words[4];
+            transmit.window(slot, 32 * slot - 8, words);
+            foreach (words[lane])
+                expected_out[slot][lane] = words[lane];
             if (slot >= 1 && slot - 1 < ITERATIONS)
-                foreach (pushes[slot - 1][index]) begin
-                    if (fifo.size() == 8)
-                        flag_overflow = 1;
-                    else
-                        fifo.push_back(pushes[slot - 1][index]);
-                end
+                foreach (pushes[slot - 1][index])
+                    transmit.push(pushes[slot - 1][index], 32 * slot);
         end
+        transmit.land(32 * (ITERATIONS + 2));
+        {flag_overflow, flag_late, flag_underrun} = transmit.flags();
     endfunction
 
     function automatic void build();
