@@ -228,13 +228,20 @@ module test_workload;
         wait (algieba_tb.u_tdm_out.frames_done >= first_frame + FRAMES - 1);
         algieba_tb.figure("fir_stream_end_ns", longint'($realtime / 1ns));
 
-        // Input streams from the first frame on
+        // Input streams from the first frame on, each built in a local queue and
+        // stored whole. Verilator 5.046 applies push_back on an element of a
+        // fixed array of queues to a temporary copy when the array's size is not
+        // a power of two, so the element form would break with another number
+        // of lanes.
         slots = 8 * FRAMES;
-        foreach (stream[lane])
-            stream[lane].delete();
-        for (int slot = 0; slot < slots; slot++)
-            for (int lane = 0; lane < 4; lane++)
-                stream[lane].push_back(algieba_tb.u_tdm_in.word(first_frame + slot / 8, 4 * (slot % 8) + lane));
+        foreach (stream[lane]) begin
+            logic [23:0] samples[$];
+            for (int slot = 0; slot < slots; slot++)
+                samples.push_back(algieba_tb.u_tdm_in.word(first_frame + slot / 8, 4 * (slot % 8) + lane));
+            stream[lane] = samples;
+            algieba_tb.check(stream[lane].size() == slots,
+                             $sformatf("FIR stream %0d holds %0d samples, expected %0d", lane, stream[lane].size(), slots));
+        end
 
         // Output slot j carries the FIR outputs of sample j-3 and the pass-through words of slot j-2
         mismatches = 0;

@@ -65,19 +65,24 @@ module scan_sim_tb;
         $fclose(fd);
     end
 
-    // Load patterns, one 16-bit LFSR per chain
+    // Load patterns, one 16-bit LFSR per chain. The queues of both tables are
+    // keyed by chain in associative arrays, because Verilator 5.046 applies a
+    // queue method or element write on a fixed array of six queues to a
+    // temporary copy that it never reloads from the element.
 
-    logic pattern [CHAINS][$];
+    logic pattern [int][$];
 
     function automatic void make_patterns(int bits);
         for (int chain = 0; chain < CHAINS; chain++) begin
             logic [15:0] state = 16'hACE1 + 16'(chain * 4099);
             int ones = 0;
-            pattern[chain].delete();
+            pattern[chain] = {};
             for (int bit_index = 0; bit_index < bits; bit_index++) begin
                 pattern[chain].push_back(state[0]);
                 state = {state[0] ^ state[2] ^ state[3] ^ state[5], state[15:1]};
             end
+            if (pattern[chain].size() != bits)
+                $fatal(1, "chain %0d: pattern of %0d bits, expected %0d", chain, pattern[chain].size(), bits);
             for (int bit_index = 0; bit_index < CHECKED_BITS; bit_index++) ones += pattern[chain][bit_index];
             if (ones == 0 || ones == CHECKED_BITS) $fatal(1, "chain %0d: checked bits of one value", chain);
         end
@@ -87,7 +92,7 @@ module scan_sim_tb;
 
     event capture_arm;
     event capture_done;
-    logic predicted [CHAINS][$];
+    logic predicted [int][$];
     int recorded = 0;
     int fired = 0;
     int known = 0;
@@ -161,6 +166,12 @@ module scan_sim_tb;
         scan_in = '0;
 
         // Unload: the last flop of each chain comes out first
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            if (predicted[chain].size() != length[chain]) begin
+                $error("chain %0d: %0d captured values for %0d flops", chain, predicted[chain].size(), length[chain]);
+                errors++;
+            end
+        end
         for (int shift = 0; shift < longest; shift++) begin
             for (int chain = 0; chain < CHAINS; chain++) begin
                 int position;
