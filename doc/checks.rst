@@ -20,8 +20,9 @@ Target              Checks                                          Runs on     
 
 The table gives the defaults, which ``make ci`` uses. ``make signoff`` runs the same four on
 the ECO layout and its netlist once the sign-off command has finished, together with the
-memory BIST fault case, the floorplan check, the clock trunk width check and ``supply-em`` on
-that run's own currents.
+memory BIST fault case, the test-mode change in reset, the floorplan check, the clock trunk
+width check, ``supply-em`` and the IR report on that run's own currents, and the hand-off views
+with their checks. ``make ci`` also runs the race benches and their mutants.
 
 Netlists of layout databases are written to ``build/algieba/netlists/`` with the bond pads,
 pad corners and pad fillers left out, because they have no logic and no Liberty view. The
@@ -155,6 +156,69 @@ Command                                                                 Expected
 ``make bist-fault BIST_FAULT_ARGS=+no_fault`` must fail too, since the BIST then reports no
 faulty macro.
 
+Race benches
+------------
+
+Four single-cycle races of the interface document cannot be placed from the pads, so unit benches
+place them at the ports of the module that decides them. ``tests/races/host_regs_races_tb.sv``
+covers ``host_regs``: HALT against a host write that clears HALT_REQ, a host write of MBOX_IN as
+the core reads it, and a core write of MBOX_OUT as the host's read takes it.
+``tests/races/tdm_races_tb.sv`` covers ``tdm``: a status event (RX_OVERFLOW) against the
+clearing OUT. Each bench first measures when its event reaches the module (a host request takes 4
+clk cycles through the request synchronizer), then drives both events into the same cycle and
+checks the outcome of the interface document's table of requests that meet. It also runs each
+event one cycle ahead of the other, which must give the two single outcomes in turn, so a bench
+that missed the cycle fails.
+
+``make race-tests`` runs both benches in the simulator, about 1 s, and prints one verdict line a
+race. A missing verdict line or a simulation that ends with an error fails. A race whose RTL
+outcome differs from the document's stays in, and is listed with that outcome in
+``tests/races/known_misses.txt``, where it prints ``MISS (listed)``. A listed race that passes
+fails the check, so the list stays true. The list is empty. ``make race-tests-verilator`` runs
+the same benches in Verilator in about 20 s.
+
+``make race-mutants`` writes six copies of ``host_regs.sv`` and ``tdm.sv`` into the build folder,
+each with one line changed by sed so that one race goes the other way: the clearing write wins
+over HALT, the core's read of MBOX_IN clears MBOX_IN_FULL or returns the new word, the host's take
+clears MBOX_OUT_FULL, the clearing OUT wins over the event, or no TDM_ERROR is raised for a flag
+that is already set. It passes only if every mutant fails its race, and it stops when an edit
+does not change exactly one line. ``make ci`` runs all three targets.
+
+Test mode changes in reset
+--------------------------
+
+Synthesis warns that a change of ``test_mode`` reaches the clock, set or reset pins of many
+flops by two paths that act against each other, so a flop can see a pulse. The paths run
+through the test-mode clock multiplexers of the TDM and SPI domains and the reset bypass of
+each reset synchronizer. The interface document therefore allows a change of ``test_mode`` only
+while ``rst_n`` is low. ``make test-mode-reset`` shows on the ECO netlist (``TEST_MODE_NETLIST``)
+that such a change leaves every flop in its reset state.
+
+``scripts/list_flops.py`` first lists every flip-flop with the value that Q takes under its clear
+and set pins, from the standard-cell Liberty: 4,311 flops, each with an asynchronous clear and
+one with a set as well. The 107 clock-gate latches have no reset and are not compared.
+``tests/test_mode_reset_tb.sv`` holds ``rst_n`` low for 16 clk periods, then changes
+``test_mode`` 28 times, each followed by a check four clk periods later:
+
+========================================================================  =======
+Case                                                                      Changes
+========================================================================  =======
+six phases of clk, 0 to 8.3 ns after its rising edge                      12
+edges of tdm_bclk and spi_sclk                                            8
+clocks stopped at unlike levels, so each clock multiplexer makes an edge  4
+``scan_en`` high                                                          4
+========================================================================  =======
+
+At each check every flop must have its clear or set asserted, hold its reset value, and show
+no change of its reset pin or Q since the last check. No SRAM may have seen a rising clock with
+its enable at 1 or unknown. Every listed flop and all ten SRAMs must report exactly once. The
+bench runs with the scan simulation's cell models and with the kit's, about 2 s each. SPI stays
+idle. The simulation has zero delay and does not cover the release of ``rst_n`` after a change.
+
+``make test-mode-reset-bad-input`` makes the same changes with ``rst_n`` high and must report a
+failure. Each rise of ``test_mode`` then releases the core and TDM resets that CONTROL holds,
+and the SRAMs are accessed.
+
 Note that ``make equiv`` with a bad netlist replaces the job folder of the good one.
 
 Clock trunk width
@@ -255,8 +319,10 @@ second configuration, ``signoff/algieba_bist.toml``, whose activity is BIST pass
 macro 0 with the south-corner banks X0 and Y0), into ``build/signoff/bist``, and then runs
 ``supply-em`` on those currents into ``build/algieba/reports/supply_em_bist.rpt``. The bench
 prints the window of pass 0 as two figures of ``test=bist``. ``make power-fast`` (below) adds
-the peak workload at the fast corner. The check leaves out AC (RMS and peak) limits, and the
-metal of the pad and standard cells beyond the supply pin shapes that the solver models.
+the peak workload at the fast corner, and ``make power-slow`` the slow corner. The technology
+LEF gives only DC limits (``DCCURRENTDENSITY AVERAGE`` on each layer) and no AC (RMS or peak)
+limits, so AC limits are not checked. The check also leaves out the metal of the pad and
+standard cells beyond the supply pin shapes that the solver models.
 
 To see the check fail, ``make supply-em-bad-input`` writes a copy of the run's currents scaled by
 100 to ``build/algieba/bad/em_currents_x100/ir/``, with a link to the run's layout beside it. Then
@@ -281,6 +347,13 @@ the power gives 1.25 times the drop, and the two bars are the same. ``make ir-re
 * per rail, the worst node (lowest VDD, highest VSS) with its cell pin, layer and place, and
   the drop in mV and in percent of the supply, at the run's power and at 1.25 times it, each
   against its limit
+
+The solve leaves out the pads' own power on the core supply. The report adds it as an upper
+bound, from the pad cells' power in the run's ``power/instances.tsv``: their internal power and
+leakage on both supplies, and the switching of every pad pin but the pad pin of output-only pads,
+whose driver and board load are on IOVDD. The drop at 1.25 times the solve's power plus that
+bound must stay within 2%. In ``full-7`` the bound is 0.127 mW (0.106 mA) against the solve's
+41.6 mW, and the board loads' 0.838 mW is on IOVDD.
 
 VSS is measured against the VDD supply, since the ground solve reports 0 V. The check fails on
 a missing or unparsed file, on a power figure whose Liberty is not the named corner's, on feeds
@@ -313,6 +386,36 @@ Note that the typical run must have finished first: started beside a whole run, 
 comparison fails until that run's ``report.json`` exists, and ``make ir-report`` is then run
 again on the fast run with ``IR_TYPICAL_RUN`` set.
 
+Slow corner and leakage at 125 C
+--------------------------------
+
+The part runs at up to 125 C junction, where leakage is largest. ``make power-slow`` runs the
+power and ir checks of ``signoff/algieba_slow.toml``, the peak workload at the slow corner (1.08
+V, 125 C), into ``build/signoff/slow``, then the IR report (``ir_slow.rpt``) and supply EM
+(``supply_em_slow.rpt``) on its currents, the same way as ``power-fast``.
+
+The kit has no fast-process view at 125 C, so the largest core current at 125 C is estimated.
+``make leakage-125c`` runs ``scripts/leakage_125c.py`` on the slow and fast runs and writes
+``build/algieba/reports/leakage_125c.rpt``:
+
+* the leakage of the slow run by kind of cell (standard cells, SRAMs, pads)
+* the standard cells' factor between their 1.08 V and 1.35 V views at 125 C, summed over the
+  cells of the layout by ``cell_leakage_power``, turned into a current factor and taken to
+  1.32 V on a logarithmic scale between the two views. The SRAMs have no 1.35 V view and are
+  scaled by the same factor.
+* the estimate, the fast run's current at 1.32 V without the pads plus the core's 125 C leakage
+  at 1.32 V
+* the room that the leakage may take: up to 1.25 times the fast run's current, which the IR
+  target's 1.25 times allows for, and up to the current at which the worst supply EM ratio of
+  the fast run reaches 1, with the leakage spread like the workload's current
+
+It fails when the estimated leakage exceeds either room, and on a missing or unparsed input, a
+power check that did not pass, or runs at other corners. ``make leakage-125c-bad-input`` writes
+a copy of the slow run with 1,000 times the leakage of every instance to
+``build/algieba/bad/leakage_x1000``, and ``make leakage-125c
+LEAKAGE_SLOW_RUN=build/algieba/bad/leakage_x1000 LEAKAGE_REPORT=build/algieba/bad/leakage_125c.rpt``
+must fail, as it does with 55.2 mA of leakage against 9.97 mA of room.
+
 Hand-off views
 --------------
 
@@ -332,12 +435,18 @@ views-check-parasitics  the three SPEF files, equal below the header but for the
                         scale of each corner
 views-check-gds         the GDS view's SHA-256 against the GDS that the named sign-off run read,
                         and that run's DRC and LVS verdicts
+views-check-sdc         each mode's SDC view, read by OpenSTA with the slow corner's Liberty and
+                        ``algieba.v`` in the units of its ``set_units`` line: every output carries
+                        the board's 10 pF within 1%, and a warning or error while reading fails
 ======================  =========================================================================
 
 ``make views-bad-inputs`` gives each of them a broken view (the slow model in place of the fast
 one, one LEF pin moved by 10 um, one buffer resized in the netlist with supply pins, one net's
-capacitance raised by half, a GDS cut after 1 MB) and fails unless every check rejects its own.
-The SDC views are not checked when they are written without a sign-off run.
+capacitance raised by half, a GDS cut after 1 MB, the func SDC view without its ``set_units``
+line, which reads 10,000 pF) and fails unless every check rejects its own. SDC views written
+without a sign-off run are in pF, as their first line states, and are not timed by sign-off.
+``views-check-sdc`` still reads their loads back, and its bad input is then the view with fF in
+place of pF.
 
 Pad list
 --------

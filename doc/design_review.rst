@@ -72,7 +72,7 @@ S3   serious  rst_n released while spi_cs_n is low starts decoding  after rst_n 
               in mid-frame, and a false memory write can land       spi_cs_n has been high                         long SPI write)
 S4   serious  Capture between the merged TDM, SPI and clk domains   the shift mode times test_mode = 1 with        timing in the ``shift`` mode; scan simulation  see runs
               is timed in no mode, so hold can fail by about 0.6 ns scan_en free and no asynchronous groups        with a capture cycle
-S5   minor    No rule for late TDM words: channels can slip a slot  each slot sends only its own channels, late    bench ``test=tdm`` and ``test=resets`` (core   see verification
-              for good, or the head blocks and the FIFO overflows   words are dropped, missing ones sent as zero,  reset in mid-frame)
-                                                                    with sticky flags
+S5   minor    No rule for late TDM words: channels can slip a slot  each slot sends only its own channels, late    bench ``test=tdm``, ``test=tx_underrun``       see verification
+              for good, or the head blocks and the FIFO overflows   words are dropped, missing ones sent as zero,  (words pushed inside a fetch window) and
+                                                                    with sticky flags                              ``test=resets`` (core reset in mid-frame)
 ==== ======== ===================================================== ============================================= ============================================== ==========

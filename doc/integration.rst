@@ -7,10 +7,10 @@ and VSS) and the pad ring from its own I/O supply (IOVDD and IOVSS). This page g
 and board owners what they need to bond, supply, clock and test the part. Register and protocol
 details are in the Interface document.
 
-Figures below name the run that measured them, from the run table (Runs). ``full-6`` is the
-whole sign-off run of the routed layout of run 16, ``fast-1`` the power and IR run at the fast
-corner on that layout, and ``bist-3`` the power and IR run at memory
-BIST activity on the same layout.
+Figures below name the run that measured them, from the run table (Runs). ``full-6`` and
+``full-7`` are whole sign-off runs of the routed layout of run 16, the second the release run of
+release 1.0. ``fast-2``, ``slow-1`` and ``bist-4`` are the power and IR runs on that layout at
+the fast corner, at the slow corner and at memory BIST activity.
 
 Pads
 ----
@@ -66,20 +66,25 @@ Power
 -----
 
 IOVDD is 3.3 V, and the pads are timed at 3.0 V at the slow corner. Core currents below are the
-sign-off power divided by 1.2 V, at the typical corner (1.2 V, 25 C) on which the power check runs.
-VSS returns the same current. The static IR drop and the supply EM check cover the core grid from
-the twelve core supply pads to the cells and the SRAMs' supply pins.
+power of the core grid's solve (the sign-off power without the pads) divided by the corner's
+supply. The sign-off power check runs at the typical corner (1.2 V, 25 C). Separate runs of the
+same layout give the fast corner (1.32 V, -40 C), which draws the most current, the slow corner
+(1.08 V, 125 C), where leakage is largest, and memory BIST. VSS returns the same current. The
+static IR drop and the supply EM check cover the core grid from the twelve core supply pads to
+the cells and the SRAMs' supply pins.
 
-==================  ========  ==========  ============  ==========================  =====================
-Activity            Run       Power       VDD current   IR drop per rail            Supply EM, worst ratio
-==================  ========  ==========  ============  ==========================  =====================
-Peak workload,      full-6    42.53 mW    35.4 mA       VDD 0.104%, VSS 0.085%      0.53 (Metal1 rail),
-typical corner                                                                      pad connections 0.36
-Peak workload,      fast-1    53.78 mW    40.7 mA       VDD 0.105%, VSS 0.086%      0.62 (Metal1 rail),
-fast corner                               at 1.32 V                                 pad connections 0.42
-Memory BIST         bist-3    18.96 mW    15.8 mA       VDD 0.058%, VSS 0.057%      0.30 (Metal1 rail)
-pass 0
-==================  ========  ==========  ============  ==========================  =====================
+==================  ========  ========  ==========  ============  ======================  =====================
+Activity, corner    Run       Power     Leakage     VDD current   IR drop per rail        Supply EM, worst ratio
+==================  ========  ========  ==========  ============  ======================  =====================
+Peak workload,      full-7    42.53 mW  0.010 mW    34.6 mA       VDD 0.104%, VSS 0.085%  0.53 (Metal1 rail),
+typical                                             at 1.20 V                             pad connections 0.36
+Peak workload,      fast-2    53.78 mW  0.023 mW    39.9 mA       VDD 0.105%, VSS 0.086%  0.62 (Metal1 rail),
+fast                                                at 1.32 V                             pad connections 0.42
+Peak workload,      slow-1    35.22 mW  0.049 mW    31.9 mA       VDD 0.107%, VSS 0.088%  0.50 (Metal1 rail),
+slow, 125 C                                         at 1.08 V                             pad connections 0.34
+Memory BIST         bist-4    18.96 mW  0.010 mW    15.8 mA       VDD 0.058%, VSS 0.057%  0.30 (Metal1 rail)
+pass 0, typical                                     at 1.20 V
+==================  ========  ========  ==========  ============  ======================  =====================
 
 The peak workload is a dual-channel 256-tap FIR with TDM streaming, which keeps both MACs, both
 load units and program fetch busy in every cycle. The BIST case is pass 0, in which program SRAM
@@ -91,9 +96,27 @@ rail at 1.25 times the peak workload's power, and the locked limit 1.6% at that 
 via class and pad connection, are in the IR and supply EM records of the run table. The EM ratio
 is the current over 35% of the technology LEF's DC limit, so any ratio below 1 passes.
 
-The supply EM check of ``full-6`` splits the current among the pads. Each VDD pad carries 5.12
-to 6.78 mA and each VSS pad 4.22 to 6.29 mA, 34.6 mA on each rail. This is less than 35.4 mA
-because the IR check leaves out the pads' own power (0.97 mW in ``full-6``).
+Leakage is small in this kit. At the slow corner and 125 C it is 0.049 mW, of which the standard
+cells take 0.035 mW and the SRAMs 0.013 mW, and the pads 0.3 uA on the core side. The largest
+core current at 125 C is estimated by ``make leakage-125c`` as the fast run's 39.86 mA at 1.32 V
+plus the 125 C leakage taken to 1.32 V. The standard cells' leakage grows 1.585 times in power
+from their 1.08 V to their 1.35 V view at 125 C, which is 1.268 times in current, or 1.235 times
+at 1.32 V on a logarithmic scale. The SRAMs have no 1.35 V view and are taken to grow alike.
+This gives 0.055 mA of leakage and 39.92 mA in all, 0.14% over the fast run.
+
+The kit has no fast-process view at 125 C, so this estimate leaves out the higher leakage of fast
+silicon when hot. The leakage would have to grow to 9.97 mA, 181 times the estimate, before it
+used up the 1.25 times of the IR target, and to 24.7 mA, 448 times, before the worst supply EM
+ratio of the fast run reached 1. The IR limit itself would be reached only at about 570 mA. The
+EM figure assumes that leakage spreads over the grid like the workload's current.
+
+The supply EM check of ``full-7`` splits the current among the pads. Each VDD pad carries 5.12
+to 6.78 mA and each VSS pad 4.22 to 6.29 mA, 34.6 mA on each rail. The IR and EM solves leave out
+the pads' own power on the core supply. The IR report bounds it from the pad cells' Liberty in
+the power run: at most 0.127 mW (0.106 mA) at the peak workload in ``full-7``, from the internal
+power and leakage of the pads on both supplies and the switching of the input pads' core-side
+nets, which leaves the 1.25 times drop at 0.130% (VDD). The rest of the pads' power, 0.838 mW,
+is the board loads' switching on IOVDD.
 
 IOVDD current was not measured by any run. It depends on how often the board's loads are
 switched. As a hand estimate, an output into 10 pF at 3.3 V draws C x V x f, f being the rate of
@@ -186,6 +209,18 @@ Test
 bypassed, and only ``rst_n`` resets anything. ``scan_en`` high shifts the six chains and opens
 every clock gate, and ``scan_en`` low captures. Both pins must be held low in normal use.
 
+**Entering and leaving test mode.** Change ``test_mode`` only while ``rst_n`` is low, and keep
+``rst_n`` low for at least 40 ns on each side of the change, with ``scan_en`` low and
+``spi_cs_n`` high. clk, tdm_bclk and spi_sclk may run or be stopped meanwhile. The 40 ns cover
+the 20 ns bound on ``rst_n`` and the 11.0 ns that ``test_mode``, which no mode times, takes to
+reach its last reset pin at the slow corner on the ECO layout of release 1.0 (an unconstrained
+path report from ``test_mode`` in OpenROAD, run by hand and not part of any make target). A board that ties ``test_mode``
+low meets the rule. If ``test_mode`` changes while ``rst_n`` is high, test mode releases the
+core and TDM resets that CONTROL holds, the core starts on whatever the program memory holds,
+and a clock multiplexer can cut a clock pulse short. ``make test-mode-reset`` simulates 28
+changes made by the rule on the final netlist and finds all 4,311 flops in their reset state
+after each, with no SRAM access.
+
 =====  ============  ============  ======
 Chain  Scan in       Scan out      Flops
 =====  ============  ============  ======
@@ -251,8 +286,9 @@ Netlist with supplies  ``algieba_pg.v``                    ``views-check-netlist
 SPEF, per corner       ``algieba_slow.spef``,              ``views-check-parasitics``: the three agree below
                        ``algieba_typical.spef``,           the header, capacitance 1.12 and 0.88 times the
                        ``algieba_fast.spef``               typical at slow and fast
-SDC, per mode          ``func.sdc``, ``shift.sdc``,        the sign-off run's timing, which read them. Written
-                       ``mbist.sdc``                       with ``write_sdc`` when no run is named: unchecked
+SDC, per mode          ``func.sdc``, ``shift.sdc``,        the sign-off run's timing, which read them, and
+                       ``mbist.sdc``                       ``views-check-sdc``: the board's 10 pF at every
+                                                           output, read in the units of the first line
 =====================  ==================================  ==================================================
 
 Note two limits of these views:
@@ -264,9 +300,13 @@ Note two limits of these views:
   ``core_run`` as asynchronous, as the board timing above does, and read the model only at the
   TDM and SPI ports. The check compares those ports exactly, and holds the GPIO paths only to
   being no looser than flat timing.
-* The SDC files taken from a sign-off run give loads in fF (``set_load 10000`` for the board's
-  10 pF) without a ``set_units`` line, while the kit's Liberty counts in pF. Convert the loads
-  before reading them with the kit's libraries, or the board load reads as 10,000 pF.
+* Each SDC view begins with ``set_units -time ns -capacitance fF -resistance kOhm``, because
+  the sign-off run writes its loads in fF (``set_load 10000`` for the board's 10 pF) while the
+  kit's Liberty counts in pF. OpenSTA and OpenROAD only compare ``set_units`` with the units in
+  force. They warn where the units differ and still read the load as 10,000 pF, so give
+  ``set_cmd_units`` with the same arguments before ``read_sdc`` there. ``views-check-sdc``
+  reads each view that way with the slow corner's Liberty and ``algieba.v`` and finds 10 pF
+  within 1% at all 19 outputs.
 
 What rests on estimates
 -----------------------
@@ -276,15 +316,18 @@ characterized at every corner used. Some figures still rest on the SRAMs' models
 estimates:
 
 * SRAM power comes from the internal energy per access in the kit's Liberty files, not from a
-  simulation of the array. It is 25.73 of the 42.53 mW in ``full-6``, 33.65 of the 53.78 mW in
-  ``fast-1`` and 12.32 of the 18.96 mW in ``bist-3``, so these totals and the currents above are
-  estimates.
+  simulation of the array. It is 25.73 of the 42.53 mW in ``full-7``, 33.65 of the 53.78 mW in
+  ``fast-2``, 21.30 of the 35.22 mW in ``slow-1`` and 12.32 of the 18.96 mW in ``bist-4``, so
+  these totals and the currents above are estimates.
 * The SRAMs are abstracts (LEF) in the supply grid. The IR and EM checks end at their supply
   pins, and the drop and current density inside the arrays are not included.
-* Power is computed at the typical corner, and at the fast corner for current. Leakage at 125 C
-  was not computed.
-* The pads' own current is left out of the IR check, and AC (RMS and peak) current limits of the
-  grid were not checked.
+* The largest current at 125 C is the fast run's current plus the slow corner's leakage scaled
+  to 1.32 V. The kit has no fast-process view at 125 C, so fast silicon's leakage when hot is
+  not covered, although the margins above leave room for 181 times the estimate.
+* The pads' own core-side current enters the IR check only as an upper bound, and not the
+  supply EM check.
+* AC (RMS and peak) current limits of the grid were not checked, because the technology LEF
+  gives only DC limits (``DCCURRENTDENSITY AVERAGE``).
 * Timing at the 12 gpio pads and ``spi_miso`` rests on delays extrapolated past 10 pF, as noted
   under Board timing.
 * IOVDD current is a hand estimate only.

@@ -22,7 +22,7 @@ spi_mosi        in     spi_sclk     SPI data in
 spi_miso        out    spi_sclk     SPI data out, high impedance while spi_cs_n is high
 spi_irq         out    async        interrupt, active high
 gpio[11:0]      inout  async        general-purpose pins; scan in on [5:0] and out on [11:6] in test mode
-test_mode       in     static       test mode
+test_mode       in     static       test mode, changed only while rst_n is low
 scan_en         in     clk          scan shift enable, used in test mode only
 core_run        out    async        high while CONTROL.CORE_RESET is clear and the core is not halted
 =============== ====== ============ =====================================================
@@ -210,23 +210,58 @@ and sets RX_OVERFLOW. The core sees a word no later than 8 clk cycles plus 4
 bit clocks after the last sample bit.
 
 **Transmit.** The transmit FIFO holds 8 words with their channel numbers. The
-words of slot s are taken during the last eight bit clocks of slot s-1, one
-FIFO action per bit clock, lane 0 first, for up to four lanes. The expected
-channel of lane L is e = 4s + L. For the word at the head of the FIFO:
+words of slot s are taken during the last eight bit clocks of slot s-1 (the
+fetch window), one FIFO action per bit clock, starting at lane 0. The expected
+channel of lane L is e = 4s + L. Each action compares the channel of the word
+at the head of the FIFO with e:
 
-======================================== ==========================================
-head                                     action
-======================================== ==========================================
-empty                                    lane L sends zero, TX_UNDERRUN, next lane
-channel e                                popped and sent on lane L, next lane
-late: (e - channel) mod 32 in 1 to 16    popped and dropped, TX_LATE, same lane
-early: (channel - e) mod 32 in 1 to 15   kept, lane L sends zero, TX_UNDERRUN, next lane
-======================================== ==========================================
+========================================== ==========================================================
+head                                       action
+========================================== ==========================================================
+channel e                                  popped and sent on lane L, next lane
+late: (e - channel) mod 32 in 1 to 16      popped and dropped, TX_LATE, same lane
+early: (channel - e) mod 32 in 1 to 15     kept, TX_UNDERRUN, next lane
+FIFO empty                                 nothing popped, TX_UNDERRUN, same lane if the stale word
+                                           is late, otherwise next lane
+========================================== ==========================================================
 
-Lanes still without a word after the eight actions send zero. Words that the
-core pushes in channel order, at least four bit clocks before a slot's window
+Once lane 3 has moved on, the rest of the window takes no action. A lane that
+gets no word in its window sends zero for the whole slot. Words that the core
+pushes in channel order, at least four bit clocks before a slot's window
 starts, are sent in their own slots. Late words never push later channels out
 of their slots.
+
+An empty FIFO still shows a word at its read side, which we call the stale
+word. It is the word in the location that the next push will fill, that is the
+word accepted eight pushes earlier, or a zero sample with channel 0 when fewer
+than eight pushes have been accepted since the last chip or TDM reset. In
+steady streaming the stale word is eight channels behind and reads as late, so
+an empty window waits at its lane and raises TX_UNDERRUN at every remaining
+action, eight times when the FIFO is empty from the start of the window. After
+a reset the zero word matches lane 0 of slot 0, so that window moves on to
+lane 1 and waits there, and it is early for slots 5 to 7, whose empty windows
+step through the four lanes with four TX_UNDERRUN actions.
+
+A word pushed into an empty FIFO is in the location at once, but the
+transmitter counts it only from the third bit clock edge after the push, when
+the write pointer has crossed to tdm_bclk (in silicon the crossing can take one
+edge more). The actions before that still find the FIFO empty and compare the
+new word as the stale word. A word for the waiting lane L or for lane L+1
+therefore moves the lanes past its own lane, which sends zero, and the word is
+then dropped as late with TX_LATE, in the same window or at the first action
+of the next. A word for lane L+2 or L+3 moves the lanes on until it is counted
+and is sent on its own lane if the window still has an action for that lane.
+For example, with the FIFO empty and lane 0 of slot 3 waiting from the start,
+a word for lane 2 pushed between the fourth and fifth edges of the window is
+taken at the seventh and sent on lane 2. Lanes 0, 1 and 3 send zero, and the
+other seven actions raise TX_UNDERRUN.
+
+TX_UNDERRUN and TX_LATE are sticky flags of TDM_STATUS. Every action that
+raises one sends an event to the clk domain, where the first event after the
+core has cleared the flag sets it and raises IRQ_STATUS.TDM_ERROR. Later events
+leave both as they are, unless an event meets the clearing OUT. The frame event
+is not affected. A window can raise TX_UNDERRUN eight times, but the core and
+the host see one flag and one interrupt.
 
 **Frame event.** Each frame sync sets the frame event in the clk domain, at
 most 8 clk cycles plus 2 bit clocks after edge k. WAIT consumes it. The event
@@ -269,6 +304,14 @@ inputs carrying scan in of chains 0 to 5, and gpio[11:6] are outputs carrying
 scan out of chains 0 to 5, whatever GPIO_DIR holds. scan_en opens every clock
 gate and selects the scan path. test_mode must be low in normal use.
 
+test_mode may change only while rst_n is low. rst_n must be low for at least
+40 ns before the change and must stay low for at least 40 ns after it, with
+scan_en low and spi_cs_n high. The clocks may run or be stopped at either
+level. While rst_n is low every flip-flop is held in reset and no SRAM is
+enabled, so the pulses that the clock multiplexers make on the TDM and SPI
+clocks as they switch change nothing. Note that gpio[11:6] become outputs as
+soon as test_mode rises, also in reset.
+
 Requests that meet
 ------------------
 
@@ -288,7 +331,11 @@ core writes MBOX_OUT as the host's read takes it     host gets the old word, MBO
 TDM status event and clearing OUT in one cycle       flag stays set, and TDM_ERROR is raised again
 receive FIFO full                                    new word dropped, RX_OVERFLOW
 transmit FIFO full                                   pushed word dropped, TX_OVERFLOW
-transmit FIFO empty or head early at a slot          zero sent, TX_UNDERRUN
+transmit FIFO empty at a fetch action                TX_UNDERRUN, lane waits while the stale word
+                                                     is late, else zero sent and next lane
+transmit head early at a fetch action                word kept, zero sent, TX_UNDERRUN
+word pushed into an empty FIFO in its window         counted from the third edge, sent only on a lane
+                                                     two or three past the waiting one
 late word at the head                                dropped, TX_LATE
 pop of an empty receive FIFO                         returns 0
 host writes MBOX_IN while MBOX_IN_FULL               new word replaces the old

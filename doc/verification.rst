@@ -30,6 +30,8 @@ GPIO pins            a tri-state driver and a weak pull on each pin; a pin that 
 spi_miso             a weak pull shows that the pin floats between frames
 reference model      the core model, with the bench's view of the TDM FIFOs, mailbox and
                      GPIO behind its I/O registers
+transmit model       the transmit FIFO and its fetch windows, one action per bit clock,
+                     for ``test=tdm`` and ``test=tx_underrun``
 program builder      bundles from the assembler package, with forward jump and loop ends
 ==================== =====================================================================
 
@@ -48,69 +50,77 @@ Runs
 Each run is named by its plusargs. The review findings are those of the plan
 review (R1 to R16 of the first review, S1 to S5 of the second).
 
-============== ======================================================================== ========
-run            what it checks                                                           findings
-============== ======================================================================== ========
-test=workload  Dual-channel 256-tap FIR on lanes 0 and 1 of every slot, taps split over R1
-               both MACs and read out with RDS, while all 32 channels stream each way
-               and lanes 2 and 3 pass through. Both MACs, both load units and fetch are
-               busy in about 92% of the cycles. Five frames of output are checked
-               against a golden FIR and against the model.
-test=mac       Issue-to-readable latency at distances 1 to 6 after MPY and MSU, and 1   R1, R2
-               and 2 after MAC, CLR and LDA, a MAC into one accumulator every cycle,
-               the rounding and saturation corners of the instruction set, RDS of
-               halves that saturate alone (+1.62 and -1.26), ties, and sums beyond 56
-               bits, EXP and EXPA on large and small values, NORM on both MACs, NORM
-               and a MAC on one accumulator in one bundle. MAC0 readouts into r1,
-               r12, r13 and r15, with markers in r12 to r15 that a readout must not
-               change. A second program checks all 56 bits of 57 NORM results
-               (counts -64 to 13 on dense, mixed, near -1.0 and small values), as
-               described below.
-test=bypass    Each of the five result sources (ALU, MAC0, MAC1, LSU1, LSU0) read at    R11
-               t+1 and t+2 by each of the eight operand ports, write priority with up
-               to five writers of one register, a load pair against an ALU or MAC write
-               to one of its registers after an idle bundle, ALU operations, CYCLES
-               (exactly 3 and 4 when read at addresses 0 and 1, and 10 over ten
-               bundles) and LOOP_COUNT (kept over OUTs to an unused address and to
-               CYCLES), and the AGU (circular buffers both ways, steps, SETAR, the wrap
-               at 1023, bank edges, and SETS and SETL with ones in immediate bits
-               [10:9], which must leave A alone).
-test=sequencer Delay slots of taken and untaken jumps, nested CALL and RET, DO counts   R10, S2
-               0, 1 and 3 with one- and two-bundle bodies, a count from LOOP_COUNT,
-               the same count again after an OUT to CYCLES,
-               nested loops ending on one address, a zero-count inner loop sharing its
-               end with an outer loop of 3, four nested levels, and every condition
-               after CMP of six pairs.
-test=halt      Host halt of a FIR-like loop at its WAIT, twice, with program read-back  R5, S1
-               over SPI while halted and word 0x1FF left on the SRAM outputs. The
-               results must equal those of the model's uninterrupted run.
-test=resets    Boot write and register read as the first frame after rst_n. rst_n       R3, R12,
-               pulsed in a long memory write with spi_cs_n held low while TDM streams,  S3, S5
-               spi_cs_n raised inside a data group, core reset in mid-program with TDM
-               running (late words), TDM reset in mid-slot of a full-scale word, each
-               followed by an access right after the release.
-test=spi       A register burst as the first frame after rst_n, register and memory     R3, R13
-               bursts, read-only and unused registers, program addresses wrapping at
-               512, refused memory access while the core runs, an unknown command and
-               memory space 3, aborted reads followed by a read, the mailbox both ways
-               with the MBOX condition, interrupt set, mask and clear, and a clear that
-               meets an event in every cycle.
-test=tdm       All 32 receive channels in order, transmit words checked against the     S5
-               transmit rule with in-order, missing, late and early words and a
-               transmit FIFO overflow, flags read and cleared by the core just after
-               a frame sync, TX_CHAN, and a receive overflow behind a halted core.
-test=bist      BIST started over SPI in core reset passes on all ten SRAMs. Memory      R4
-               access, a second start and clearing CORE_RESET are refused while it
-               runs, a start while the core runs is refused, and a second run clears
-               BIST_DONE and BIST_PASS. The run begins with its own power-up reset,
-               after which BIST must be idle and a memory word must read back.
-test=gpio      Directions after reset, host and core outputs, synchronized inputs, core R6
-               and host writing GPIO_OUT in one cycle (core value 0x0E0), and test
-               mode with scan_en low, in which gpio[5:0] are undriven and gpio[11:6]
-               driven, whatever GPIO_DIR holds. CORE_RESET is left set through test
-               mode, which releases the core, so its program must raise spi_irq
-               through MBOX_OUT.
-============== ======================================================================== ========
+================ ======================================================================== ========
+run              what it checks                                                           findings
+================ ======================================================================== ========
+test=workload    Dual-channel 256-tap FIR on lanes 0 and 1 of every slot, taps split over R1
+                 both MACs and read out with RDS, while all 32 channels stream each way
+                 and lanes 2 and 3 pass through. Both MACs, both load units and fetch are
+                 busy in about 92% of the cycles. Five frames of output are checked
+                 against a golden FIR and against the model.
+test=mac         Issue-to-readable latency at distances 1 to 6 after MPY and MSU, and 1   R1, R2
+                 and 2 after MAC, CLR and LDA, a MAC into one accumulator every cycle,
+                 the rounding and saturation corners of the instruction set, RDS of
+                 halves that saturate alone (+1.62 and -1.26), ties, and sums beyond 56
+                 bits, EXP and EXPA on large and small values, NORM on both MACs, NORM
+                 and a MAC on one accumulator in one bundle. MAC0 readouts into r1,
+                 r12, r13 and r15, with markers in r12 to r15 that a readout must not
+                 change. A second program checks all 56 bits of 57 NORM results
+                 (counts -64 to 13 on dense, mixed, near -1.0 and small values), as
+                 described below.
+test=bypass      Each of the five result sources (ALU, MAC0, MAC1, LSU1, LSU0) read at    R11
+                 t+1 and t+2 by each of the eight operand ports, write priority with up
+                 to five writers of one register, a load pair against an ALU or MAC write
+                 to one of its registers after an idle bundle, ALU operations, CYCLES
+                 (exactly 3 and 4 when read at addresses 0 and 1, and 10 over ten
+                 bundles) and LOOP_COUNT (kept over OUTs to an unused address and to
+                 CYCLES), and the AGU (circular buffers both ways, steps, SETAR, the wrap
+                 at 1023, bank edges, and SETS and SETL with ones in immediate bits
+                 [10:9], which must leave A alone).
+test=sequencer   Delay slots of taken and untaken jumps, nested CALL and RET, DO counts   R10, S2
+                 0, 1 and 3 with one- and two-bundle bodies, a count from LOOP_COUNT,
+                 the same count again after an OUT to CYCLES,
+                 nested loops ending on one address, a zero-count inner loop sharing its
+                 end with an outer loop of 3, four nested levels, and every condition
+                 after CMP of six pairs.
+test=halt        Host halt of a FIR-like loop at its WAIT, twice, with program read-back  R5, S1
+                 over SPI while halted and word 0x1FF left on the SRAM outputs. The
+                 results must equal those of the model's uninterrupted run.
+test=resets      Boot write and register read as the first frame after rst_n. rst_n       R3, R12,
+                 pulsed in a long memory write with spi_cs_n held low while TDM streams,  S3, S5
+                 spi_cs_n raised inside a data group, core reset in mid-program with TDM
+                 running (late words), TDM reset in mid-slot of a full-scale word, each
+                 followed by an access right after the release.
+test=spi         A register burst as the first frame after rst_n, register and memory     R3, R13
+                 bursts, read-only and unused registers, program addresses wrapping at
+                 512, refused memory access while the core runs, an unknown command and
+                 memory space 3, aborted reads followed by a read, the mailbox both ways
+                 with the MBOX condition, interrupt set, mask and clear, and a clear that
+                 meets an event in every cycle.
+test=tdm         All 32 receive channels in order, transmit words checked against the     S5
+                 transmit rule with in-order, missing, late and early words and a
+                 transmit FIFO overflow, flags read and cleared by the core just after
+                 a frame sync, TX_CHAN, and a receive overflow behind a halted core.
+test=tx_underrun Fetch windows that find the transmit FIFO empty, driven by a             S5
+                 straight-line program timed from a frame sync: words for the waiting
+                 lane pushed inside the window (lane 0, and lane 2 after lanes 0 and 1
+                 were sent), a word for lane 2 while lane 0 waits, windows that stay
+                 empty after a reset and with a full push history, lanes that step past
+                 an early stale word, the slot after each, and a ninth word into a full
+                 FIFO. Every lane is checked on tdm_dout, and TX_UNDERRUN, TX_LATE and
+                 TX_OVERFLOW after every window.
+test=bist        BIST started over SPI in core reset passes on all ten SRAMs. Memory      R4
+                 access, a second start and clearing CORE_RESET are refused while it
+                 runs, a start while the core runs is refused, and a second run clears
+                 BIST_DONE and BIST_PASS. The run begins with its own power-up reset,
+                 after which BIST must be idle and a memory word must read back.
+test=gpio        Directions after reset, host and core outputs, synchronized inputs, core R6
+                 and host writing GPIO_OUT in one cycle (core value 0x0E0), and test
+                 mode with scan_en low, in which gpio[5:0] are undriven and gpio[11:6]
+                 driven, whatever GPIO_DIR holds. CORE_RESET is left set through test
+                 mode, which releases the core, so its program must raise spi_irq
+                 through MBOX_OUT.
+================ ======================================================================== ========
 
 NORM results
 ------------
@@ -180,9 +190,35 @@ the GPIO direction and reset bits (R6). The SRAM enable rule around
 runs. The four-state reset simulation covers the power-up part of R5.
 
 Four single-cycle races of the interface document cannot be placed from the
-pads and are not tested: HALT meeting a host write that clears HALT_REQ, a
-host write of MBOX_IN as the core reads it, a core write of MBOX_OUT as the
-host's read takes it, and a TDM status event meeting the clearing OUT.
+pads, so unit benches test them at the ports of the module that decides them.
+``tests/races/host_regs_races_tb.sv`` covers HALT against a host write that
+clears HALT_REQ, a host write of MBOX_IN as the core reads it, and a core
+write of MBOX_OUT as the host's read takes it. ``tests/races/tdm_races_tb.sv``
+covers a TDM status event (RX_OVERFLOW) against the clearing OUT. Each bench
+first measures when its event reaches the module, then drives both events
+into that cycle and checks the outcome given in the interface document's
+table of requests that meet. It also runs each event one cycle ahead of the
+other, which must give the two single outcomes in turn, so a bench that
+missed the cycle would fail. All four races passed in the project's
+simulator (``make race-tests``) and in Verilator 5.046
+(``make race-tests-verilator``), and no race is listed as a known miss.
+``make race-mutants`` changes one line of a copy of the deciding module six
+times, for example so that the clearing write wins over HALT or the core's
+read of MBOX_IN returns the new word, and each mutant made its race fail.
+CI runs all three. The benches stand in for the SPI slave and the core's read
+multiplexer, so those paths and other bit clock phases are not exercised
+there. The interface document gives no outcome for a core write of MBOX_OUT
+one cycle before the host's take. The RTL keeps MBOX_OUT_FULL set there, and
+the bench checks only that the host gets the old word and a later read the
+new one.
+
+A change of ``test_mode`` is allowed only while ``rst_n`` is low (interface
+document, Test mode). ``make test-mode-reset`` simulates 28 such changes on
+the ECO netlist and finds every one of the 4,311 flops in its reset state
+after each, with no SRAM access (see the checks beside sign-off). The
+simulation has zero delay, so a runt pulse from a multiplexer select rests on
+the structure: while ``rst_n`` is low every reset pin that ``test_mode``
+reaches is held asserted for either value of ``test_mode``.
 
 Known weak points of the testbench, found while writing and running it:
 
@@ -195,15 +231,72 @@ Known weak points of the testbench, found while writing and running it:
   script's entries piled up from one iteration into the next (376 entries
   instead of 73), so the sign-off bench runs before this fix tested another
   script than the designed one. The test now builds each iteration in a local
-  queue and checks the entry count. The other tests were not searched for the
-  same construct.
-* A transmit fetch window that finds the FIFO empty raises TX_UNDERRUN on each
-  of its eight actions and does not step to the next lane, as seen in the
-  simulation of ``test=tdm``. The interface document asks for a zero,
-  TX_UNDERRUN and the next lane. The outputs and flags differ from that only
-  for a word pushed inside the window, which the transmit rule does not
-  promise to send, so no test fails on it. The RTL is frozen and was not
-  changed.
+  queue and checks the entry count.
+* The 376 entries come from Verilator, not from the script. For a queue
+  method or an element write on a queue held in a fixed unpacked array whose
+  size is not a power of two, such as ``pushes[iteration].push_back(...)``
+  over 20 iterations, Verilator 5.046 guards the index with a temporary copy
+  of the element. It makes one temporary per statement and call, never loads
+  it from the element, and copies it into the element after each use, so each
+  element also receives what the statement pushed in earlier iterations. A
+  stand-alone copy of the old loop gives 376 entries in Verilator and 73 in
+  the project's simulator, and the same loop over four or eight elements is
+  correct in both. A variable declared with an initializer in a loop body is
+  not the cause, because in an automatic function both simulators initialize
+  it on every iteration. In an initial or always block such a variable is
+  static, and there the two simulators disagree.
+
+  We searched ``tb/*.sv``, ``tests/*.sv``, ``tests/**/*.sv`` and
+  ``model/*.sv`` for arrays of queues (a declaration ending in ``][$]``), for
+  queue methods on an indexed element (``name[...].push_back(`` and the other
+  methods) and for element writes into one (``name[...][...] =``). We also
+  looked for declarations with an initializer, or of a queue, inside the loop
+  bodies of initial and always blocks and of tasks and functions that are not
+  automatic, and found none. The queue construct stood in three files:
+
+  ======================== ======================================= ===========================================
+  file                     use                                     change
+  ======================== ======================================= ===========================================
+  ``tb/test_tdm.sv``       ``pushes[20][$]``, push_back in the     already built in a local queue and stored
+                           loops of the script                     whole, 73 entries checked
+  ``tb/test_workload.sv``  ``stream[4][$]``, delete and            each stream built in a local queue and
+                           push_back, correct only because 4 is a  stored whole, its length checked
+                           power of two
+  ``tests/scan_sim_tb.sv`` ``pattern[6][$]`` and                   both tables keyed by chain in associative
+                           ``predicted[6][$]``, push_back, delete  arrays, their lengths checked
+                           and element writes, wrong in Verilator
+  ======================== ======================================= ===========================================
+
+  The scan simulation runs only in the project's simulator, which handles the
+  old construct, so its earlier results stand. Each length check was seen to
+  fail once, on a throw-away copy that left the queue uncleared between
+  iterations (``test=tdm``: 775 entries, ``test=workload``: streams of 80, 120
+  and 160 samples for 40, the scan simulation: a pattern of 1,566 bits for
+  783) or that added or dropped an entry (the scan simulation's captured
+  values, ``test=tx_underrun``: 22 pushes for 23).
+* The first transmit rule gave a fetch action that finds the FIFO empty a
+  zero, TX_UNDERRUN and the next lane. The frozen RTL instead compares the
+  stale word at the FIFO's read side and waits at a lane for which that word
+  is late, and a word pushed into the empty FIFO is counted only from the
+  third bit clock edge after the push. The interface document now gives the RTL's rule, which
+  ``test=tx_underrun`` checks lane by lane and window by window, and both TDM
+  tests take their expected values from one transmit model. The test passes
+  in the project's simulator and in Verilator (the sign-off bench), and in the
+  project's simulator also at clk periods of 8.2 to 8.8 ns. With the model set
+  back to the first rule it fails four checks (lane 2 of slot 3, and the flags
+  of slots 1, 3 and 4), while ``test=tdm`` passes under either rule, because
+  none of its words is pushed inside the window that takes it. The pushes of
+  ``test=tx_underrun`` are placed half a bit clock from an edge through a
+  fixed latency of five cycles from the frame sync to the first bundle after
+  WAIT. The program checks its own cycle counts between flag readings, but a
+  change of that latency by more than about four cycles would move a push
+  across an edge.
+* In the test-mode simulation, a fall of ``spi_cs_n`` while ``rst_n`` is low
+  gave a zero-width pulse on the clear pins of 155 SPI frame flops, from
+  ``spi_armed`` and ``!spi_cs_n``, because the set-dominant arming flag is
+  cleared only after ``!spi_cs_n`` rises. No Q changed. The rule for
+  ``test_mode`` therefore asks for ``spi_cs_n`` high, and the case is not in
+  the bench.
 * The two-cycle timing of ``spi_miso``'s turn-on after ``spi_cs_n`` falls
   (the SPI constraints) rests on the SPI host's assertion that it never
   samples ``spi_miso`` in the first two bits of a frame.

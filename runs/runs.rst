@@ -33,6 +33,7 @@ run  commit   stage reached          WNS ns     TNS ns     hold ns    overflow  
 20   7f84364  whole sign-off full-7  +0.543     0.000      +0.097     0          0         615,503    21-release-1.0
 21   7f84364  power and IR, bist-4   n/a        n/a        n/a        n/a        n/a       n/a        21-release-1.0
 22   7f84364  power and IR, fast-2   n/a        n/a        n/a        n/a        n/a       n/a        21-release-1.0
+23   bb3b56e  power and IR, slow-1   n/a        n/a        n/a        n/a        n/a       n/a        22-leakage-125c
 ==== ======== ====================== ========== ========== ========== ========== ========= ========== ======================================
 
 The placed hold figures are before the clock tree and mean little. Run 5's
@@ -77,3 +78,7 @@ Run 20 is the release run of release 1.0, ``make signoff`` in a fresh clone of t
 commit with an empty build folder, and runs 21 and 22 its BIST and fast-corner cases. They
 rebuilt the layout of run 16 and gave the figures of runs 17 to 19 again, and the record check
 passed against ``runs/signoff.csv``.
+
+Run 23 is the power and IR check at the slow corner (1.08 V, 125 C) on the layout of run 20,
+with supply EM on its currents, for the leakage at 125 C. The configuration came with commit
+bb3b56e, and the layout is that of release 1.0.
