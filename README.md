@@ -10,7 +10,7 @@ four-lane TDM8 audio in and out, an SPI slave for boot and control, and twelve G
 
 ## Release 1.0
 
-Release 1.0 is commit 7f84364 (tag `v1.0`). Its release run `full-7` (run 20 of
+Release 1.0 is commit 7f84364. Its release run `full-7` (run 20 of
 [runs/runs.rst](runs/runs.rst)), `make signoff` in a fresh clone of that commit with an empty
 build folder, ends:
 
@@ -49,13 +49,18 @@ activity and `fast-2` the one at the fast corner, both in the same clone on that
 | Hold, slow and fast corners, all modes | >= 0 ns | +0.097 ns worst | full-7 (slack PASS) |
 | Static IR drop per rail at the peak workload, fed only from the twelve core supply pads | specification: 2 % per rail at 1.25 x the workload's power; locked: 1.6 % at the workload's power | typical corner (the sign-off power corner), 42.53 mW at 1.20 V: VDD 0.104 % (1.24 mV), VSS 0.085 % (1.02 mV); at 1.25 x the power VDD 0.130 %, VSS 0.106 % | full-7 (ir PASS), own check `make ir-report` |
 | Static IR drop at the fast corner (1.32 V, -40 C), the largest current | as above | 53.78 mW at 1.32 V: VDD 0.105 %, VSS 0.086 %; at 1.25 x VDD 0.131 % | fast-2 (ir PASS), `make power-fast` |
+| Static IR drop at the slow corner (1.08 V, 125 C) | as above | 35.22 mW at 1.08 V: VDD 0.107 %, VSS 0.088 %; at 1.25 x VDD 0.133 % | slow-1 (ir PASS), `make power-slow` |
+| Pads' own core-side power, which the IR solve leaves out | drop with it within 2 % at 1.25 x | at most 0.127 mW (0.106 mA); VDD at 1.25 x stays 0.130 % | own check `make ir-report` on full-7 |
+| Leakage at 125 C, and the largest core current | leakage within the room of the IR target's 1.25 x and of the EM margin | 0.049 mW at 1.08 V (cells 0.035, SRAMs 0.013); 0.055 mA at 1.32 V, so 39.92 mA at most against 39.86 mA at the fast corner; room 9.97 mA (IR) and 24.7 mA (EM) | slow-1 and fast-2, own check `make leakage-125c` |
 | Static IR drop at memory BIST pass 0 (R16) | as above | 18.96 mW: VDD 0.058 %, VSS 0.057 % | bist-4 (ir PASS), `make supply-em-bist` |
 | Supply EM, 35 % of the LEF DC limit, every layer, via, pad connection and SRAM via array | ratio < 1 | 754,975 pass, 0 fail; worst 0.53 (a Metal1 rail at the east core edge beside VDD pad 33), pad connections 0.36, SRAM TopVia1 arrays 0.15 | own check `make supply-em` on full-7's currents |
-| Supply EM at the fast corner and at memory BIST pass 0 | ratio < 1 | 754,975 pass in each; worst 0.62 at the fast corner (the same rail, judged at the 125 C limits), 0.30 at BIST pass 0 | fast-2 and bist-4 |
+| Supply EM at the fast and slow corners and at memory BIST pass 0 | ratio < 1 | 754,975 pass in each; worst 0.62 at the fast corner (the same rail, judged at the 125 C limits), 0.50 at the slow corner, 0.30 at BIST pass 0 | fast-2, slow-1 and bist-4 |
 | Clock trunks from pad to the level above the leaves | >= 2 x minimum width | 6,869 judged segments, none narrow (clk 5,944, tdm_bclk 673, spi_sclk 252); 3,454 pin stubs left out, the longest 4.29 um | own check, clock trunk width report |
 | Scan chains balanced | within 5 % | 718 to 719 flops, 0.14 % | own check, scan report |
 | Scan shift and capture on the ECO netlist | every chain | 6 chains, 4,704 bits compared, capture cycle passes | own check `make scan-sim` |
 | No control output unknown after reset | 19 output pads known | RTL, synthesized and ECO netlists pass | own check `make reset-xcheck` |
+| test_mode changed while rst_n is low | every flop stays in reset, no SRAM access | 4,311 flops compared after each of 28 changes, with both sets of cell models, on the ECO netlist; the same changes with rst_n high fail | own check `make test-mode-reset` |
+| Single-cycle races of the interface document | the document's outcome | 4 of 4 at the deciding module's ports in both simulators; 6 of 6 mutants fail their race | own checks `make race-tests`, `race-mutants` (CI) |
 | Cells (planned 31,000) | about 31,000 | 30,496 at synthesis, NUM_DREGS = 24; 27,458 without buffers and ties | synthesis log; full-7 (size PASS) |
 | 256-tap FIR output | <= 136 cycles | 134 | full-7 (goals PASS) |
 | Accumulator issue to readable | <= 5 cycles | 3 | full-7 (goals PASS) |
@@ -94,23 +99,26 @@ Open, the one pending row:
 
 Also listed:
 
-- A transmit fetch window that finds the FIFO empty raises TX_UNDERRUN on each of its eight
-  actions and stays on its lane, where the interface document asks for one underrun and the
-  next lane. No output or flag differs for what the transmit rule promises, and the RTL is
-  frozen, so it stands as a finding in the verification document.
+- The transmit rule of the interface document is now the RTL's: an action that finds the FIFO
+  empty waits at its lane while the stale word at the FIFO's read side is late, and a word
+  pushed into an empty FIFO inside its window is sent only on a lane two or three past the
+  waiting one. `test=tx_underrun` checks it in both simulators.
 - The testbench's weak points listed in the verification document: the spi_miso turn-on
   multicycle rests on the SPI host's assertion, the rst_n release is tested at the bench's
-  timing only, four single-cycle races cannot be driven from the pads, and tests other than
-  test=tdm were not searched for the queue construct that Verilator 5.046 miscompiled there.
+  timing only, the race benches stand in for the SPI slave and the core's read multiplexer,
+  and the test-mode simulation has zero delay and keeps spi_cs_n high (a fall of spi_cs_n in
+  reset gives a zero-width clear pulse on 155 SPI frame flops, which changes no Q).
 
 RTL freeze is declared at the sources of commit e287f29 (`NUM_DREGS` = 24), with the core and
 die outline derived in the specification (core 1,622.88 x 1,621.62 um at 53 %, die 2,384 um
 square). From here on an RTL change needs a reason from a report, a review finding or a failing
 test. The design is flat (one level), so flat timing across a hierarchy does not apply.
 
-Not run: AC (RMS and peak) current limits of the grid, the pads' own current in the IR check,
-which leaves it out, and leakage at 125 C (power is computed at the typical corner, and at the
-fast corner for current).
+Not run: AC (RMS and peak) current limits of the grid, because the technology LEF gives only DC
+limits (`DCCURRENTDENSITY AVERAGE`), and leakage of fast silicon at 125 C, for which the kit has
+no view. The largest current at 125 C is an estimate (the fast corner's current plus the slow
+corner's leakage scaled to 1.32 V), and the pads' own core-side current enters the IR check as
+an upper bound only.
 
 ## Hand-off
 
@@ -122,7 +130,8 @@ the integration notes list them with their checks:
 - `algieba_slow.lib`, `algieba_typical.lib`, `algieba_fast.lib`: timing models of the func mode, one per corner
 - `algieba.v` and `algieba_pg.v`: the final netlist without and with supply pins
 - `algieba_slow.spef`, `algieba_typical.spef`, `algieba_fast.spef`: parasitics per corner
-- `func.sdc`, `shift.sdc`, `mbist.sdc`: the constraints of each mode as the sign-off run read them
+- `func.sdc`, `shift.sdc`, `mbist.sdc`: the constraints of each mode as the sign-off run read them,
+  with a first line `set_units -time ns -capacitance fF -resistance kOhm` that gives their units
 
 The pad list ([doc/pad_list.rst](doc/pad_list.rst)) is generated from the layout by
 `make pad-list`, and the package and board owners' notes are in
@@ -135,7 +144,8 @@ The test command, which CI runs from a fresh clone through `.ci/run`:
     make ci
 
 It runs the sign-off command's function checks on the sources (lock, design, bench, coverage
-and mutants), the flow through detailed placement, equivalence of the placed netlist with the
+and mutants), the race benches with their mutants in both simulators, the flow through
+detailed placement, equivalence of the placed netlist with the
 RTL, the four-state reset and scan simulations, the scan balance report, the early sign-off run
 on the placed layout, and the floorplan check. Its last line counts the steps that passed and
 failed.
@@ -143,10 +153,11 @@ failed.
 Other targets: `make place` (synthesis to placed timing), `make eco` (clock tree, routing,
 final database, ECO and GDS), `make signoff` (everything from synthesis to GDS, the whole
 sign-off on the ECO layout, then the own checks on it: equivalence, reset and scan
-simulations, scan balance, the memory BIST fault case, floorplan, clock trunk width, supply
-EM, the IR report, and the hand-off views with their checks), `make supply-em-bist` (power, IR
-and supply EM at memory BIST activity), `make power-fast` (the same at the fast corner),
-`make views` and `make pad-list`. Build results go to `build/`. The tools that run each step,
+simulations, scan balance, the memory BIST fault case, the test-mode change in reset,
+floorplan, clock trunk width, supply EM, the IR report, and the hand-off views with their
+checks), `make supply-em-bist` (power, IR and supply EM at memory BIST activity), `make
+power-fast` and `make power-slow` (the same at the fast and slow corners), `make leakage-125c`
+(the largest current at 125 C, after both), `make views` and `make pad-list`. Build results go to `build/`. The tools that run each step,
 with their versions, are listed in [tools/README.rst](tools/README.rst).
 
 Needed on the machine: the `signoff` command (the project's sign-off), the synthesis,
