@@ -34,6 +34,10 @@ run  commit   stage reached          WNS ns     TNS ns     hold ns    overflow  
 21   7f84364  power and IR, bist-4   n/a        n/a        n/a        n/a        n/a       n/a        21-release-1.0
 22   7f84364  power and IR, fast-2   n/a        n/a        n/a        n/a        n/a       n/a        21-release-1.0
 23   bb3b56e  power and IR, slow-1   n/a        n/a        n/a        n/a        n/a       n/a        22-leakage-125c
+24   83ffcee  whole sign-off full-8  +0.543     0.000      +0.097     0          0         615,503    23-release-1.0.1
+25   83ffcee  power and IR, slow-2   n/a        n/a        n/a        n/a        n/a       n/a        23-release-1.0.1
+26   83ffcee  power and IR, fast-3   n/a        n/a        n/a        n/a        n/a       n/a        23-release-1.0.1
+27   83ffcee  power and IR, bist-5   n/a        n/a        n/a        n/a        n/a       n/a        23-release-1.0.1
 ==== ======== ====================== ========== ========== ========== ========== ========= ========== ======================================
 
 The placed hold figures are before the clock tree and mean little. Run 5's
@@ -82,3 +86,8 @@ passed against ``runs/signoff.csv``.
 Run 23 is the power and IR check at the slow corner (1.08 V, 125 C) on the layout of run 20,
 with supply EM on its currents, for the leakage at 125 C. The configuration came with commit
 bb3b56e, and the layout is that of release 1.0.
+
+Run 24 is the release run of release 1.0.1, ``make signoff`` in a fresh clone of the release
+commit with an empty build folder, and runs 25 to 27 its slow-corner, fast-corner and BIST
+cases. The ECO DEF is byte for byte that of run 20, and every figure equals those of runs 20 to
+23.

@@ -8,17 +8,34 @@ four-lane TDM8 audio in and out, an SPI slave for boot and control, and twelve G
 
 ![Layout of the routed chip](doc/images/layout.png)
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit 7f84364. Its release run `full-7` (run 20 of
+Release 1.0.1 is commit 83ffcee. Its release run `full-8` (run 24 of
 [runs/runs.rst](runs/runs.rst)), `make signoff` in a fresh clone of that commit with an empty
 build folder, ends:
 
     SIGNOFF OPEN algieba (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
 
-**Release 1.0 is not signed off.** The one open row is the pad capacitance of the gpio and
-spi_miso pads (see Status). Every own check of `make signoff` passed on the same layout, and the
-hand-off views were built and checked:
+**Release 1.0.1 is not signed off.** The one open row is the pad capacitance of the gpio and
+spi_miso pads (see Status). The run rebuilt the layout from synthesis, and its ECO DEF is byte
+for byte that of release 1.0's run `full-7`, so the layout is unchanged. Every own check of
+`make signoff` passed on it, and the hand-off views were built and checked.
+
+Changed since release 1.0 (commit 7f84364), with the RTL, the constraints and the layout
+unchanged:
+
+- documents: the transmit rule of the interface document is now the RTL's, test_mode may change
+  only while rst_n is low, and the integration notes give power and current at 125 C, the pads'
+  own core-side current and why AC current limits are not checked
+- tests: `test=tx_underrun` and the testbench's transmit model, unit benches for the four
+  single-cycle races with six mutants, a test-mode change on the final netlist, and queue
+  scripts with entry count checks in `test=tdm`, `test=workload` and the scan simulation
+- sign-off configurations: the slow corner at 125 C (`signoff/algieba_slow.toml`), the leakage
+  estimate for the largest current, and the IR report's bound on the pads' own power
+- views: each SDC view states its units in a first `set_units` line, and the views check reads
+  the board's 10 pF back at every output
+
+The views, written into `build/algieba/views/` by `make views` and `make signoff`:
 
 - GDS with seal ring and fill (`algieba.gds`), the stream that the run's DRC and LVS judged clean
 - LEF abstract (`algieba.lef`): die outline, a pin at each of the 56 bond pads, obstructions
@@ -27,54 +44,57 @@ hand-off views were built and checked:
 - final netlist without and with supply pins (`algieba.v`, `algieba_pg.v`), the first proved
   equal to the RTL
 - parasitics of each corner (`algieba_slow.spef`, `algieba_typical.spef`, `algieba_fast.spef`)
-- constraints of each mode as the sign-off run read them (`func.sdc`, `shift.sdc`, `mbist.sdc`)
+- constraints of each mode as the sign-off run read them, with their units (`func.sdc`,
+  `shift.sdc`, `mbist.sdc`)
 
-They are build results, written into `build/algieba/views/` by `make views` and `make signoff`.
 The integration notes ([doc/integration.rst](doc/integration.rst)) and the pad list
-([doc/pad_list.rst](doc/pad_list.rst)) go with them, and records 17 to 20 hold the IR, supply EM,
-clock trunk and memory BIST reports. Commits after the release change documents only.
+([doc/pad_list.rst](doc/pad_list.rst)) go with them, and records 17 to 23 hold the IR, supply
+EM, clock trunk, memory BIST, 125 C and release reports. Release 1.0 was commit 7f84364, with its release
+run `full-7` (run 20). The repository holds no release tags, so releases are named by their
+commits.
 
 ## Targets and results
 
-Figures are from the whole sign-off run `full-7` (run 20 of [runs/runs.rst](runs/runs.rst)),
-made by `make signoff` in a fresh clone of commit 7f84364 with an empty build folder,
+Figures are from the whole sign-off run `full-8` (run 24 of [runs/runs.rst](runs/runs.rst)),
+made by `make signoff` in a fresh clone of commit 83ffcee with an empty build folder,
 from synthesis to GDS, and from the project's own checks that `make signoff` ran on the same ECO
-layout, unless the run column says otherwise. `bist-4` is the power and IR run at memory BIST
-activity and `fast-2` the one at the fast corner, both in the same clone on that layout (runs
-21 and 22). The same layout gave the same figures in `full-6`, which recorded them.
+layout, unless the run column says otherwise. `slow-2`, `fast-3` and `bist-5` are the power and
+IR runs at the slow corner, at the fast corner and at memory BIST activity, all in the same
+clone on that layout (runs 25 to 27), and `make leakage-125c` ran there after them. The same
+layout gave the same figures in `full-6`, which recorded them, and in `full-7`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), func / mbist / shift | >= 0 ns | +0.543 ns worst (func and mbist), +0.808 ns in shift | full-7 (slack PASS, 63 of 63 items) |
-| Hold, slow and fast corners, all modes | >= 0 ns | +0.097 ns worst | full-7 (slack PASS) |
-| Static IR drop per rail at the peak workload, fed only from the twelve core supply pads | specification: 2 % per rail at 1.25 x the workload's power; locked: 1.6 % at the workload's power | typical corner (the sign-off power corner), 42.53 mW at 1.20 V: VDD 0.104 % (1.24 mV), VSS 0.085 % (1.02 mV); at 1.25 x the power VDD 0.130 %, VSS 0.106 % | full-7 (ir PASS), own check `make ir-report` |
-| Static IR drop at the fast corner (1.32 V, -40 C), the largest current | as above | 53.78 mW at 1.32 V: VDD 0.105 %, VSS 0.086 %; at 1.25 x VDD 0.131 % | fast-2 (ir PASS), `make power-fast` |
-| Static IR drop at the slow corner (1.08 V, 125 C) | as above | 35.22 mW at 1.08 V: VDD 0.107 %, VSS 0.088 %; at 1.25 x VDD 0.133 % | slow-1 (ir PASS), `make power-slow` |
-| Pads' own core-side power, which the IR solve leaves out | drop with it within 2 % at 1.25 x | at most 0.127 mW (0.106 mA); VDD at 1.25 x stays 0.130 % | own check `make ir-report` on full-7 |
-| Leakage at 125 C, and the largest core current | leakage within the room of the IR target's 1.25 x and of the EM margin | 0.049 mW at 1.08 V (cells 0.035, SRAMs 0.013); 0.055 mA at 1.32 V, so 39.92 mA at most against 39.86 mA at the fast corner; room 9.97 mA (IR) and 24.7 mA (EM) | slow-1 and fast-2, own check `make leakage-125c` |
-| Static IR drop at memory BIST pass 0 (R16) | as above | 18.96 mW: VDD 0.058 %, VSS 0.057 % | bist-4 (ir PASS), `make supply-em-bist` |
-| Supply EM, 35 % of the LEF DC limit, every layer, via, pad connection and SRAM via array | ratio < 1 | 754,975 pass, 0 fail; worst 0.53 (a Metal1 rail at the east core edge beside VDD pad 33), pad connections 0.36, SRAM TopVia1 arrays 0.15 | own check `make supply-em` on full-7's currents |
-| Supply EM at the fast and slow corners and at memory BIST pass 0 | ratio < 1 | 754,975 pass in each; worst 0.62 at the fast corner (the same rail, judged at the 125 C limits), 0.50 at the slow corner, 0.30 at BIST pass 0 | fast-2, slow-1 and bist-4 |
+| Setup, slow corner (1.08 V, 125 C), func / mbist / shift | >= 0 ns | +0.543 ns worst (func and mbist), +0.808 ns in shift | full-8 (slack PASS, 63 of 63 items) |
+| Hold, slow and fast corners, all modes | >= 0 ns | +0.097 ns worst | full-8 (slack PASS) |
+| Static IR drop per rail at the peak workload, fed only from the twelve core supply pads | specification: 2 % per rail at 1.25 x the workload's power; locked: 1.6 % at the workload's power | typical corner (the sign-off power corner), 42.53 mW at 1.20 V: VDD 0.104 % (1.24 mV), VSS 0.085 % (1.02 mV); at 1.25 x the power VDD 0.130 %, VSS 0.106 % | full-8 (ir PASS), own check `make ir-report` |
+| Static IR drop at the fast corner (1.32 V, -40 C), the largest current | as above | 53.78 mW at 1.32 V: VDD 0.105 %, VSS 0.086 %; at 1.25 x VDD 0.131 % | fast-3 (ir PASS), `make power-fast` |
+| Static IR drop at the slow corner (1.08 V, 125 C) | as above | 35.22 mW at 1.08 V: VDD 0.107 %, VSS 0.088 %; at 1.25 x VDD 0.133 % | slow-2 (ir PASS), `make power-slow` |
+| Pads' own core-side power, which the IR solve leaves out | drop with it within 2 % at 1.25 x | at most 0.127 mW (0.106 mA); VDD at 1.25 x stays 0.130 % | own check `make ir-report` on full-8 |
+| Leakage at 125 C, and the largest core current | leakage within the room of the IR target's 1.25 x and of the EM margin | 0.049 mW at 1.08 V (cells 0.035, SRAMs 0.013); 0.055 mA at 1.32 V, so 39.92 mA at most against 39.86 mA at the fast corner; room 9.97 mA (IR) and 24.7 mA (EM) | slow-2 and fast-3, own check `make leakage-125c` |
+| Static IR drop at memory BIST pass 0 (R16) | as above | 18.96 mW: VDD 0.058 %, VSS 0.057 % | bist-5 (ir PASS), `make supply-em-bist` |
+| Supply EM, 35 % of the LEF DC limit, every layer, via, pad connection and SRAM via array | ratio < 1 | 754,975 pass, 0 fail; worst 0.53 (a Metal1 rail at the east core edge beside VDD pad 33), pad connections 0.36, SRAM TopVia1 arrays 0.15 | own check `make supply-em` on full-8's currents |
+| Supply EM at the fast and slow corners and at memory BIST pass 0 | ratio < 1 | 754,975 pass in each; worst 0.62 at the fast corner (the same rail, judged at the 125 C limits), 0.50 at the slow corner, 0.30 at BIST pass 0 | fast-3, slow-2 and bist-5 |
 | Clock trunks from pad to the level above the leaves | >= 2 x minimum width | 6,869 judged segments, none narrow (clk 5,944, tdm_bclk 673, spi_sclk 252); 3,454 pin stubs left out, the longest 4.29 um | own check, clock trunk width report |
 | Scan chains balanced | within 5 % | 718 to 719 flops, 0.14 % | own check, scan report |
 | Scan shift and capture on the ECO netlist | every chain | 6 chains, 4,704 bits compared, capture cycle passes | own check `make scan-sim` |
 | No control output unknown after reset | 19 output pads known | RTL, synthesized and ECO netlists pass | own check `make reset-xcheck` |
 | test_mode changed while rst_n is low | every flop stays in reset, no SRAM access | 4,311 flops compared after each of 28 changes, with both sets of cell models, on the ECO netlist; the same changes with rst_n high fail | own check `make test-mode-reset` |
 | Single-cycle races of the interface document | the document's outcome | 4 of 4 at the deciding module's ports in both simulators; 6 of 6 mutants fail their race | own checks `make race-tests`, `race-mutants` (CI) |
-| Cells (planned 31,000) | about 31,000 | 30,496 at synthesis, NUM_DREGS = 24; 27,458 without buffers and ties | synthesis log; full-7 (size PASS) |
-| 256-tap FIR output | <= 136 cycles | 134 | full-7 (goals PASS) |
-| Accumulator issue to readable | <= 5 cycles | 3 | full-7 (goals PASS) |
-| Line and branch coverage of the RTL | >= 90 % | 99.7 % lines, 99.6 % branches | full-7 (coverage PASS) |
-| Memory BIST on the final netlist, all ten SRAMs | passes, and fails on a stuck bit | passes from three random starts and all ones; with bit 17 of Y bank 2 held at 0 it reads BIST_PASS 2ff | full-7 (gatesim PASS); own check `make bist-fault` |
+| Cells (planned 31,000) | about 31,000 | 30,496 at synthesis, NUM_DREGS = 24; 27,458 without buffers and ties | synthesis log; full-8 (size PASS) |
+| 256-tap FIR output | <= 136 cycles | 134 | full-8 (goals PASS) |
+| Accumulator issue to readable | <= 5 cycles | 3 | full-8 (goals PASS) |
+| Line and branch coverage of the RTL | >= 90 % | 99.7 % lines, 99.6 % branches | full-8 (coverage PASS) |
+| Memory BIST on the final netlist, all ten SRAMs | passes, and fails on a stuck bit | passes from three random starts and all ones; with bit 17 of Y bank 2 held at 0 it reads BIST_PASS 2ff | full-8 (gatesim PASS); own check `make bist-fault` |
 | Core at start | square, 53 % | 1,622.88 x 1,621.62 um, 53.01 % at the floorplan, 54.3 % placed | own floorplan check |
-| Die area | <= 5,693,000 um2 | 2,384 x 2,384 um, 5,683,456 um2 | full-7 (goals PASS) |
-| DRC with seal ring and fill | clean | 0 markers (863 rules and density) | full-7 (drc PASS) |
-| LVS | clean | clean, 27 of 27 items | full-7 (lvs PASS) |
-| Pad capacitance, every pad pin | within Liberty's range | 13 pins at 10.29 pF against tables ending at 10 pF (gpio, spi_miso) | full-7 (electrical OPEN, pending) |
+| Die area | <= 5,693,000 um2 | 2,384 x 2,384 um, 5,683,456 um2 | full-8 (goals PASS) |
+| DRC with seal ring and fill | clean | 0 markers (863 rules and density) | full-8 (drc PASS) |
+| LVS | clean | clean, 27 of 27 items | full-8 (lvs PASS) |
+| Pad capacitance, every pad pin | within Liberty's range | 13 pins at 10.29 pF against tables ending at 10 pF (gpio, spi_miso) | full-8 (electrical OPEN, pending) |
 
 ## Status
 
-The chip is **not signed off**: `full-7` ends SIGNOFF OPEN with 29 checks passing, the record
+The chip is **not signed off**: `full-8` ends SIGNOFF OPEN with 29 checks passing, the record
 among them (22 figures within 2 % of `runs/signoff.csv`, which `full-6` wrote), and one open, the
 pad capacitance below, which stands in `signoff/pending` with its figure. `make signoff`
 therefore exits with an error, since only SIGNOFF PASS is a sign-off.
@@ -102,11 +122,13 @@ Also listed:
 - The transmit rule of the interface document is now the RTL's: an action that finds the FIFO
   empty waits at its lane while the stale word at the FIFO's read side is late, and a word
   pushed into an empty FIFO inside its window is sent only on a lane two or three past the
-  waiting one. `test=tx_underrun` checks it in both simulators.
+  waiting one. `test=tx_underrun` checks it in both simulators. The pointer crossing can take
+  one bit clock edge more in silicon than in simulation, which the tests do not cover.
 - The testbench's weak points listed in the verification document: the spi_miso turn-on
   multicycle rests on the SPI host's assertion, the rst_n release is tested at the bench's
   timing only, the race benches stand in for the SPI slave and the core's read multiplexer,
-  and the test-mode simulation has zero delay and keeps spi_cs_n high (a fall of spi_cs_n in
+  the interface document gives no outcome for a core write of MBOX_OUT one cycle before the
+  host's take (the RTL keeps MBOX_OUT_FULL set), and the test-mode simulation has zero delay and keeps spi_cs_n high (a fall of spi_cs_n in
   reset gives a zero-width clear pulse on 155 SPI frame flops, which changes no Q).
 
 RTL freeze is declared at the sources of commit e287f29 (`NUM_DREGS` = 24), with the core and
