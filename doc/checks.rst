@@ -352,7 +352,7 @@ The solve leaves out the pads' own power on the core supply. The report adds it 
 bound, from the pad cells' power in the run's ``power/instances.tsv``: their internal power and
 leakage on both supplies, and the switching of every pad pin but the pad pin of output-only pads,
 whose driver and board load are on IOVDD. The drop at 1.25 times the solve's power plus that
-bound must stay within 2%. In ``full-7`` the bound is 0.127 mW (0.106 mA) against the solve's
+bound must stay within 2%. In ``full-8`` the bound is 0.127 mW (0.106 mA) against the solve's
 41.6 mW, and the board loads' 0.838 mW is on IOVDD.
 
 VSS is measured against the VDD supply, since the ground solve reports 0 V. The check fails on

@@ -7,10 +7,11 @@ and VSS) and the pad ring from its own I/O supply (IOVDD and IOVSS). This page g
 and board owners what they need to bond, supply, clock and test the part. Register and protocol
 details are in the Interface document.
 
-Figures below name the run that measured them, from the run table (Runs). ``full-6`` and
-``full-7`` are whole sign-off runs of the routed layout of run 16, the second the release run of
-release 1.0. ``fast-2``, ``slow-1`` and ``bist-4`` are the power and IR runs on that layout at
-the fast corner, at the slow corner and at memory BIST activity.
+Figures below name the run that measured them, from the run table (Runs). ``full-8`` is the
+release run of release 1.0.1, a whole sign-off run that rebuilt the routed layout of release 1.0
+byte for byte, and ``slow-2``, ``fast-3`` and ``bist-5`` are the power and IR runs on that
+layout at the slow corner, at the fast corner and at memory BIST activity. ``full-6``, the
+earlier whole run of the same layout, gave the same figures.
 
 Pads
 ----
@@ -76,13 +77,13 @@ the cells and the SRAMs' supply pins.
 ==================  ========  ========  ==========  ============  ======================  =====================
 Activity, corner    Run       Power     Leakage     VDD current   IR drop per rail        Supply EM, worst ratio
 ==================  ========  ========  ==========  ============  ======================  =====================
-Peak workload,      full-7    42.53 mW  0.010 mW    34.6 mA       VDD 0.104%, VSS 0.085%  0.53 (Metal1 rail),
+Peak workload,      full-8    42.53 mW  0.010 mW    34.6 mA       VDD 0.104%, VSS 0.085%  0.53 (Metal1 rail),
 typical                                             at 1.20 V                             pad connections 0.36
-Peak workload,      fast-2    53.78 mW  0.023 mW    39.9 mA       VDD 0.105%, VSS 0.086%  0.62 (Metal1 rail),
+Peak workload,      fast-3    53.78 mW  0.023 mW    39.9 mA       VDD 0.105%, VSS 0.086%  0.62 (Metal1 rail),
 fast                                                at 1.32 V                             pad connections 0.42
-Peak workload,      slow-1    35.22 mW  0.049 mW    31.9 mA       VDD 0.107%, VSS 0.088%  0.50 (Metal1 rail),
+Peak workload,      slow-2    35.22 mW  0.049 mW    31.9 mA       VDD 0.107%, VSS 0.088%  0.50 (Metal1 rail),
 slow, 125 C                                         at 1.08 V                             pad connections 0.34
-Memory BIST         bist-4    18.96 mW  0.010 mW    15.8 mA       VDD 0.058%, VSS 0.057%  0.30 (Metal1 rail)
+Memory BIST         bist-5    18.96 mW  0.010 mW    15.8 mA       VDD 0.058%, VSS 0.057%  0.30 (Metal1 rail)
 pass 0, typical                                     at 1.20 V
 ==================  ========  ========  ==========  ============  ======================  =====================
 
@@ -110,10 +111,10 @@ used up the 1.25 times of the IR target, and to 24.7 mA, 448 times, before the w
 ratio of the fast run reached 1. The IR limit itself would be reached only at about 570 mA. The
 EM figure assumes that leakage spreads over the grid like the workload's current.
 
-The supply EM check of ``full-7`` splits the current among the pads. Each VDD pad carries 5.12
+The supply EM check of ``full-8`` splits the current among the pads. Each VDD pad carries 5.12
 to 6.78 mA and each VSS pad 4.22 to 6.29 mA, 34.6 mA on each rail. The IR and EM solves leave out
 the pads' own power on the core supply. The IR report bounds it from the pad cells' Liberty in
-the power run: at most 0.127 mW (0.106 mA) at the peak workload in ``full-7``, from the internal
+the power run: at most 0.127 mW (0.106 mA) at the peak workload in ``full-8``, from the internal
 power and leakage of the pads on both supplies and the switching of the input pads' core-side
 nets, which leaves the 1.25 times drop at 0.130% (VDD). The rest of the pads' power, 0.838 mW,
 is the board loads' switching on IOVDD.
@@ -193,10 +194,10 @@ core_run, rst_n                         and every path from or to these pads is 
 
 Every output drives a 10 pF board load. Inputs are timed with the board's edge at the pad at 1.1
 to 2.0 ns (10 to 90%), which is what a 3.3 V driver of 50 to 90 ohms gives into 10 pF. A slower
-board edge is outside what was timed. ``full-6`` met every port budget with this edge.
+board edge is outside what was timed. ``full-8`` met every port budget with this edge.
 
 Note that the gpio pads (sg13g2_IOPadInOut16mA) and ``spi_miso`` (sg13g2_IOPadTriOut16mA) see the
-board's 10 pF plus their own pad capacitance and wiring, 10.29 pF in ``full-6``, while the
+board's 10 pF plus their own pad capacitance and wiring, 10.29 pF in ``full-8``, while the
 Liberty delay tables of these cells end at 10 pF. Timing at these 13 pads therefore rests on
 delays extrapolated about 3% past the kit's characterized load. The sign-off capacitance check
 reports them as over their limit, and that check stays open. Board loads above 10 pF at these
@@ -233,10 +234,10 @@ Chain  Scan in       Scan out      Flops
 =====  ============  ============  ======
 
 The lengths are from the scan report on the ECO layout of run 16 (4,311 flops, 0.14% apart),
-which ``make signoff`` ran with ``full-6``. Shift runs at 25 MHz on clk, so a full load takes 719 clocks, 28.76 us.
+which ``make signoff`` ran with ``full-8``. Shift runs at 25 MHz on clk, so a full load takes 719 clocks, 28.76 us.
 The tester drives every input and strobes every output against the rising edge of clk with a
 budget of 16 ns (0.4 of the 40 ns shift period) each way. The scan shift simulation passed all
-six chains on the ECO netlist with ``full-6``.
+six chains on the ECO netlist with ``full-8``.
 
 **Memory BIST.** BIST runs March C- on all ten SRAMs at the clk frequency, with ``test_mode`` low.
 It is started and read over SPI, and takes about 15,400 clk cycles (130 us at 118 MHz). The
@@ -256,7 +257,7 @@ described in the Interface document (Host registers and Memory BIST).
 6. Clear IRQ_STATUS.BIST_DONE by writing 1 to bit 2. Frame: ``01 03 00 00 00 04``.
 
 Bytes are sent most significant bit first, and register data most significant byte first. Memory
-BIST passed on the final netlist of ``full-6`` from three random start states and from all ones.
+BIST passed on the final netlist of ``full-8`` from three random start states and from all ones.
 The same netlist with bit 17 of Y bank 2 held at 0 read BIST_PASS 0x2FF, which marks Y2
 alone as failed (``make bist-fault``).
 
@@ -316,8 +317,8 @@ characterized at every corner used. Some figures still rest on the SRAMs' models
 estimates:
 
 * SRAM power comes from the internal energy per access in the kit's Liberty files, not from a
-  simulation of the array. It is 25.73 of the 42.53 mW in ``full-7``, 33.65 of the 53.78 mW in
-  ``fast-2``, 21.30 of the 35.22 mW in ``slow-1`` and 12.32 of the 18.96 mW in ``bist-4``, so
+  simulation of the array. It is 25.73 of the 42.53 mW in ``full-8``, 33.65 of the 53.78 mW in
+  ``fast-3``, 21.30 of the 35.22 mW in ``slow-2`` and 12.32 of the 18.96 mW in ``bist-5``, so
   these totals and the currents above are estimates.
 * The SRAMs are abstracts (LEF) in the supply grid. The IR and EM checks end at their supply
   pins, and the drop and current density inside the arrays are not included.
