@@ -19,6 +19,7 @@ include views.mk
 
 synth: $(BUILD)/synth/algieba.v
 floorplan: $(BUILD)/floorplan.odb
+spares: $(BUILD)/spares.odb
 place: $(BUILD)/reports/timing.done
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/detail_route.odb
@@ -57,7 +58,11 @@ $(BUILD)/scan_stitch.hash: $(BUILD)/global_place.odb flow/kit.tcl flow/scan_stit
 $(BUILD)/scan_stitch.odb: $(BUILD)/scan_stitch.hash
 	$(call layout,flow/scan_stitch.tcl,$(BUILD)/scan_stitch.log)
 
-$(BUILD)/detail_place.hash: $(BUILD)/scan_stitch.odb flow/kit.tcl flow/regions.tcl flow/detail_place.tcl $(CONSTRAINTS)
+$(BUILD)/spares.hash: $(BUILD)/scan_stitch.odb flow/kit.tcl flow/regions.tcl flow/spares.tcl
+$(BUILD)/spares.odb: $(BUILD)/spares.hash
+	$(call layout,flow/spares.tcl,$(BUILD)/spares.log)
+
+$(BUILD)/detail_place.hash: $(BUILD)/spares.odb flow/kit.tcl flow/regions.tcl flow/detail_place.tcl $(CONSTRAINTS)
 $(BUILD)/detail_place.odb: $(BUILD)/detail_place.hash
 	$(call layout,flow/detail_place.tcl,$(BUILD)/detail_place.log)
 
@@ -142,4 +147,4 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/views $(BUILD)/reports $(BUILD)/final $(BUILD)/eco $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.guide $(BUILD)/*.log $(BUILD)/*.hash
 
 FORCE:
-.PHONY: all synth floorplan place cts route final gds eco check-floorplan check-clock-trunks clean FORCE
+.PHONY: all synth floorplan spares place cts route final gds eco check-floorplan check-clock-trunks clean FORCE

@@ -50,6 +50,13 @@ if {![llength $reset_nets]} { error "no reset synchronizer found" }
 puts "Reset trees: [llength $reset_nets] nets"
 clock_tree_synthesis -clk_nets $reset_nets -sink_clustering_size 8 -apply_ndr none
 
+# Spare flops, left free for the tree builder, may not be touched from here on either
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} { $inst setDoNotTouch 1; incr spare_flops }
+}
+puts "Spares: $spare_flops spare flops marked dont_touch after the trees"
+
 # Trunk rule
 
 # Every clock net that drives no register or macro clock pin is trunk, from the pad down to the

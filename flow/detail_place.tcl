@@ -2,7 +2,7 @@
 
 source flow/kit.tcl
 source flow/regions.tcl
-read_db $build/scan_stitch.odb
+read_db $build/spares.odb
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-TopMetal1

@@ -16,7 +16,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/re
 
 # Repairs
 
-# Fill cells come out so that new cells can take their sites. Masters are noted before the repairs
+# Fill and decap cells come out so that new cells can take their sites. Masters are noted before the repairs
 # so that only new and resized cells move in the legalization that follows.
 remove_fillers
 set masters [dict create]
@@ -48,6 +48,10 @@ puts "ECO: $added cells added, $resized resized"
 adopt_region_cells
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Decap cells and fill take the free sites again before the router runs, as in the first route
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
 check_placement -verbose
 
 # Reroute
@@ -60,7 +64,7 @@ set violations [drt::detailed_route_num_drvs]
 puts "Routing violations after the ECO: $violations"
 check_antennas -report_file $build/reports/eco_antenna.rpt
 
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 report_design_area

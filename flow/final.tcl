@@ -3,8 +3,8 @@
 source flow/corners.tcl
 read_db $build/detail_route.odb
 
-# Plain fill only: the decap cells break the Metal1 spacing rule M1.b beside some cells.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap and fill cells were placed before detailed routing; plain fill closes any gap left since.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
