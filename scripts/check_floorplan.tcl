@@ -249,13 +249,18 @@ for {set chain 0} {$chain < 6} {incr chain} {
     }
     lappend lengths $length
 }
+# Spare flops are tied off and stay out of the chains
 set flops 0
-foreach inst $cells { if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} { incr flops } }
+set spare_flops 0
+foreach inst $cells {
+    if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} { incr spare_flops } else { incr flops }
+}
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set spread [expr {$longest ? 100.0 * ($longest - $shortest) / $longest : 100.0}]
 verdict scan_chains [expr {![llength $chain_faults] && [dict size $chained] == $flops}] \
-    "[llength $lengths] chains of $lengths, [dict size $chained] of $flops scan flops [join $chain_faults {; }]"
+    "[llength $lengths] chains of $lengths, [dict size $chained] of $flops scan flops, $spare_flops spare flops outside [join $chain_faults {; }]"
 verdict scan_balance [expr {$spread <= 5.0}] [format "%.2f%% between the longest and the shortest" $spread]
 
 # Routing layers: the flow's settings, and the ports at TopMetal1 or below
