@@ -24,9 +24,12 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The routed database may already meet timing, and repair then stops at its margin, so the margin
+# is what the ECO leaves in hand: with 0.1 ns the layout with spares and decap kept 0.18 ns of
+# setup, against 0.54 ns in the previous layout, which had started the ECO below zero.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.5
 repair_timing -hold -hold_margin 0.05
 
 set locked {}
