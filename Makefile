@@ -16,6 +16,8 @@ include races.mk
 include em.mk
 include handoff.mk
 include views.mk
+include spares.mk
+include reports.mk
 
 synth: $(BUILD)/synth/algieba.v
 floorplan: $(BUILD)/floorplan.odb

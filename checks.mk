@@ -64,7 +64,7 @@ scan-sim: $(SCAN_DB) $(SCAN_NETLIST) $(SCAN_DIR)/cells.v tests/scan_sim_tb.sv te
 		tests/scan_sim_tb.sv > $(SCAN_DIR)/files.f
 	@$(call simulate,$(SCAN_DIR)/files.f,scan_sim_tb,1,+order=$(SCAN_DIR)/order.txt) > $(SCAN_DIR)/sim.log 2>&1 \
 		|| { grep -m 10 ERROR $(SCAN_DIR)/sim.log; tail -n 3 $(SCAN_DIR)/sim.log; exit 1; }
-	@grep -E "^(chains|capture|SCAN SIM)" $(SCAN_DIR)/sim.log
+	@grep -E "^(chains|capture|spare flops|SCAN SIM)" $(SCAN_DIR)/sim.log
 	@grep -q "SCAN SIM PASS" $(SCAN_DIR)/sim.log
 
 # Chain lengths and balance, from the floorplan check's scan lines

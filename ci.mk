@@ -15,7 +15,7 @@ signoff-early: $(BUILD)/detail_place.def
 
 # The whole sign-off on the ECO layout, then the project's own checks on it, supply EM on the
 # run's own currents among them. SIGNOFF_ARGS passes options such as --record to the run.
-SIGNOFF_CHECKS := equiv reset-xcheck scan-sim scan-report bist-fault test-mode-reset check-floorplan check-clock-trunks supply-em ir-report views views-check views-check-gds
+SIGNOFF_CHECKS := equiv reset-xcheck scan-sim scan-report bist-fault test-mode-reset test-mode-path check-floorplan check-clock-trunks check-spares supply-em ir-report clock-tree-report worst-paths decap-capacitance spare-picture views views-check views-check-gds
 SIGNOFF_ARGS ?=
 
 signoff: $(BUILD)/eco/algieba.gds
@@ -27,7 +27,7 @@ signoff: $(BUILD)/eco/algieba.gds
 	python3 -c "import json, sys; sys.exit(json.load(open('$(SIGNOFF_OUT)/algieba/report.json'))['verdict'] != 'PASS')"
 
 # Each step prints its verdict; the last line counts them for the CI log
-CI_STEPS := signoff-function race-tests race-mutants race-tests-verilator place equiv reset-xcheck scan-sim scan-report signoff-early check-floorplan
+CI_STEPS := signoff-function race-tests race-mutants race-tests-verilator place equiv reset-xcheck scan-sim scan-report signoff-early check-floorplan check-spares-placed check-spares-bad-input
 
 ci:
 	@passed=0; failed=0; \

@@ -97,6 +97,7 @@ module scan_sim_tb;
     int fired = 0;
     int known = 0;
     int distinct = 0;
+    int spares = 0;
     int errors = 0;
 
     function automatic void record(string path, bit clocked, logic d, logic scd, logic sce, logic q_before, logic q);
@@ -105,6 +106,15 @@ module scan_sim_tb;
         string name = path.substr(prefix.len(), path.len() - suffix.len() - 1);
         logic expected = clocked ? d : q_before;
 
+        // Spare flops have every input tied low, so they sit in reset outside the chains
+        if (name.substr(0, 5) == "spare_") begin
+            if (chain_of.exists(name) || sce !== 1'b0 || q !== 1'b0) begin
+                if (errors < 20) $error("%s: spare flop in a chain or out of reset (SCE %b, Q %b)", name, sce, q);
+                errors++;
+            end
+            spares++;
+            return;
+        end
         if (!chain_of.exists(name)) begin
             if (errors < 20) $error("%s is in no chain", name);
             errors++;
@@ -200,6 +210,7 @@ module scan_sim_tb;
             length[0], length[1], length[2], length[3], length[4], length[5], compared);
         $display("capture: %0d flops clocked, %0d with D unlike SCD, %0d known values of %0d", fired, distinct,
             known, recorded);
+        $display("spare flops: %0d outside the chains, in reset", spares);
         if (errors) $display("SCAN SIM FAIL: %0d faults", errors);
         else $display("SCAN SIM PASS");
         $finish;
