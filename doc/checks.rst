@@ -20,9 +20,10 @@ Target              Checks                                          Runs on     
 
 The table gives the defaults, which ``make ci`` uses. ``make signoff`` runs the same four on
 the ECO layout and its netlist once the sign-off command has finished, together with the
-memory BIST fault case, the test-mode change in reset, the floorplan check, the clock trunk
-width check, ``supply-em`` and the IR report on that run's own currents, and the hand-off views
-with their checks. ``make ci`` also runs the race benches and their mutants.
+memory BIST fault case, the test-mode change in reset, the test_mode path, the floorplan check,
+the clock trunk width check, the spare-cell check, ``supply-em`` and the IR report on that run's
+own currents, the clock tree report, the worst paths, the decap capacitance, the spare picture,
+and the hand-off views with their checks. ``make ci`` also runs the race benches and their mutants.
 
 Netlists of layout databases are written to ``build/algieba/netlists/`` with the bond pads,
 pad corners and pad fillers left out, because they have no logic and no Liberty view. The
@@ -51,6 +52,10 @@ writer takes no inout port that is one bit of a vector. The I/O library is read 
 without its ``pad_cell`` marks. The prover takes a marked pad as a black box, so a held input
 would stop at its pad and the scan flops would see a free ``scan_en``. The SRAMs and the
 bidirectional GPIO pads stay black boxes and are compared at their pins.
+
+The spare cells drive nothing, so the proof has no compare point in them. Their 98 flops are
+stores of the netlist that nothing reads, and the job reports 4,516 stores in the netlist
+against 4,430 in the RTL's reference, with every compare point proved.
 
 Reset simulation
 ----------------
@@ -104,7 +109,10 @@ The run has three parts:
    order of the layout, last flop first.
 
 Every flop must be in exactly one chain, and the number of probes that report must equal the
-number of flops in the order file. With ``test_mode`` high the loaded pattern passes through
+number of flops in the order file. The spare flops (named ``spare_*``) are the exception: each
+must be in no chain and hold 0 with ``SCE`` low at the capture, as their tied inputs keep them in
+reset, and the run counts them. A netlist in which one spare flop has its reset and scan enable
+tied high fails. With ``test_mode`` high the loaded pattern passes through
 the GPIO direction bits and the core and TDM reset bits, so the run also shows that these
 cannot turn a scan pin around or reset the chains during shift. What the capture predicts
 comes from the netlist's own logic, so a wrong function is left to ``equiv``. Flops whose ``D``
@@ -115,8 +123,8 @@ Scan balance
 ------------
 
 ``make scan-report`` runs ``scripts/check_floorplan.tcl`` on ``SCAN_DB`` and passes only if its
-two scan lines pass: six chains that hold every scan flop with none ending on a synchronizer's
-first stage, and the longest and shortest within 5% of the longest. Other lines of that check
+two scan lines pass: six chains that hold every scan flop but the spares, with none ending on a
+synchronizer's first stage, and the longest and shortest within 5% of the longest. Other lines of that check
 do not count here. It prints those two lines, which give the six lengths and the spread.
 
 Memory BIST fault case
@@ -195,8 +203,9 @@ while ``rst_n`` is low. ``make test-mode-reset`` shows on the ECO netlist (``TES
 that such a change leaves every flop in its reset state.
 
 ``scripts/list_flops.py`` first lists every flip-flop with the value that Q takes under its clear
-and set pins, from the standard-cell Liberty: 4,311 flops, each with an asynchronous clear and
-one with a set as well. The 107 clock-gate latches have no reset and are not compared.
+and set pins, from the standard-cell Liberty: 4,409 flops on the ECO netlist, the design's 4,311
+and the 98 spare flops, each with an asynchronous clear and one with a set as well. The spare
+flops' clears are tied low, so they are compared like the others. The 107 clock-gate latches have no reset and are not compared.
 ``tests/test_mode_reset_tb.sv`` holds ``rst_n`` low for 16 clk periods, then changes
 ``test_mode`` 28 times, each followed by a check four clk periods later:
 
@@ -254,6 +263,90 @@ A copy of the ECO DEF in which the ``clock_trunk`` rule gives Metal3 only 0.20 u
 about 2,500 narrow Metal3 segments. Note that the stub zone reaches 3.78 um beyond the whole
 cell outline, so on that bad copy stubs up to 11 um long were left out, while on a correct
 layout the longest stub is about 4 um.
+
+Spare cells
+-----------
+
+``make check-spares`` reads the ECO DEF and the kit's standard-cell LEF with
+``scripts/check_spares.py`` and writes ``build/algieba/reports/spares.rpt``. It finds the spares
+by their names (``spare_NN_*``, NN being the cluster) and judges them by their cells. A cluster is
+complete when it holds at least one scan flop with reset, two-input NAND, NOR, AND, OR and XOR,
+AOI21, OAI21, 2:1 multiplexer, inverter, buffer, tie-low and tie-high cell. It has four lines:
+
+* ``spare_distance``: every standard cell of the design lies within 200 um of the centre of a
+  complete cluster, centre to centre. Fill, decap, pad and SRAM cells do not count.
+* ``spare_transmitter``: complete clusters within 200 um of the TDM transmitter's centroid and of
+  any of its cells, at least one of each.
+* ``spare_ties``: every spare input is on a tie net of its own cluster's tie-low cells, with at
+  most eight loads and no design pin, no spare output is connected, and each spare flop has
+  ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied low.
+* ``spare_positions``: against the DEF of detailed placement, every spare has the same cell,
+  place and orientation and is fixed, and none was added or removed. This shows that the clock
+  tree, routing, fill and ECO stages left the spares alone.
+
+``make check-spares-placed`` runs the first three lines on the placed DEF, and CI runs it.
+``make check-spares-bad-input`` drops the cluster that alone serves the most cells from the
+placed DEF and must see ``spare_distance`` fail. An unparsed DEF or LEF line, an unknown cell or a
+missing file fails the check.
+
+``make spare-picture`` draws the ECO DEF with KLayout's Python module into
+``build/algieba/reports/spares.png``: SRAMs in blue, the design's cells in grey, the spare cells in
+red inside a black ring at each cluster's centre, and the 200 um reach of each cluster as an
+orange circle. ``spares_tdm.png`` is the same round the TDM transmitter, whose cells are blue.
+
+Clock tree report
+-----------------
+
+``make clock-tree-report`` times the ECO database with the flow's extracted parasitics, in one
+session for each mode and corner (``scripts/clock_tree_report.tcl``), since a session with several
+corners mixes a generated clock's latencies. Each session follows every clock from its port
+through buffers, clock gates and multiplexers to the sinks that the mode's constraints clock, and
+writes the rising-edge arrival at each, without the derate. ``scripts/clock_tree_summary.py``
+joins the six files into ``build/algieba/reports/clock_tree.rpt`` with the insertion range, the
+spread over all sinks, the levels and the cells of each clock in each mode and corner. It adds the
+clock networks' share of the sign-off run's typical power from ``power/instances.tsv``, and
+compares its set of clock cells with the sign-off command's own clock group, which must agree.
+Register clock pins that no clock reaches are counted in a note; on the ECO layout they are the
+98 spare flops. ``make clock-tree-report-bad-input`` must see four inputs refused: a power table
+without the clock cells, a session file cut short, a clock without sinks, and a session without
+its parasitics.
+
+Worst paths
+-----------
+
+``make worst-paths`` takes, for each mode, the ten worst setup endpoints at the slow corner and
+the ten worst hold endpoints at the fast corner from the sign-off run's ``timing/MODE/CORNER/sta.tsv``,
+over all path groups. For each it reports the path on the ECO database with the flow's
+parasitics, one mode and corner a session (``scripts/path_detail.tcl``), and gives its logic depth,
+the cell and wire delay of the data path, the launch and capture latencies and what limits it.
+A path is limited by the SRAM's clock to output when it starts at an SRAM and that arc
+outweighs the rest, and otherwise by the largest of cell delay, wire delay and the skew against
+the check. Our own slack stands beside the sign-off run's, and on the ECO layout of release 1.1
+they differ by at most 0.003 ns. ``make worst-paths-bad-input`` must see a slack row with a
+decimal comma, a missing mode and an endpoint that the layout lacks refused.
+
+test_mode path
+--------------
+
+No mode times ``test_mode``, since each holds it by case analysis, yet the rule for changing it
+in the integration notes rests on how long it takes to reach the reset pins.
+``make test-mode-path`` times the ECO database at the slow corner with no constraints and
+reports the longest path from ``test_mode`` to an asynchronous clear or set pin, with and without
+the board constraints' 5% derate, and the paths to the clock multiplexers' selects and the output
+ports. ``make test-mode-path-bad-input`` cuts ``test_mode`` from its pad in a copy of the DEF and
+must find no path.
+
+Decap capacitance
+-----------------
+
+The kit gives its decap cells an area and a leakage but no capacitance, in the Liberty, the LEF
+and the cell datasheets alike. ``make decap-capacitance`` therefore simulates the two cells of the
+kit's SPICE netlist with its typical device models in ngspice, as the small-signal capacitance
+at 1 MHz between VDD and VSS at 1.08, 1.20 and 1.32 V and at -40, 25 and 125 C, and totals it over
+the decap cells of the ECO DEF (``build/algieba/reports/decap_capacitance.rpt``). A 10 fF
+capacitor in the same deck must read back within 0.1%. ``make decap-capacitance-bad-input`` cuts
+both cells from VDD in a copy of the netlist, which must read near zero and be refused. The
+figure is an estimate at the typical process corner, without the cells' series resistance.
 
 Supply electromigration
 -----------------------

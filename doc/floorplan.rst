@@ -208,6 +208,67 @@ and the technology LEF's via resistance of 20 ohm a cut, with 12% more capacitan
 corner and 12% less at the fast one, as sign-off extracts them. The ECO repairs the last setup,
 hold, slew and capacitance misses on these and routes again only the nets whose pins changed.
 
+Spare cells
+-----------
+
+A fix made after the base layers are frozen must use the metal layers alone, so the layout
+carries spare gates for it. They stand in 49 clusters of 18 cells, 882 cells in all, which is
+2.2% of the 39,656 standard cells of the ECO layout (fill and decap cells not counted). The spare
+stage places them after global placement and scan stitching.
+
+=====================  =========  ==============================================================
+Cell                   A cluster  Use in a fix
+=====================  =========  ==============================================================
+sg13g2_sdfrbpq_1       2          a state bit, such as a sticky flag or a delayed strobe. It is
+                                  the scan flop with reset that 4,189 of the 4,311 flops use
+sg13g2_nand2_1         1          any small function, with the NOR
+sg13g2_nor2_1          1
+sg13g2_and2_1          1          gating or merging a condition without changing its polarity
+sg13g2_or2_1           1
+sg13g2_xor2_1          1          a compare, or an inversion under control
+sg13g2_a21oi_1         1          a set or clear term, or a qualified enable, in one cell
+sg13g2_o21ai_1         1
+sg13g2_mux2_1          1          a select, or the hold and load path ahead of a spare flop
+sg13g2_inv_1           2          polarity
+sg13g2_buf_4           1          a driver for a rewired net that runs far or fans out
+sg13g2_tiehi           1          a constant 1 for the fix
+sg13g2_tielo           4          the ties of the cluster's 32 inputs, eight each, the
+                                  library's fanout limit
+=====================  =========  ==============================================================
+
+Each cluster is a block about 30 um wide and five rows high, legalized with the design. Its
+centre is the mean of its cells' centres. The first cluster stands at the centre of the TDM
+transmitter's 109 cells, since the transmit rule is the next fix. The others are added one at a
+time, each at the candidate that brings the most row length within 175 um of a centre, until all
+of it is (row samples every 10 um, candidates every 30 um on every fourth row, with SRAMs and
+placement blockages left out). The 25 um left of the 200 um bound cover the spread of a
+cluster's cells and the half width of a cell. The centres lie 30 to 292 um from their nearest
+neighbour, 143 um at the median. The pin channels between the data banks and the ends of the
+datapath band take more clusters than the open band, because a circle reaches less row length
+there. A square grid at a 240 um pitch, the widest that the 175 um reach allows, was tried first
+and needed 50 clusters.
+
+Every spare input is tied low and every output is left open. The flops thus stay in reset with
+their clock, scan enable and scan data low, and their clocks are on tie cells, off every clock
+tree. No timing path starts or ends at a spare, so no repair sees one. After legalization the
+spares are FIRM, which every later legalization treats as fixed: the repairs of placement, the
+clock tree stage, global routing and the ECO move cells round them, fill and decap cells fill round
+them, and the ECO locks and releases only PLACED cells. The spares other than flops, and the tie
+nets, are dont_touch from the start, so no repair resizes or buffers them. The flops become
+dont_touch once the clock trees are built, because the tree builder stops on a flop that may not
+be touched. The DEF format has no FIRM status, so the DEF shows the spares as FIXED while the
+database keeps them FIRM.
+
+Decoupling cells
+----------------
+
+The free sites of the rows take the kit's decap cells, sg13g2_decap_8 and sg13g2_decap_4, and
+plain fill (sg13g2_fill_2 and sg13g2_fill_1) takes only the gaps of one to three sites where no
+decap cell fits. They are placed before detailed routing, so that the router routes round their
+Metal1. Placed after routing, they broke the Metal1 spacing rule M1.b beside some cells, so
+release 1.0.1 had plain fill alone. The ECO takes decap and fill cells out with the fill, and puts them back
+before it routes.
+
 Fill and seal ring
 ------------------
 
