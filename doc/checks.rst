@@ -284,6 +284,27 @@ AOI21, OAI21, 2:1 multiplexer, inverter, buffer, tie-low and tie-high cell. It h
   place and orientation and is fixed, and none was added or removed. This shows that the clock
   tree, routing, fill and ECO stages left the spares alone.
 
+The spares need no entry in the sign-off configuration, and each check treats them as follows:
+
+=====================================  ==============================================================
+Check                                  The spares
+=====================================  ==============================================================
+sign-off ``equiv`` and ``rtl``         they drive nothing, so no compare point lies in them
+sign-off ``clocks``                    no clock reaches the spare flops, whose clocks are tied low
+sign-off ``structure``                 no spare output has a net
+``make equiv``                         the 98 spare flops are stores of the netlist that nothing
+                                       reads, and every compare point is proved
+``make scan-report``                   the spare flops are counted apart, outside the six chains
+``make scan-sim``                      each spare flop must be in no chain and hold 0 at capture
+``make reset-xcheck``                  no spare reaches an output pad
+``make test-mode-reset``               the spare flops are compared with the others, and must stay in
+                                       reset like them
+``make clock-tree-report``             the spare flops' clock pins are counted as pins without a clock
+=====================================  ==============================================================
+
+Flop counts follow from this. The design has 4,311 flops, all in the chains, and the ECO netlist
+4,409 with the spares.
+
 ``make check-spares-placed`` runs the first three lines on the placed DEF, and CI runs it.
 ``make check-spares-bad-input`` drops the cluster that alone serves the most cells from the
 placed DEF and must see ``spare_distance`` fail. An unparsed DEF or LEF line, an unknown cell or a

@@ -144,6 +144,37 @@ for hold, with 250 ps of setup and 50 ps of hold uncertainty on every clock and 
 Jitter of the board's clocks has to fit inside that uncertainty. Clocks are constrained with a 50%
 duty cycle.
 
+Each clock pad drives its own buffered tree, and the test clock multiplexers put tdm_bclk's and
+spi_sclk's registers on clk in shift mode. ``make clock-tree-report`` gives the trees of the ECO
+layout with its extracted parasitics, one mode and one corner per timing session. Insertion is
+the arrival of the rising edge at the sinks (register clock pins and the SRAMs' ``A_CLK`` and
+``A_BIST_CLK``) from the clock port, without the 5% derate. Skew is the spread of those arrivals
+over all sinks of the clock, and most of clk's comes from its 94 clock gates, whose branches the
+tree builder balances coarsely. The skew that timing sees between a launching and a capturing
+register is smaller and is part of every path's slack. Memory BIST runs on the functional
+constraints, so its rows equal the functional ones.
+
+=========  =====  ======  =====  ===============  ======  ===============  ===========
+Clock      Mode   Corner  Sinks  Insertion, ns    Skew    Levels, cells    Clock gates
+                                 min to max       ns      buffers          and muxes
+=========  =====  ======  =====  ===============  ======  ===============  ===========
+clk        func   slow    3,545  1.961 to 2.721   0.760   10, 1,143        94, 0
+clk        func   fast    3,545  0.825 to 1.101   0.276   10, 1,143        94, 0
+tdm_bclk   func   slow    485    1.549 to 1.679   0.130   8, 182           13, 1
+tdm_bclk   func   fast    485    0.614 to 0.668   0.054   8, 182           13, 1
+spi_sclk   func   slow    301    1.403 to 1.460   0.057   7, 55            0, 1
+spi_sclk   func   fast    301    0.568 to 0.624   0.056   7, 55            0, 1
+clk        shift  slow    4,331  1.961 to 2.721   0.760   10, 1,378        107, 2
+clk        shift  fast    4,331  0.801 to 1.101   0.300   10, 1,378        107, 2
+=========  =====  ======  =====  ===============  ======  ===============  ===========
+
+Levels count the cells from the pad cell to the deepest sink, and the trees have no inverters.
+The 98 spare flops have their clocks tied low and are in no tree. At the typical corner and the
+peak workload the clock networks, pad cells included, take 4.55 mW, 10.9% of the power (clk
+4.50 mW, tdm_bclk 0.06 mW, and spi_sclk only leakage, since the workload keeps SPI idle). The
+figures are from the ECO layout of release 1.1 and the power of its sign-off run ``sp-1``
+(record 24 of the run table).
+
 Resets
 ------
 
@@ -208,19 +239,24 @@ Test
 
 **Scan.** With ``test_mode`` high the TDM and SPI domains run on clk, the reset synchronizers are
 bypassed, and only ``rst_n`` resets anything. ``scan_en`` high shifts the six chains and opens
-every clock gate, and ``scan_en`` low captures. Both pins must be held low in normal use.
+every clock gate, and ``scan_en`` low captures. Both pins must be held low in normal use. Every
+flop of the design is a scan flop in one of the six chains. The layout also holds 98 spare flops
+for metal-only fixes, which are in no chain: their inputs are tied low, so a chain through them
+would test only the ties, and a spare must stay free to be wired into a fix without cutting a
+chain. A fix that uses one can add it to a chain in the same metal change.
 
 **Entering and leaving test mode.** Change ``test_mode`` only while ``rst_n`` is low, and keep
 ``rst_n`` low for at least 40 ns on each side of the change, with ``scan_en`` low and
 ``spi_cs_n`` high. clk, tdm_bclk and spi_sclk may run or be stopped meanwhile. The 40 ns cover
-the 20 ns bound on ``rst_n`` and the 11.0 ns that ``test_mode``, which no mode times, takes to
-reach its last reset pin at the slow corner on the ECO layout of release 1.0 (an unconstrained
-path report from ``test_mode`` in OpenROAD, run by hand and not part of any make target). A board that ties ``test_mode``
-low meets the rule. If ``test_mode`` changes while ``rst_n`` is high, test mode releases the
+the 20 ns bound on ``rst_n`` and the 11.84 ns that ``test_mode``, which no mode times, takes to
+reach its last reset pin at the slow corner on the ECO layout of release 1.1, or 12.43 ns with
+the 5% derate (``make test-mode-path``, an unconstrained path report from ``test_mode``). The
+same report gave 10.97 ns on release 1.0.1's layout, close to the 11.0 ns that a report run by
+hand had given before. A board that ties ``test_mode`` low meets the rule. If ``test_mode`` changes while ``rst_n`` is high, test mode releases the
 core and TDM resets that CONTROL holds, the core starts on whatever the program memory holds,
 and a clock multiplexer can cut a clock pulse short. ``make test-mode-reset`` simulates 28
-changes made by the rule on the final netlist and finds all 4,311 flops in their reset state
-after each, with no SRAM access.
+changes made by the rule on the final netlist and finds all 4,311 flops, and the 98 spare flops,
+in their reset state after each, with no SRAM access.
 
 =====  ============  ============  ======
 Chain  Scan in       Scan out      Flops

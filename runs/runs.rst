@@ -38,6 +38,7 @@ run  commit   stage reached          WNS ns     TNS ns     hold ns    overflow  
 25   83ffcee  power and IR, slow-2   n/a        n/a        n/a        n/a        n/a       n/a        23-release-1.0.1
 26   83ffcee  power and IR, fast-3   n/a        n/a        n/a        n/a        n/a       n/a        23-release-1.0.1
 27   83ffcee  power and IR, bist-5   n/a        n/a        n/a        n/a        n/a       n/a        23-release-1.0.1
+28   b4a7699  whole sign-off sp-1    +0.364     0.000      +0.082     0          0         612,200    24-spares-decap
 ==== ======== ====================== ========== ========== ========== ========== ========= ========== ======================================
 
 The placed hold figures are before the clock tree and mean little. Run 5's
@@ -91,3 +92,9 @@ Run 24 is the release run of release 1.0.1, ``make signoff`` in a fresh clone of
 commit with an empty build folder, and runs 25 to 27 its slow-corner, fast-corner and BIST
 cases. The ECO DEF is byte for byte that of run 20, and every figure equals those of runs 20 to
 23.
+
+Run 28 is the whole sign-off of the layout with spare clusters and decap cells, made by ``make
+signoff`` in the checkout at the flow of commit b4a7699, before the new checks were committed.
+It ended SIGNOFF FAIL on the record check alone, since the setup slack moved from 0.543 to
+0.364 ns, with DRC, LVS, timing and IR passing. Its area is sign-off's standard-cell area, the
+spares included and the decap and fill cells not.

@@ -8,6 +8,8 @@ four-lane TDM8 audio in and out, an SPI slave for boot and control, and twelve G
 
 ![Layout of the routed chip](doc/images/layout.png)
 
+![Spare cell clusters (red, with their 200 um reach in orange) over the standard cells (grey) and SRAMs (blue)](doc/images/spares.png)
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit 83ffcee. Its release run `full-8` (run 24 of
@@ -49,7 +51,14 @@ The views, written into `build/algieba/views/` by `make views` and `make signoff
 
 The integration notes ([doc/integration.rst](doc/integration.rst)) and the pad list
 ([doc/pad_list.rst](doc/pad_list.rst)) go with them, and records 17 to 23 hold the IR, supply
-EM, clock trunk, memory BIST, 125 C and release reports. Release 1.0 was commit 7f84364, with its release
+EM, clock trunk, memory BIST, 125 C and release reports.
+
+Since release 1.0.1 the layout carries 49 clusters of spare cells for metal-only fixes and
+fills its rows with decap cells, placed before detailed routing (record 24 and the floorplan
+document). Its whole sign-off run in the checkout, `sp-1` (run 28), passed DRC, LVS, timing and
+IR, with setup +0.364 ns and hold +0.082 ns, and failed only the record check, whose figures
+are still those of the earlier layout. The figures below are release 1.0.1's until the release
+run of this layout has been made. Release 1.0 was commit 7f84364, with its release
 run `full-7` (run 20). The repository holds no release tags, so releases are named by their
 commits.
 
@@ -169,15 +178,16 @@ It runs the sign-off command's function checks on the sources (lock, design, ben
 and mutants), the race benches with their mutants in both simulators, the flow through
 detailed placement, equivalence of the placed netlist with the
 RTL, the four-state reset and scan simulations, the scan balance report, the early sign-off run
-on the placed layout, and the floorplan check. Its last line counts the steps that passed and
-failed.
+on the placed layout, the floorplan check, and the spare-cell check with its bad input. Its
+last line counts the steps that passed and failed.
 
 Other targets: `make place` (synthesis to placed timing), `make eco` (clock tree, routing,
 final database, ECO and GDS), `make signoff` (everything from synthesis to GDS, the whole
 sign-off on the ECO layout, then the own checks on it: equivalence, reset and scan
 simulations, scan balance, the memory BIST fault case, the test-mode change in reset,
-floorplan, clock trunk width, supply EM, the IR report, and the hand-off views with their
-checks), `make supply-em-bist` (power, IR and supply EM at memory BIST activity), `make
+floorplan, clock trunk width, the spare cells, supply EM, the IR report, the clock tree
+report, the worst paths, the test_mode path, the decap capacitance and the spare picture, and
+the hand-off views with their checks), `make supply-em-bist` (power, IR and supply EM at memory BIST activity), `make
 power-fast` and `make power-slow` (the same at the fast and slow corners), `make leakage-125c`
 (the largest current at 125 C, after both), `make views` and `make pad-list`. Build results go to `build/`. The tools that run each step,
 with their versions, are listed in [tools/README.rst](tools/README.rst).
