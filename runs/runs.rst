@@ -39,6 +39,10 @@ run  commit   stage reached          WNS ns     TNS ns     hold ns    overflow  
 26   83ffcee  power and IR, fast-3   n/a        n/a        n/a        n/a        n/a       n/a        23-release-1.0.1
 27   83ffcee  power and IR, bist-5   n/a        n/a        n/a        n/a        n/a       n/a        23-release-1.0.1
 28   b4a7699  whole sign-off sp-1    +0.364     0.000      +0.082     0          0         612,200    24-spares-decap
+29   031c5cf  whole sign-off full-9  +0.364     0.000      +0.082     0          0         612,200    25-release-1.1
+30   031c5cf  power and IR, slow-3   n/a        n/a        n/a        n/a        n/a       n/a        25-release-1.1
+31   031c5cf  power and IR, fast-4   n/a        n/a        n/a        n/a        n/a       n/a        25-release-1.1
+32   031c5cf  power and IR, bist-6   n/a        n/a        n/a        n/a        n/a       n/a        25-release-1.1
 ==== ======== ====================== ========== ========== ========== ========== ========= ========== ======================================
 
 The placed hold figures are before the clock tree and mean little. Run 5's
@@ -98,3 +102,9 @@ signoff`` in the checkout at the flow of commit b4a7699, before the new checks w
 It ended SIGNOFF FAIL on the record check alone, since the setup slack moved from 0.543 to
 0.364 ns, with DRC, LVS, timing and IR passing. Its area is sign-off's standard-cell area, the
 spares included and the decap and fill cells not.
+
+Run 29 is the release run of release 1.1, ``make signoff`` with ``--record`` in a fresh clone of
+the release commit with an empty build folder, and runs 30 to 32 its slow-corner, fast-corner
+and BIST cases. The ECO DEF is byte for byte that of run 28, and ``runs/signoff.csv`` now holds
+run 29's figures. Release 1.0.1 still builds: ``make eco`` in a fresh clone of its commit
+83ffcee gave run 24's ECO DEF byte for byte.
