@@ -466,8 +466,8 @@ The solve leaves out the pads' own power on the core supply. The report adds it 
 bound, from the pad cells' power in the run's ``power/instances.tsv``: their internal power and
 leakage on both supplies, and the switching of every pad pin but the pad pin of output-only pads,
 whose driver and board load are on IOVDD. The drop at 1.25 times the solve's power plus that
-bound must stay within 2%. In ``full-8`` the bound is 0.127 mW (0.106 mA) against the solve's
-41.6 mW, and the board loads' 0.838 mW is on IOVDD.
+bound must stay within 2%. In ``full-9`` the bound is 0.130 mW (0.108 mA) against the solve's
+40.8 mW, and the board loads' 0.838 mW is on IOVDD.
 
 VSS is measured against the VDD supply, since the ground solve reports 0 V. The check fails on
 a missing or unparsed file, on a power figure whose Liberty is not the named corner's, on feeds
@@ -528,7 +528,8 @@ power check that did not pass, or runs at other corners. ``make leakage-125c-bad
 a copy of the slow run with 1,000 times the leakage of every instance to
 ``build/algieba/bad/leakage_x1000``, and ``make leakage-125c
 LEAKAGE_SLOW_RUN=build/algieba/bad/leakage_x1000 LEAKAGE_REPORT=build/algieba/bad/leakage_125c.rpt``
-must fail, as it does with 55.2 mA of leakage against 9.97 mA of room.
+must fail, as it does in the release clone of ``full-9`` with 97.3 mA of leakage against
+9.82 mA of room.
 
 Hand-off views
 --------------

@@ -49,9 +49,11 @@ R16  minor    March C- on four X banks at once draws 19 mA in one   one bank of 
               corner                                                macro per pass                                 corners
 ==== ======== ===================================================== ============================================= ============================================== ==========
 
-The rows marked "see runs" were last run on the layout of release 1.0.1 (runs 24 to 27 of the
-run table, ``full-8`` and its BIST case ``bist-5``). The scan shift simulation with a capture
-cycle passed through all six chains of the ECO netlist (R6, S4), global route had no overflow (R8), DRC with seal ring and fill found no
+The rows marked "see runs" were last run on the layout of release 1.1 (runs 29 to 32 of the
+run table, ``full-9`` and its BIST case ``bist-6``). The scan shift simulation with a capture
+cycle passed through all six chains of the ECO netlist (R6, S4), global route ended without
+overflow (R8; 3,260 gcell edges exceed the capacity less the held-back share, and all of them
+have free tracks), DRC with seal ring and fill found no
 counted marker and the floorplan check passed (R7, R9, R15), the supply EM check passed per SRAM
 via array at the peak workload and at BIST pass 0 (R14, R16), and sign-off timing passed in the
 ``shift`` mode at every corner (S4).

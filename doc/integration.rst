@@ -7,11 +7,11 @@ and VSS) and the pad ring from its own I/O supply (IOVDD and IOVSS). This page g
 and board owners what they need to bond, supply, clock and test the part. Register and protocol
 details are in the Interface document.
 
-Figures below name the run that measured them, from the run table (Runs). ``full-8`` is the
-release run of release 1.0.1, a whole sign-off run that rebuilt the routed layout of release 1.0
-byte for byte, and ``slow-2``, ``fast-3`` and ``bist-5`` are the power and IR runs on that
-layout at the slow corner, at the fast corner and at memory BIST activity. ``full-6``, the
-earlier whole run of the same layout, gave the same figures.
+Figures below name the run that measured them, from the run table (Runs). ``full-9`` is the
+release run of release 1.1, a whole sign-off run that rebuilt the routed layout with spare and
+decap cells, and ``slow-3``, ``fast-4`` and ``bist-6`` are the power and IR runs on that layout
+at the slow corner, at the fast corner and at memory BIST activity. ``sp-1``, the earlier whole
+run of the same layout in the checkout, gave the same figures.
 
 Pads
 ----
@@ -77,46 +77,54 @@ the cells and the SRAMs' supply pins.
 ==================  ========  ========  ==========  ============  ======================  =====================
 Activity, corner    Run       Power     Leakage     VDD current   IR drop per rail        Supply EM, worst ratio
 ==================  ========  ========  ==========  ============  ======================  =====================
-Peak workload,      full-8    42.53 mW  0.010 mW    34.6 mA       VDD 0.104%, VSS 0.085%  0.53 (Metal1 rail),
-typical                                             at 1.20 V                             pad connections 0.36
-Peak workload,      fast-3    53.78 mW  0.023 mW    39.9 mA       VDD 0.105%, VSS 0.086%  0.62 (Metal1 rail),
-fast                                                at 1.32 V                             pad connections 0.42
-Peak workload,      slow-2    35.22 mW  0.049 mW    31.9 mA       VDD 0.107%, VSS 0.088%  0.50 (Metal1 rail),
-slow, 125 C                                         at 1.08 V                             pad connections 0.34
-Memory BIST         bist-5    18.96 mW  0.010 mW    15.8 mA       VDD 0.058%, VSS 0.057%  0.30 (Metal1 rail)
+Peak workload,      full-9    41.78 mW  0.063 mW    34.0 mA       VDD 0.088%, VSS 0.081%  0.53 (Metal1),
+typical                                             at 1.20 V                             pad connections 0.31
+Peak workload,      fast-4    53.00 mW  0.221 mW    39.1 mA       VDD 0.089%, VSS 0.082%  0.56 (Metal1),
+fast                                                at 1.32 V                             pad connections 0.36
+Peak workload,      slow-3    34.57 mW  0.060 mW    31.3 mA       VDD 0.090%, VSS 0.083%  0.50 (Metal1),
+slow, 125 C                                         at 1.08 V                             pad connections 0.29
+Memory BIST         bist-6    18.74 mW  0.063 mW    15.5 mA       VDD 0.047%, VSS 0.043%  0.42 (Metal1)
 pass 0, typical                                     at 1.20 V
 ==================  ========  ========  ==========  ============  ======================  =====================
+
+Every power run counts the 71,453 decap cells, which have no switching power but leak through
+their gate oxide: 0.054 mW at the typical corner and at BIST, 0.199 mW at the fast corner
+(1.32 V, -40 C) and 0.013 mW at the slow corner (1.08 V, 125 C), summed from each run's
+per-instance power. Their leakage follows the supply far more than the temperature, so it is
+largest at the fast corner. The 882 spare cells hold still and draw leakage alone.
 
 The peak workload is a dual-channel 256-tap FIR with TDM streaming, which keeps both MACs, both
 load units and program fetch busy in every cycle. The BIST case is pass 0, in which program SRAM
 0 and data banks X0 and Y0 run March C- together. The specification's limit on IR drop is 2% per
 rail at 1.25 times the peak workload's power, and the locked limit 1.6% at that power. At
-1.25 times the typical corner's power the worse rail drops 0.130% (VDD). The fast corner draws
-1.265 times the typical power but only 1.150 times the current, which sets the drop, so the
+1.25 times the typical corner's power the worse rail drops 0.110% (VDD). The fast corner draws
+1.269 times the typical power but only 1.150 times the current, which sets the drop, so the
 1.25 times case covers it. The worst nodes, and the place of the worst EM ratio of every layer,
 via class and pad connection, are in the IR and supply EM records of the run table. The EM ratio
 is the current over 35% of the technology LEF's DC limit, so any ratio below 1 passes.
 
-Leakage is small in this kit. At the slow corner and 125 C it is 0.049 mW, of which the standard
-cells take 0.035 mW and the SRAMs 0.013 mW, and the pads 0.3 uA on the core side. The largest
-core current at 125 C is estimated by ``make leakage-125c`` as the fast run's 39.86 mA at 1.32 V
-plus the 125 C leakage taken to 1.32 V. The standard cells' leakage grows 1.585 times in power
-from their 1.08 V to their 1.35 V view at 125 C, which is 1.268 times in current, or 1.235 times
-at 1.32 V on a logarithmic scale. The SRAMs have no 1.35 V view and are taken to grow alike.
-This gives 0.055 mA of leakage and 39.92 mA in all, 0.14% over the fast run.
+Leakage is small in this kit. At the slow corner and 125 C it is 0.060 mW, of which the standard
+cells take 0.047 mW (the decap cells 0.013 mW of it) and the SRAMs 0.013 mW, and the pads 0.3 uA
+on the core side. The largest core current at 125 C is estimated by ``make leakage-125c`` as the
+fast run's 39.27 mA at 1.32 V plus the 125 C leakage taken to 1.32 V. The standard cells'
+leakage grows 2.344 times in power from their 1.08 V to their 1.35 V view at 125 C, which is
+1.876 times in current, or 1.749 times at 1.32 V on a logarithmic scale. The decap cells' gate
+leakage makes this factor larger than release 1.0.1's 1.585. The SRAMs have no 1.35 V view and
+are taken to grow alike. This gives 0.097 mA of leakage and 39.37 mA in all, 0.25% over the
+fast run.
 
 The kit has no fast-process view at 125 C, so this estimate leaves out the higher leakage of fast
-silicon when hot. The leakage would have to grow to 9.97 mA, 181 times the estimate, before it
-used up the 1.25 times of the IR target, and to 24.7 mA, 448 times, before the worst supply EM
-ratio of the fast run reached 1. The IR limit itself would be reached only at about 570 mA. The
+silicon when hot. The leakage would have to grow to 9.82 mA, 101 times the estimate, before it
+used up the 1.25 times of the IR target, and to 30.9 mA, 317 times, before the worst supply EM
+ratio of the fast run reached 1. The IR limit itself would be reached only at about 660 mA. The
 EM figure assumes that leakage spreads over the grid like the workload's current.
 
-The supply EM check of ``full-8`` splits the current among the pads. Each VDD pad carries 5.12
-to 6.78 mA and each VSS pad 4.22 to 6.29 mA, 34.6 mA on each rail. The IR and EM solves leave out
+The supply EM check of ``full-9`` splits the current among the pads. Each VDD pad carries 4.98
+to 6.53 mA and each VSS pad 4.09 to 6.13 mA, 34.0 mA on each rail. The IR and EM solves leave out
 the pads' own power on the core supply. The IR report bounds it from the pad cells' Liberty in
-the power run: at most 0.127 mW (0.106 mA) at the peak workload in ``full-8``, from the internal
+the power run: at most 0.130 mW (0.108 mA) at the peak workload in ``full-9``, from the internal
 power and leakage of the pads on both supplies and the switching of the input pads' core-side
-nets, which leaves the 1.25 times drop at 0.130% (VDD). The rest of the pads' power, 0.838 mW,
+nets, which leaves the 1.25 times drop at 0.111% (VDD). The rest of the pads' power, 0.838 mW,
 is the board loads' switching on IOVDD.
 
 IOVDD current was not measured by any run. It depends on how often the board's loads are
@@ -225,10 +233,10 @@ core_run, rst_n                         and every path from or to these pads is 
 
 Every output drives a 10 pF board load. Inputs are timed with the board's edge at the pad at 1.1
 to 2.0 ns (10 to 90%), which is what a 3.3 V driver of 50 to 90 ohms gives into 10 pF. A slower
-board edge is outside what was timed. ``full-8`` met every port budget with this edge.
+board edge is outside what was timed. ``full-9`` met every port budget with this edge.
 
 Note that the gpio pads (sg13g2_IOPadInOut16mA) and ``spi_miso`` (sg13g2_IOPadTriOut16mA) see the
-board's 10 pF plus their own pad capacitance and wiring, 10.29 pF in ``full-8``, while the
+board's 10 pF plus their own pad capacitance and wiring, 10.29 pF in ``full-9``, while the
 Liberty delay tables of these cells end at 10 pF. Timing at these 13 pads therefore rests on
 delays extrapolated about 3% past the kit's characterized load. The sign-off capacitance check
 reports them as over their limit, and that check stays open. Board loads above 10 pF at these
@@ -269,11 +277,11 @@ Chain  Scan in       Scan out      Flops
 5      gpio[5]       gpio[11]      718
 =====  ============  ============  ======
 
-The lengths are from the scan report on the ECO layout of run 16 (4,311 flops, 0.14% apart),
-which ``make signoff`` ran with ``full-8``. Shift runs at 25 MHz on clk, so a full load takes 719 clocks, 28.76 us.
+The lengths are from the scan report on the ECO layout of release 1.1 (4,311 flops, 0.14% apart,
+and the 98 spare flops outside the chains), which ``make signoff`` ran with ``full-9``. Shift runs at 25 MHz on clk, so a full load takes 719 clocks, 28.76 us.
 The tester drives every input and strobes every output against the rising edge of clk with a
 budget of 16 ns (0.4 of the 40 ns shift period) each way. The scan shift simulation passed all
-six chains on the ECO netlist with ``full-8``.
+six chains on the ECO netlist with ``full-9``.
 
 **Memory BIST.** BIST runs March C- on all ten SRAMs at the clk frequency, with ``test_mode`` low.
 It is started and read over SPI, and takes about 15,400 clk cycles (130 us at 118 MHz). The
@@ -293,7 +301,7 @@ described in the Interface document (Host registers and Memory BIST).
 6. Clear IRQ_STATUS.BIST_DONE by writing 1 to bit 2. Frame: ``01 03 00 00 00 04``.
 
 Bytes are sent most significant bit first, and register data most significant byte first. Memory
-BIST passed on the final netlist of ``full-8`` from three random start states and from all ones.
+BIST passed on the final netlist of ``full-9`` from three random start states and from all ones.
 The same netlist with bit 17 of Y bank 2 held at 0 read BIST_PASS 0x2FF, which marks Y2
 alone as failed (``make bist-fault``).
 
@@ -353,14 +361,14 @@ characterized at every corner used. Some figures still rest on the SRAMs' models
 estimates:
 
 * SRAM power comes from the internal energy per access in the kit's Liberty files, not from a
-  simulation of the array. It is 25.73 of the 42.53 mW in ``full-8``, 33.65 of the 53.78 mW in
-  ``fast-3``, 21.30 of the 35.22 mW in ``slow-2`` and 12.32 of the 18.96 mW in ``bist-5``, so
+  simulation of the array. It is 25.73 of the 41.78 mW in ``full-9``, 33.65 of the 53.00 mW in
+  ``fast-4``, 21.30 of the 34.57 mW in ``slow-3`` and 12.32 of the 18.74 mW in ``bist-6``, so
   these totals and the currents above are estimates.
 * The SRAMs are abstracts (LEF) in the supply grid. The IR and EM checks end at their supply
   pins, and the drop and current density inside the arrays are not included.
 * The largest current at 125 C is the fast run's current plus the slow corner's leakage scaled
   to 1.32 V. The kit has no fast-process view at 125 C, so fast silicon's leakage when hot is
-  not covered, although the margins above leave room for 181 times the estimate.
+  not covered, although the margins above leave room for 101 times the estimate.
 * The pads' own core-side current enters the IR check only as an upper bound, and not the
   supply EM check.
 * AC (RMS and peak) current limits of the grid were not checked, because the technology LEF

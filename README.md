@@ -10,32 +10,37 @@ four-lane TDM8 audio in and out, an SPI slave for boot and control, and twelve G
 
 ![Spare cell clusters (red, with their 200 um reach in orange) over the standard cells (grey) and SRAMs (blue)](doc/images/spares.png)
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is commit 83ffcee. Its release run `full-8` (run 24 of
-[runs/runs.rst](runs/runs.rst)), `make signoff` in a fresh clone of that commit with an empty
-build folder, ends:
+Release 1.1 is commit 031c5cf. Its release run `full-9` (run 29 of
+[runs/runs.rst](runs/runs.rst)), `make signoff` with `--record` in a fresh clone of that commit
+with an empty build folder, ends:
 
-    SIGNOFF OPEN algieba (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN algieba (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-**Release 1.0.1 is not signed off.** The one open row is the pad capacitance of the gpio and
-spi_miso pads (see Status). The run rebuilt the layout from synthesis, and its ECO DEF is byte
-for byte that of release 1.0's run `full-7`, so the layout is unchanged. Every own check of
-`make signoff` passed on it, and the hand-off views were built and checked.
+**Release 1.1 is not signed off.** The one open row is the pad capacitance of the gpio and
+spi_miso pads (see Status), as in every earlier release. Every own check of `make signoff`
+passed on the same layout, and the hand-off views were built and checked. The run wrote
+`runs/signoff.csv`, since the area, wire and power figures moved with the new cells.
 
-Changed since release 1.0 (commit 7f84364), with the RTL, the constraints and the layout
-unchanged:
+Changed since release 1.0.1 (commit 83ffcee), with the RTL, the constraints, the outline, the
+macro placement and the pad ring unchanged:
 
-- documents: the transmit rule of the interface document is now the RTL's, test_mode may change
-  only while rst_n is low, and the integration notes give power and current at 125 C, the pads'
-  own core-side current and why AC current limits are not checked
-- tests: `test=tx_underrun` and the testbench's transmit model, unit benches for the four
-  single-cycle races with six mutants, a test-mode change on the final netlist, and queue
-  scripts with entry count checks in `test=tdm`, `test=workload` and the scan simulation
-- sign-off configurations: the slow corner at 125 C (`signoff/algieba_slow.toml`), the leakage
-  estimate for the largest current, and the IR report's bound on the pads' own power
-- views: each SDC view states its units in a first `set_units` line, and the views check reads
-  the board's 10 pF back at every output
+- spare cells: 49 clusters of 18 cells (882 cells, 2.2 % of the standard cells) placed after
+  global placement for metal-only fixes, every design cell within 200 um of a complete cluster
+  (worst 174.7 um), two clusters within 200 um of the TDM transmitter's centre, inputs tied low,
+  outputs open, out of the scan chains, the clock trees and every repair (record 24 and the
+  floorplan document)
+- decap cells: 71,453 sg13g2_decap_8 and sg13g2_decap_4 in the free sites, placed before
+  detailed routing so that the router sees them, with plain fill only in gaps of one to three
+  sites; DRC with density stays clean
+- the ECO repairs setup to 0.5 ns; the worst setup slack is +0.364 ns (+0.543 ns in 1.0.1) and
+  the worst hold slack +0.082 ns (+0.097 ns)
+- reports: the clock trees per clock, mode and corner (integration notes), the ten worst setup
+  and hold endpoints of each mode with their limits, and the test_mode path from a make target
+  (release record 25)
+- own checks: the spare-cell check with its bad input (also in CI), the scan simulation's spare
+  flops, the decap capacitance from the kit's device models, and the spare picture
 
 The views, written into `build/algieba/views/` by `make views` and `make signoff`:
 
@@ -44,76 +49,73 @@ The views, written into `build/algieba/views/` by `make views` and `make signoff
 - timing models of the func mode at the slow, typical and fast corners (`algieba_slow.lib`,
   `algieba_typical.lib`, `algieba_fast.lib`), within 5 ps of flat timing at 14 pad paths
 - final netlist without and with supply pins (`algieba.v`, `algieba_pg.v`), the first proved
-  equal to the RTL
+  equal to the RTL; both hold the spare, decap and fill cells
 - parasitics of each corner (`algieba_slow.spef`, `algieba_typical.spef`, `algieba_fast.spef`)
 - constraints of each mode as the sign-off run read them, with their units (`func.sdc`,
   `shift.sdc`, `mbist.sdc`)
 
 The integration notes ([doc/integration.rst](doc/integration.rst)) and the pad list
-([doc/pad_list.rst](doc/pad_list.rst)) go with them, and records 17 to 23 hold the IR, supply
-EM, clock trunk, memory BIST, 125 C and release reports.
-
-Since release 1.0.1 the layout carries 49 clusters of spare cells for metal-only fixes and
-fills its rows with decap cells, placed before detailed routing (record 24 and the floorplan
-document). Its whole sign-off run in the checkout, `sp-1` (run 28), passed DRC, LVS, timing and
-IR, with setup +0.364 ns and hold +0.082 ns, and failed only the record check, whose figures
-are still those of the earlier layout. The figures below are release 1.0.1's until the release
-run of this layout has been made. Release 1.0 was commit 7f84364, with its release
-run `full-7` (run 20). The repository holds no release tags, so releases are named by their
-commits.
+([doc/pad_list.rst](doc/pad_list.rst)) go with them, and records 17 to 25 hold the IR, supply
+EM, clock trunk, memory BIST, 125 C, spare, decap and release reports. Release 1.0.1 was commit
+83ffcee (run `full-8`) and release 1.0 commit 7f84364 (`full-7`). The repository holds no
+release tags, so releases are named by their commits. Release 1.0.1 still builds from its
+commit: `make eco` in a fresh clone of 83ffcee gave the ECO DEF of `full-8` byte for byte.
 
 ## Targets and results
 
-Figures are from the whole sign-off run `full-8` (run 24 of [runs/runs.rst](runs/runs.rst)),
-made by `make signoff` in a fresh clone of commit 83ffcee with an empty build folder,
-from synthesis to GDS, and from the project's own checks that `make signoff` ran on the same ECO
-layout, unless the run column says otherwise. `slow-2`, `fast-3` and `bist-5` are the power and
+Figures are from the whole sign-off run `full-9` (run 29 of [runs/runs.rst](runs/runs.rst)),
+made by `make signoff` in a fresh clone of commit 031c5cf with an empty build folder, from
+synthesis to GDS, and from the project's own checks that `make signoff` ran on the same ECO
+layout, unless the run column says otherwise. `slow-3`, `fast-4` and `bist-6` are the power and
 IR runs at the slow corner, at the fast corner and at memory BIST activity, all in the same
-clone on that layout (runs 25 to 27), and `make leakage-125c` ran there after them. The same
-layout gave the same figures in `full-6`, which recorded them, and in `full-7`.
+clone on that layout (runs 30 to 32), and `make leakage-125c` ran there after them. The same
+layout, whose ECO DEF is byte for byte that of run 28 (`sp-1`), gave the same figures there.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), func / mbist / shift | >= 0 ns | +0.543 ns worst (func and mbist), +0.808 ns in shift | full-8 (slack PASS, 63 of 63 items) |
-| Hold, slow and fast corners, all modes | >= 0 ns | +0.097 ns worst | full-8 (slack PASS) |
-| Static IR drop per rail at the peak workload, fed only from the twelve core supply pads | specification: 2 % per rail at 1.25 x the workload's power; locked: 1.6 % at the workload's power | typical corner (the sign-off power corner), 42.53 mW at 1.20 V: VDD 0.104 % (1.24 mV), VSS 0.085 % (1.02 mV); at 1.25 x the power VDD 0.130 %, VSS 0.106 % | full-8 (ir PASS), own check `make ir-report` |
-| Static IR drop at the fast corner (1.32 V, -40 C), the largest current | as above | 53.78 mW at 1.32 V: VDD 0.105 %, VSS 0.086 %; at 1.25 x VDD 0.131 % | fast-3 (ir PASS), `make power-fast` |
-| Static IR drop at the slow corner (1.08 V, 125 C) | as above | 35.22 mW at 1.08 V: VDD 0.107 %, VSS 0.088 %; at 1.25 x VDD 0.133 % | slow-2 (ir PASS), `make power-slow` |
-| Pads' own core-side power, which the IR solve leaves out | drop with it within 2 % at 1.25 x | at most 0.127 mW (0.106 mA); VDD at 1.25 x stays 0.130 % | own check `make ir-report` on full-8 |
-| Leakage at 125 C, and the largest core current | leakage within the room of the IR target's 1.25 x and of the EM margin | 0.049 mW at 1.08 V (cells 0.035, SRAMs 0.013); 0.055 mA at 1.32 V, so 39.92 mA at most against 39.86 mA at the fast corner; room 9.97 mA (IR) and 24.7 mA (EM) | slow-2 and fast-3, own check `make leakage-125c` |
-| Static IR drop at memory BIST pass 0 (R16) | as above | 18.96 mW: VDD 0.058 %, VSS 0.057 % | bist-5 (ir PASS), `make supply-em-bist` |
-| Supply EM, 35 % of the LEF DC limit, every layer, via, pad connection and SRAM via array | ratio < 1 | 754,975 pass, 0 fail; worst 0.53 (a Metal1 rail at the east core edge beside VDD pad 33), pad connections 0.36, SRAM TopVia1 arrays 0.15 | own check `make supply-em` on full-8's currents |
-| Supply EM at the fast and slow corners and at memory BIST pass 0 | ratio < 1 | 754,975 pass in each; worst 0.62 at the fast corner (the same rail, judged at the 125 C limits), 0.50 at the slow corner, 0.30 at BIST pass 0 | fast-3, slow-2 and bist-5 |
-| Clock trunks from pad to the level above the leaves | >= 2 x minimum width | 6,869 judged segments, none narrow (clk 5,944, tdm_bclk 673, spi_sclk 252); 3,454 pin stubs left out, the longest 4.29 um | own check, clock trunk width report |
-| Scan chains balanced | within 5 % | 718 to 719 flops, 0.14 % | own check, scan report |
-| Scan shift and capture on the ECO netlist | every chain | 6 chains, 4,704 bits compared, capture cycle passes | own check `make scan-sim` |
+| Setup, slow corner (1.08 V, 125 C), func / mbist / shift | >= 0 ns | +0.364 ns worst (func and mbist), +0.799 ns in shift | full-9 (slack PASS, 63 of 63 items) |
+| Hold, slow and fast corners, all modes | >= 0 ns | +0.082 ns worst | full-9 (slack PASS) |
+| Static IR drop per rail at the peak workload, fed only from the twelve core supply pads | specification: 2 % per rail at 1.25 x the workload's power; locked: 1.6 % at the workload's power | typical corner (the sign-off power corner), 41.78 mW at 1.20 V: VDD 0.088 % (1.06 mV), VSS 0.081 % (0.97 mV); at 1.25 x the power VDD 0.110 %, VSS 0.101 % | full-9 (ir PASS), own check `make ir-report` |
+| Static IR drop at the fast corner (1.32 V, -40 C), the largest current | as above | 53.00 mW at 1.32 V: VDD 0.089 %, VSS 0.082 %; at 1.25 x VDD 0.112 % | fast-4 (ir PASS), `make power-fast` |
+| Static IR drop at the slow corner (1.08 V, 125 C) | as above | 34.57 mW at 1.08 V: VDD 0.090 %, VSS 0.083 %; at 1.25 x VDD 0.113 % | slow-3 (ir PASS), `make power-slow` |
+| Pads' own core-side power, which the IR solve leaves out | drop with it within 2 % at 1.25 x | at most 0.130 mW (0.108 mA); VDD at 1.25 x stays 0.111 % | own check `make ir-report` on full-9 |
+| Leakage at 125 C, and the largest core current | leakage within the room of the IR target's 1.25 x and of the EM margin | 0.060 mW at 1.08 V (cells with decaps 0.047, SRAMs 0.013); 0.097 mA at 1.32 V, so 39.37 mA at most against 39.27 mA at the fast corner; room 9.82 mA (IR) and 30.9 mA (EM) | slow-3 and fast-4, own check `make leakage-125c` |
+| Decap cells' leakage, counted in every power run | counted | 0.054 mW at the typical corner, 0.199 mW at the fast corner, 0.013 mW at the slow corner, 0.054 mW at BIST pass 0, of 71,453 cells | the runs' `power/instances.tsv` |
+| Static IR drop at memory BIST pass 0 (R16) | as above | 18.74 mW: VDD 0.047 %, VSS 0.043 % | bist-6 (ir PASS), `make supply-em-bist` |
+| Supply EM, 35 % of the LEF DC limit, every layer, via, pad connection and SRAM via array | ratio < 1 | 1,538,256 pass, 0 fail; worst 0.53 (a 0.5 um piece of Metal1 in the supply pin of a clock buffer, sg13g2_buf_8, at (1215.1, 1066.0) in die coordinates), pad connections 0.31, SRAM TopVia1 arrays 0.15 | own check `make supply-em` on full-9's currents |
+| Supply EM at the fast and slow corners and at memory BIST pass 0 | ratio < 1 | 1,538,256 pass in each; worst 0.56 at the fast corner (the same piece, judged at the 125 C limits), 0.50 at the slow corner, 0.42 at BIST pass 0 (inside a decap cell's own Metal1 supply shape, which joins the rail and carries part of its current; 0.30 in release 1.0.1) | fast-4, slow-3 and bist-6 |
+| Clock trunks from pad to the level above the leaves | >= 2 x minimum width | 6,598 judged segments, none narrow (clk 5,720, tdm_bclk 669, spi_sclk 209); 3,380 pin stubs left out, the longest 4.29 um | own check, clock trunk width report |
+| Spare cells for metal-only fixes | every design cell within 200 um of a complete cluster | 49 complete clusters, 882 cells (2.22 %); worst 174.7 um; 2 clusters within 200 um of the TDM transmitter's centre, 6 of its cells; every spare in its placed place and size at the ECO | own check `make check-spares` |
+| Scan chains balanced | within 5 % | 718 to 719 flops, 0.14 %; the 98 spare flops outside | own check, scan report |
+| Scan shift and capture on the ECO netlist | every chain | 6 chains, 4,704 bits compared, capture cycle passes, spare flops in reset outside the chains | own check `make scan-sim` |
 | No control output unknown after reset | 19 output pads known | RTL, synthesized and ECO netlists pass | own check `make reset-xcheck` |
-| test_mode changed while rst_n is low | every flop stays in reset, no SRAM access | 4,311 flops compared after each of 28 changes, with both sets of cell models, on the ECO netlist; the same changes with rst_n high fail | own check `make test-mode-reset` |
+| test_mode changed while rst_n is low | every flop stays in reset, no SRAM access | 4,409 flops (4,311 and the 98 spares) compared after each of 28 changes, with both sets of cell models, on the ECO netlist; the same changes with rst_n high fail | own check `make test-mode-reset` |
+| test_mode to its last reset pin, behind the 40 ns rule | within 40 ns less the 20 ns of rst_n | 11.84 ns at the slow corner, 12.43 ns with the 5 % derate | own report `make test-mode-path` |
 | Single-cycle races of the interface document | the document's outcome | 4 of 4 at the deciding module's ports in both simulators; 6 of 6 mutants fail their race | own checks `make race-tests`, `race-mutants` (CI) |
-| Cells (planned 31,000) | about 31,000 | 30,496 at synthesis, NUM_DREGS = 24; 27,458 without buffers and ties | synthesis log; full-8 (size PASS) |
-| 256-tap FIR output | <= 136 cycles | 134 | full-8 (goals PASS) |
-| Accumulator issue to readable | <= 5 cycles | 3 | full-8 (goals PASS) |
-| Line and branch coverage of the RTL | >= 90 % | 99.7 % lines, 99.6 % branches | full-8 (coverage PASS) |
-| Memory BIST on the final netlist, all ten SRAMs | passes, and fails on a stuck bit | passes from three random starts and all ones; with bit 17 of Y bank 2 held at 0 it reads BIST_PASS 2ff | full-8 (gatesim PASS); own check `make bist-fault` |
-| Core at start | square, 53 % | 1,622.88 x 1,621.62 um, 53.01 % at the floorplan, 54.3 % placed | own floorplan check |
-| Die area | <= 5,693,000 um2 | 2,384 x 2,384 um, 5,683,456 um2 | full-8 (goals PASS) |
-| DRC with seal ring and fill | clean | 0 markers (863 rules and density) | full-8 (drc PASS) |
-| LVS | clean | clean, 27 of 27 items | full-8 (lvs PASS) |
-| Pad capacitance, every pad pin | within Liberty's range | 13 pins at 10.29 pF against tables ending at 10 pF (gpio, spi_miso) | full-8 (electrical OPEN, pending) |
+| Cells (planned 31,000) | about 31,000 | 30,496 at synthesis, NUM_DREGS = 24; 27,458 without buffers and ties | synthesis log; full-9 (size PASS) |
+| 256-tap FIR output | <= 136 cycles | 134 | full-9 (goals PASS) |
+| Accumulator issue to readable | <= 5 cycles | 3 | full-9 (goals PASS) |
+| Line and branch coverage of the RTL | >= 90 % | 99.7 % lines, 99.6 % branches | full-9 (coverage PASS) |
+| Memory BIST on the final netlist, all ten SRAMs | passes, and fails on a stuck bit | passes from three random starts and all ones; with bit 17 of Y bank 2 held at 0 it reads BIST_PASS 2ff | full-9 (gatesim PASS); own check `make bist-fault` |
+| Core at start | square, 53 % | 1,622.88 x 1,621.62 um, 53.01 % at the floorplan, 54.8 % placed with the spares | own floorplan check |
+| Die area | <= 5,693,000 um2 | 2,384 x 2,384 um, 5,683,456 um2 | full-9 (goals PASS) |
+| DRC with seal ring and fill | clean | 0 markers (863 rules and density), with the decap cells | full-9 (drc PASS) |
+| LVS | clean | clean, 27 of 27 items | full-9 (lvs PASS) |
+| Pad capacitance, every pad pin | within Liberty's range | 13 pins at 10.29 pF against tables ending at 10 pF (gpio, spi_miso) | full-9 (electrical OPEN, pending) |
 
 ## Status
 
-The chip is **not signed off**: `full-8` ends SIGNOFF OPEN with 29 checks passing, the record
-among them (22 figures within 2 % of `runs/signoff.csv`, which `full-6` wrote), and one open, the
-pad capacitance below, which stands in `signoff/pending` with its figure. `make signoff`
-therefore exits with an error, since only SIGNOFF PASS is a sign-off.
+The chip is **not signed off**: `full-9` ends SIGNOFF OPEN with 28 checks passing and one open,
+the pad capacitance below, which stands in `signoff/pending` with its figure. `make signoff` therefore
+exits with an error, since only SIGNOFF PASS is a sign-off.
 
 Closed: function (bench, coverage, mutants), gate-level simulation of every run on the
 synthesized and final netlists, equivalence of the final netlist with the RTL, crossings,
 timing in all three modes at all three corners, clocks, port budgets and constraints,
 placement, macros, the power grid, routing, antennas, power, static IR drop, DRC, LVS, the
-goals (the die area among them), the lock and the record. The own checks that `make signoff`
-runs all passed on the same layout, the core at 53 % among them.
+goals (the die area among them) and the lock. The record check had nothing to compare, since
+this run wrote the figures that later runs are compared with. The own checks that `make signoff`
+runs all passed on the same layout, the spare-cell check and the core at 53 % among them.
 
 Open, the one pending row:
 
@@ -127,6 +129,15 @@ Open, the one pending row:
   sign-off command.
 
 Also listed:
+
+- The spares have not yet served a fix. Their reach rests on the 175 um plan radius of the spare
+  stage, and the worst design cell lies 174.7 um from a complete cluster, 25 um inside the bound.
+  A fix far from a cluster may need two clusters' cells or a longer wire.
+- The decap capacitance (2.40 nF in all) is our own simulation with the kit's typical models,
+  since the kit gives no figure, and it leaves out the cells' series resistance.
+- The worst setup group (clk, into the data banks' A_DIN and the AGU address registers) is limited
+  by cell delay on long nets that the repair left on chains of the smallest buffers; release
+  record 25 gives the ten worst endpoints of each mode and the next step.
 
 - The transmit rule of the interface document is now the RTL's: an action that finds the FIFO
   empty waits at its lane while the stale word at the FIFO's read side is late, and a word
@@ -145,9 +156,10 @@ die outline derived in the specification (core 1,622.88 x 1,621.62 um at 53 %, d
 square). From here on an RTL change needs a reason from a report, a review finding or a failing
 test. The design is flat (one level), so flat timing across a hierarchy does not apply.
 
-Not run: AC (RMS and peak) current limits of the grid, because the technology LEF gives only DC
-limits (`DCCURRENTDENSITY AVERAGE`), and leakage of fast silicon at 125 C, for which the kit has
-no view. The largest current at 125 C is an estimate (the fast corner's current plus the slow
+Not run: a metal-only fix with the spare cells, which is the next job, the AC (RMS and peak)
+current limits of the grid, because the technology LEF gives only DC limits
+(`DCCURRENTDENSITY AVERAGE`), and leakage of fast silicon at 125 C, for which the kit has no
+view. The largest current at 125 C is an estimate (the fast corner's current plus the slow
 corner's leakage scaled to 1.32 V), and the pads' own core-side current enters the IR check as
 an upper bound only.
 
