@@ -201,7 +201,10 @@ floorplan, clock trunk width, the spare cells, supply EM, the IR report, the clo
 report, the worst paths, the test_mode path, the decap capacitance and the spare picture, and
 the hand-off views with their checks), `make supply-em-bist` (power, IR and supply EM at memory BIST activity), `make
 power-fast` and `make power-slow` (the same at the fast and slow corners), `make leakage-125c`
-(the largest current at 125 C, after both), `make views` and `make pad-list`. Build results go to `build/`. The tools that run each step,
+(the largest current at 125 C, after both), `make views` and `make pad-list`. Build results go to `build/`.
+Two make runs in one build folder must not start together: each first hashes the stage inputs
+into the same files, and a power run started at the same moment as another failed on them. Start
+the corner runs once the ECO GDS exists, a little apart. The tools that run each step,
 with their versions, are listed in [tools/README.rst](tools/README.rst).
 
 Needed on the machine: the `signoff` command (the project's sign-off), the synthesis,
