@@ -7,6 +7,9 @@ RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 MODES := func shift mbist
 
+# The routed layout that the own checks, reports and hand-off views read
+LAYOUT ?= $(BUILD)/eco
+
 all: place
 
 include tools/tools.mk
@@ -118,8 +121,9 @@ $(BUILD)/eco/algieba.def: $(BUILD)/eco.hash
 $(BUILD)/eco/algieba.gds: $(BUILD)/eco/algieba.def flow/gds.py flow/fill.py
 	$(call stream,$<,$@,$(BUILD)/eco/gds.log)
 
-check-clock-trunks: $(BUILD)/eco/algieba.def
-	DEF=$(or $(DEF),$<) REPORT=$(BUILD)/reports/clock_trunk_width.rpt $(call layout,scripts/clock_trunk_width.tcl,$(BUILD)/clock_trunk_width.log)
+check-clock-trunks: $(LAYOUT)/algieba.def
+	@mkdir -p $(REPORTS)
+	DEF=$(or $(DEF),$<) REPORT=$(REPORTS)/clock_trunk_width.rpt $(call layout,scripts/clock_trunk_width.tcl,$(RESULTS)/clock_trunk_width.log)
 
 # $(call routed_timing,FOLDER,REPORT): timing of FOLDER/algieba.odb on FOLDER/*.spef
 routed_timing = DB=$(1)/algieba.odb PARASITICS=$(1) REPORT=$(2) $(call layout,flow/routed_timing.tcl,$(2).log) && cat $(2).txt

@@ -1,5 +1,34 @@
 # The project's own checks: equivalence, reset and scan simulations, scan balance
 
+# The layout folder is set in the Makefile (LAYOUT=$(BUILD)/eco gives release 1.1's)
+LAYOUT_NAME := $(notdir $(abspath $(LAYOUT)))
+LAYOUT_NETLIST := $(BUILD)/netlists/$(LAYOUT_NAME)/algieba.v
+
+# The layout's netlist is named after its folder alone, so a layout outside BUILD could be
+# judged by the netlist of another layout of the same name.
+ifneq ($(abspath $(LAYOUT)/..),$(abspath $(BUILD)))
+$(error LAYOUT=$(LAYOUT) is not a folder of BUILD=$(BUILD))
+endif
+
+# An ECO's layout is judged against the ECO's own patched sources, which make eco-sources
+# writes into the same folder. Every other layout is judged against the checkout.
+LAYOUT_SOURCES := $(if $(wildcard eco/$(LAYOUT_NAME)/*.patch),$(LAYOUT)/src/)
+LAYOUT_SOURCES_READY := $(if $(LAYOUT_SOURCES),$(LAYOUT)/design.json)
+
+# $(call sources_for,NETLISTS): prefix of the sources that NETLISTS are judged against
+sources_for = $(if $(filter $(LAYOUT_NETLIST),$(1)),$(LAYOUT_SOURCES))
+
+# $(call sources_needed,PREFIX,FILES): FILES of the checkout, or the patched copy that holds them
+sources_needed = $(if $(1),$(LAYOUT_SOURCES_READY),$(2))
+
+# LAYOUT named on the command line moves the checks that CI runs on the placed layout onto it
+ON_LAYOUT := $(filter command line environment override,$(origin LAYOUT))
+
+# Reports, views and the checks' work folders go below RESULTS, which can be pointed elsewhere to
+# keep the results of two layouts apart
+RESULTS ?= $(BUILD)
+REPORTS ?= $(RESULTS)/reports
+
 KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 PLACED_NETLIST := $(BUILD)/netlists/detail_place.v
@@ -18,22 +47,25 @@ $(BUILD)/netlists/%.v: $(BUILD)/%.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(call layout_check,scripts/write_netlist.tcl,$(@:.v=.log))
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence with the RTL, of the placed netlist or the layout's
 
-EQUIV_NETLIST ?= $(PLACED_NETLIST)
+EQUIV_NETLIST ?= $(if $(ON_LAYOUT),$(LAYOUT_NETLIST),$(PLACED_NETLIST))
+EQUIV_SOURCES := $(call sources_for,$(EQUIV_NETLIST))
 
-equiv: $(EQUIV_NETLIST)
-	$(call equivalence,$<,$(BUILD)/equiv,$(RTL_FILES))
+equiv: $(EQUIV_NETLIST) $(call sources_needed,$(EQUIV_SOURCES))
+	$(call equivalence,$<,$(RESULTS)/equiv,$(addprefix $(EQUIV_SOURCES),$(RTL_FILES)))
 
-# Four-state reset simulation on the RTL and on each netlist
+# Four-state reset simulation on the RTL and on each netlist, the synthesized one and the placed
+# or the layout's
 
-XCHECK_NETLISTS ?= $(BUILD)/synth/algieba.v $(PLACED_NETLIST) \
-	$(if $(wildcard $(BUILD)/final/algieba.odb),$(FINAL_NETLIST))
-XCHECK_DIR := $(BUILD)/reset_xcheck
+XCHECK_NETLISTS ?= $(BUILD)/synth/algieba.v $(if $(ON_LAYOUT),$(LAYOUT_NETLIST),$(PLACED_NETLIST) \
+	$(if $(wildcard $(BUILD)/final/algieba.odb),$(FINAL_NETLIST)))
+XCHECK_DIR := $(RESULTS)/reset_xcheck
+XCHECK_SOURCES := $(call sources_for,$(XCHECK_NETLISTS))
 
 # $(call reset_xcheck,NAME,DESIGN_FILES)
 define reset_xcheck
-	@printf '%s\n' $(2) $(KIT_CELL_MODELS) $(MACRO_MODELS) tests/reset_xcheck_tb.sv > $(XCHECK_DIR)/$(1).f
+	@printf '%s\n' $(2) $(KIT_CELL_MODELS) $(MACRO_MODELS) $(XCHECK_SOURCES)tests/reset_xcheck_tb.sv > $(XCHECK_DIR)/$(1).f
 	@$(call simulate,$(XCHECK_DIR)/$(1).f,reset_xcheck_tb,1) > $(XCHECK_DIR)/$(1).log 2>&1 \
 		|| { grep -m 10 ERROR $(XCHECK_DIR)/$(1).log; tail -n 3 $(XCHECK_DIR)/$(1).log; exit 1; }
 	@grep 'RESET XCHECK' $(XCHECK_DIR)/$(1).log | sed 's/^/$(1): /'
@@ -41,27 +73,29 @@ define reset_xcheck
 
 endef
 
-reset-xcheck: $(RTL_FILES) $(XCHECK_NETLISTS)
+reset-xcheck: $(XCHECK_NETLISTS) $(call sources_needed,$(XCHECK_SOURCES),$(RTL_FILES))
 	@mkdir -p $(XCHECK_DIR)
-	$(call reset_xcheck,rtl,$(RTL_FILES))
+	$(call reset_xcheck,rtl,$(addprefix $(XCHECK_SOURCES),$(RTL_FILES)))
 	$(foreach netlist,$(XCHECK_NETLISTS),$(call reset_xcheck,$(subst /,_,$(patsubst $(BUILD)/%.v,%,$(netlist))),$(netlist)))
 
 # Scan shift, capture and unload through the six chains. SCAN_DB and SCAN_NETLIST must be the same
 # layout: the order of the chains is read from the first, and the second is simulated.
 
-SCAN_DB ?= $(BUILD)/detail_place.odb
-SCAN_NETLIST ?= $(PLACED_NETLIST)
-SCAN_DIR := $(BUILD)/scan_sim
+SCAN_DB ?= $(if $(ON_LAYOUT),$(LAYOUT)/algieba.odb,$(BUILD)/detail_place.odb)
+SCAN_NETLIST ?= $(if $(ON_LAYOUT),$(LAYOUT_NETLIST),$(PLACED_NETLIST))
+SCAN_DIR := $(RESULTS)/scan_sim
+SCAN_SOURCES := $(call sources_for,$(SCAN_NETLIST))
 
 $(SCAN_DIR)/cells.v: $(STDCELL_LIB)
 	@mkdir -p $(@D)
 	$(call cell_models,$<,$@)
 
-scan-sim: $(SCAN_DB) $(SCAN_NETLIST) $(SCAN_DIR)/cells.v tests/scan_sim_tb.sv tests/clock_gate_model.v
+scan-sim: $(SCAN_DB) $(SCAN_NETLIST) $(SCAN_DIR)/cells.v \
+		$(call sources_needed,$(SCAN_SOURCES),tests/scan_sim_tb.sv tests/clock_gate_model.v)
 	SCAN_DB=$(SCAN_DB) SCAN_ORDER=$(SCAN_DIR)/order.txt \
 		$(call layout_check,scripts/scan_order.tcl,$(SCAN_DIR)/order.log)
-	@printf '%s\n' $(SCAN_NETLIST) $(SCAN_DIR)/cells.v tests/clock_gate_model.v $(MACRO_MODELS) \
-		tests/scan_sim_tb.sv > $(SCAN_DIR)/files.f
+	@printf '%s\n' $(SCAN_NETLIST) $(SCAN_DIR)/cells.v $(SCAN_SOURCES)tests/clock_gate_model.v $(MACRO_MODELS) \
+		$(SCAN_SOURCES)tests/scan_sim_tb.sv > $(SCAN_DIR)/files.f
 	@$(call simulate,$(SCAN_DIR)/files.f,scan_sim_tb,1,+order=$(SCAN_DIR)/order.txt) > $(SCAN_DIR)/sim.log 2>&1 \
 		|| { grep -m 10 ERROR $(SCAN_DIR)/sim.log; tail -n 3 $(SCAN_DIR)/sim.log; exit 1; }
 	@grep -E "^(chains|capture|spare flops|SCAN SIM)" $(SCAN_DIR)/sim.log
@@ -70,30 +104,32 @@ scan-sim: $(SCAN_DB) $(SCAN_NETLIST) $(SCAN_DIR)/cells.v tests/scan_sim_tb.sv te
 # Chain lengths and balance, from the floorplan check's scan lines
 
 scan-report: $(SCAN_DB)
-	@mkdir -p $(BUILD)/reports
-	@CHECK_DB=$(SCAN_DB) $(call layout_verdict,scripts/check_floorplan.tcl,$(BUILD)/reports/scan_report.log)
+	@mkdir -p $(REPORTS)
+	@CHECK_DB=$(SCAN_DB) $(call layout_verdict,scripts/check_floorplan.tcl,$(REPORTS)/scan_report.log)
 	@awk '/^(PASS|FAIL) +scan_/ { print; lines++; if ($$1 != "PASS") failed++ } \
 		END { if (lines != 2 || failed) { print "scan report: FAIL"; exit 1 } print "scan report: PASS" }' \
-		$(BUILD)/reports/scan_report.log
+		$(REPORTS)/scan_report.log
 
-# Memory BIST fault case on the ECO netlist. The bench's BIST run must pass on the netlist as it
-# is, and fail with tests/bist_fault.sv, which holds bit 17 of Y bank 2's read data at 0: both of
-# its BIST runs must then read BIST_PASS as 2ff (Y2 failed, the other nine passed), with no other
-# error. BIST_FAULT_ARGS=+no_fault takes the fault out, which the check must then reject.
+# Memory BIST fault case on the layout's netlist. The bench's BIST run must pass on the netlist as
+# it is, and fail with tests/bist_fault.sv, which holds bit 17 of Y bank 2's read data at 0: both
+# of its BIST runs must then read BIST_PASS as 2ff (Y2 failed, the other nine passed), with no
+# other error. BIST_FAULT_ARGS=+no_fault takes the fault out, which the check must then reject.
 
-BIST_FAULT_NETLIST ?= $(BUILD)/netlists/eco/algieba.v
+BIST_FAULT_NETLIST ?= $(LAYOUT_NETLIST)
 BIST_FAULT_ARGS ?=
-BIST_DIR := $(BUILD)/bist_fault
+BIST_DIR := $(RESULTS)/bist_fault
 BENCH_FILES := rtl/dsp_pkg.sv model/algieba_asm_pkg.sv model/algieba_model_pkg.sv \
 	tb/algieba_bench_pkg.sv tb/algieba_bench_model_pkg.sv tb/spi_host.sv tb/tdm_source.sv tb/tdm_sink.sv \
 	$(sort $(wildcard tb/test_*.sv)) tb/algieba_tb.sv
+BIST_SOURCES := $(call sources_for,$(BIST_FAULT_NETLIST))
 
-bist-fault: $(BIST_FAULT_NETLIST) $(SCAN_DIR)/cells.v tests/bist_fault.sv $(BENCH_FILES)
+bist-fault: $(BIST_FAULT_NETLIST) $(SCAN_DIR)/cells.v \
+		$(call sources_needed,$(BIST_SOURCES),tests/bist_fault.sv tests/clock_gate_model.v $(BENCH_FILES))
 	@mkdir -p $(BIST_DIR)
-	@printf '%s\n' -DFUNCTIONAL $(BIST_FAULT_NETLIST) $(SCAN_DIR)/cells.v tests/clock_gate_model.v $(MACRO_MODELS) \
-		$(BENCH_FILES) > $(BIST_DIR)/clean.f
+	@printf '%s\n' -DFUNCTIONAL $(BIST_FAULT_NETLIST) $(SCAN_DIR)/cells.v $(BIST_SOURCES)tests/clock_gate_model.v \
+		$(MACRO_MODELS) $(addprefix $(BIST_SOURCES),$(BENCH_FILES)) > $(BIST_DIR)/clean.f
 	@cp $(BIST_DIR)/clean.f $(BIST_DIR)/fault.f
-	@echo tests/bist_fault.sv >> $(BIST_DIR)/fault.f
+	@echo $(BIST_SOURCES)tests/bist_fault.sv >> $(BIST_DIR)/fault.f
 	@$(call simulate,$(BIST_DIR)/clean.f,algieba_tb,1,+test=bist) > $(BIST_DIR)/clean.log 2>&1; \
 		grep -q "^BENCH PASS" $(BIST_DIR)/clean.log || { tail -n 5 $(BIST_DIR)/clean.log; echo "bist fault: FAIL, the run without the fault does not pass"; exit 1; }
 	@$(call simulate,$(BIST_DIR)/fault.f,algieba_tb,1,+test=bist $(BIST_FAULT_ARGS)) > $(BIST_DIR)/fault.log 2>&1; \
@@ -103,23 +139,25 @@ bist-fault: $(BIST_FAULT_NETLIST) $(SCAN_DIR)/cells.v tests/bist_fault.sv $(BENC
 		|| { echo "bist fault: FAIL, the stuck bit in Y bank 2 was not reported as expected"; exit 1; }
 	@echo "bist fault: PASS, clean run passes and the stuck bit fails Y bank 2 alone"
 
-# test_mode changed while rst_n is low, on the ECO netlist: every flop must keep its reset state
-# and no SRAM may be accessed. It runs with the Liberty-made cell models of the scan simulation
-# and with the kit's own. The bad input makes the same changes with rst_n released, which the
-# check must reject.
+# test_mode changed while rst_n is low, on the layout's netlist: every flop must keep its reset
+# state and no SRAM may be accessed. It runs with the Liberty-made cell models of the scan
+# simulation and with the kit's own. The bad input makes the same changes with rst_n released,
+# which the check must reject.
 
-TEST_MODE_NETLIST ?= $(BUILD)/netlists/eco/algieba.v
-TEST_MODE_DIR := $(BUILD)/test_mode_reset
-TEST_MODE_INPUTS := $(TEST_MODE_DIR)/flops.txt $(SCAN_DIR)/cells.v tests/clock_gate_model.v tests/test_mode_reset_tb.sv
-LIBERTY_CELL_MODELS := $(SCAN_DIR)/cells.v tests/clock_gate_model.v
+TEST_MODE_NETLIST ?= $(LAYOUT_NETLIST)
+TEST_MODE_DIR := $(RESULTS)/test_mode_reset
+TEST_MODE_SOURCES := $(call sources_for,$(TEST_MODE_NETLIST))
+TEST_MODE_INPUTS := $(TEST_MODE_DIR)/flops.txt $(SCAN_DIR)/cells.v \
+	$(call sources_needed,$(TEST_MODE_SOURCES),tests/clock_gate_model.v tests/test_mode_reset_tb.sv)
+LIBERTY_CELL_MODELS := $(SCAN_DIR)/cells.v $(TEST_MODE_SOURCES)tests/clock_gate_model.v
 
 $(TEST_MODE_DIR)/flops.txt: $(TEST_MODE_NETLIST) $(STDCELL_LIB) scripts/list_flops.py
 	@mkdir -p $(@D)
 	python3 scripts/list_flops.py $(STDCELL_LIB) $(TEST_MODE_NETLIST) $@
 
 # $(call test_mode_files,NAME,CELL_MODELS)
-test_mode_files = printf '%s\n' -DFUNCTIONAL $(TEST_MODE_NETLIST) $(2) $(MACRO_MODELS) tests/test_mode_reset_tb.sv \
-	> $(TEST_MODE_DIR)/$(1).f
+test_mode_files = printf '%s\n' -DFUNCTIONAL $(TEST_MODE_NETLIST) $(2) $(MACRO_MODELS) \
+	$(TEST_MODE_SOURCES)tests/test_mode_reset_tb.sv > $(TEST_MODE_DIR)/$(1).f
 
 # $(call test_mode_reset,NAME,CELL_MODELS)
 define test_mode_reset

@@ -1,10 +1,10 @@
 # Hand-off to the package and board owners
 
-# The pad list is read from the ECO layout as it stands, so run make eco first: this target
-# does not rebuild the layout.
-PAD_LIST_DEF ?= $(BUILD)/eco/algieba.def
+# The pad list is read from the layout as it stands, so build the layout first: this target
+# does not rebuild it.
+PAD_LIST_DEF ?= $(LAYOUT)/algieba.def
 PAD_LIST ?= doc/pad_list.rst
-PAD_LIST_LOG ?= $(BUILD)/reports/pad_list.log
+PAD_LIST_LOG ?= $(REPORTS)/pad_list.log
 
 pad-list:
 	@mkdir -p $(dir $(PAD_LIST_LOG))
@@ -12,11 +12,11 @@ pad-list:
 		$(call layout_check,scripts/pad_list.tcl,$(PAD_LIST_LOG))
 	@tail -n 1 $(PAD_LIST_LOG)
 
-# Layouts that the pad list must refuse, each one instance away from the ECO DEF
+# Layouts that the pad list must refuse, each one instance away from the layout's DEF
 
-PAD_LIST_BAD := $(BUILD)/bad/pad_list
+PAD_LIST_BAD := $(RESULTS)/bad/pad_list
 
-# $(call drop_instance,INSTANCE,DEF): the ECO DEF without INSTANCE and its connections
+# $(call drop_instance,INSTANCE,DEF): the layout's DEF without INSTANCE and its connections
 drop_instance = awk -v name='$(1)' \
 	'/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS", $$2 - 1, ";"; next } \
 	$$1 == "-" && $$2 == name { next } \

@@ -1,25 +1,25 @@
 # Clock tree report
 
 SIGNOFF_RUN ?= build/signoff/algieba
-CLOCK_TREE_DIR = $(BUILD)/reports/clock_tree
+CLOCK_TREE_DIR = $(REPORTS)/clock_tree
 CLOCK_TREE_CORNERS := slow fast
 
 # $(call clock_tree_session,MODE,CORNER,PARASITICS,OUT_DIR): MODE at CORNER alone, into OUT_DIR/MODE_CORNER.tsv
-clock_tree_session = MODE=$(1) CORNER=$(2) DB=$(BUILD)/eco/algieba.odb PARASITICS=$(3) OUT=$(4)/$(1)_$(2).tsv \
+clock_tree_session = MODE=$(1) CORNER=$(2) DB=$(LAYOUT)/algieba.odb PARASITICS=$(3) OUT=$(4)/$(1)_$(2).tsv \
 	$(call layout_check,scripts/clock_tree_report.tcl,$(4)/$(1)_$(2).log)
 
-clock-tree-report: $(BUILD)/eco/algieba.def
+clock-tree-report: $(LAYOUT)/algieba.def
 	@mkdir -p $(CLOCK_TREE_DIR)
 	@rm -f $(CLOCK_TREE_DIR)/*.tsv
 	$(foreach mode,$(MODES),$(foreach corner,$(CLOCK_TREE_CORNERS),\
-		$(call clock_tree_session,$(mode),$(corner),$(BUILD)/eco,$(CLOCK_TREE_DIR)) &&)) true
-	@python3 scripts/clock_tree_summary.py --power $(SIGNOFF_RUN)/power --out $(BUILD)/reports/clock_tree.rpt \
+		$(call clock_tree_session,$(mode),$(corner),$(LAYOUT),$(CLOCK_TREE_DIR)) &&)) true
+	@python3 scripts/clock_tree_summary.py --power $(SIGNOFF_RUN)/power --out $(REPORTS)/clock_tree.rpt \
 		$(foreach mode,$(MODES),$(foreach corner,$(CLOCK_TREE_CORNERS),$(CLOCK_TREE_DIR)/$(mode)_$(corner).tsv))
 
 # Inputs that the report must reject: the power table without the rows of sign-off's clock group,
 # a session without its SPEF, a session file cut before its end record, and a clock without sinks
 
-CLOCK_TREE_BAD = $(BUILD)/bad/clock_tree
+CLOCK_TREE_BAD = $(RESULTS)/bad/clock_tree
 
 # $(call clock_tree_rejects,NAME,EXPECTED_MESSAGE,POWER_DIR,SESSION_FILES)
 define clock_tree_rejects
@@ -30,10 +30,10 @@ define clock_tree_rejects
 
 endef
 
-clock-tree-report-bad-input: $(BUILD)/eco/algieba.def
+clock-tree-report-bad-input: $(LAYOUT)/algieba.def
 	@rm -rf $(CLOCK_TREE_BAD)
 	@mkdir -p $(CLOCK_TREE_BAD)/power $(CLOCK_TREE_BAD)/no_parasitics
-	$(foreach corner,$(CLOCK_TREE_CORNERS),$(call clock_tree_session,func,$(corner),$(BUILD)/eco,$(CLOCK_TREE_BAD)) &&) true
+	$(foreach corner,$(CLOCK_TREE_CORNERS),$(call clock_tree_session,func,$(corner),$(LAYOUT),$(CLOCK_TREE_BAD)) &&) true
 	@awk -F'\t' 'FNR == NR { if ($$0 ~ /^GROUP clock /) { split($$0, field, " "); clock[field[3]] = 1 } next } \
 		!($$1 in clock)' $(SIGNOFF_RUN)/power/clocks.log $(SIGNOFF_RUN)/power/instances.tsv \
 		> $(CLOCK_TREE_BAD)/power/instances.tsv
@@ -47,7 +47,7 @@ clock-tree-report-bad-input: $(BUILD)/eco/algieba.def
 		$(CLOCK_TREE_BAD)/func_slow.tsv > $(CLOCK_TREE_BAD)/no_sink_slow.tsv
 	$(call clock_tree_rejects,clock_without_sinks,tdm_bclk in func at slow reaches no sink,\
 		$(SIGNOFF_RUN)/power,$(CLOCK_TREE_BAD)/no_sink_slow.tsv $(CLOCK_TREE_BAD)/func_fast.tsv)
-	@MODE=func CORNER=slow DB=$(BUILD)/eco/algieba.odb PARASITICS=$(CLOCK_TREE_BAD)/no_parasitics \
+	@MODE=func CORNER=slow DB=$(LAYOUT)/algieba.odb PARASITICS=$(CLOCK_TREE_BAD)/no_parasitics \
 		OUT=$(CLOCK_TREE_BAD)/no_spef_slow.tsv $(call layout_verdict,scripts/clock_tree_report.tcl,$(CLOCK_TREE_BAD)/no_spef.log)
 	@grep -E "missing|^exit status" $(CLOCK_TREE_BAD)/no_spef.log || true
 	@grep -q "^exit status [1-9]" $(CLOCK_TREE_BAD)/no_spef.log && grep -q "missing .*/slow.spef" $(CLOCK_TREE_BAD)/no_spef.log \
@@ -60,14 +60,14 @@ clock-tree-report-bad-input: $(BUILD)/eco/algieba.def
 # Worst paths
 
 # The ten worst setup endpoints at the slow corner and hold endpoints at the fast corner of each
-# mode, as the sign-off run timed them, beside our own path reports on the ECO database. The ECO
-# results are read as they stand and never rebuilt here, so run make eco first.
-WORST_PATHS_DIR ?= $(BUILD)/reports/worst_paths
-WORST_PATHS_REPORT ?= $(BUILD)/reports/worst_paths.rpt
-WORST_PATHS_LAYOUT := $(BUILD)/eco/algieba.odb $(BUILD)/eco/slow.spef $(BUILD)/eco/fast.spef
+# mode, as the sign-off run timed them, beside our own path reports on the layout's database. The
+# layout is read as it stands and never rebuilt here, so build it first.
+WORST_PATHS_DIR ?= $(REPORTS)/worst_paths
+WORST_PATHS_REPORT ?= $(REPORTS)/worst_paths.rpt
+WORST_PATHS_LAYOUT := $(LAYOUT)/algieba.odb $(LAYOUT)/slow.spef $(LAYOUT)/fast.spef
 
 # $(call path_detail,MODE,CHECK,CORNER): the listed endpoints of MODE and CHECK, timed at CORNER alone
-path_detail = MODE=$(1) CHECK=$(2) CORNER=$(3) DB=$(BUILD)/eco/algieba.odb SPEF=$(BUILD)/eco/$(3).spef \
+path_detail = MODE=$(1) CHECK=$(2) CORNER=$(3) DB=$(LAYOUT)/algieba.odb SPEF=$(LAYOUT)/$(3).spef \
 	ENDPOINTS=$(WORST_PATHS_DIR)/$(1)_$(2).list PATHS=$(WORST_PATHS_DIR)/$(1)_$(2).paths \
 	$(call layout_check,scripts/path_detail.tcl,$(WORST_PATHS_DIR)/$(1)_$(2).log)
 
@@ -77,12 +77,12 @@ worst-paths: $(WORST_PATHS_LAYOUT) scripts/worst_paths.py scripts/path_detail.tc
 	@python3 scripts/worst_paths.py select $(SIGNOFF_RUN) $(WORST_PATHS_DIR) $(MODES)
 	@$(foreach mode,$(MODES),$(call path_detail,$(mode),setup,slow) && $(call path_detail,$(mode),hold,fast) &&) true
 	@python3 scripts/worst_paths.py report $(SIGNOFF_RUN) $(WORST_PATHS_DIR) $(MODES) \
-		--out $(WORST_PATHS_REPORT) --database $(BUILD)/eco/algieba.odb
+		--out $(WORST_PATHS_REPORT) --database $(LAYOUT)/algieba.odb
 
 # Sign-off runs that the worst paths must refuse, each one edit away from SIGNOFF_RUN: a slack row
 # with a decimal comma, the shift mode missing, and a worst endpoint that the layout lacks
 
-WORST_PATHS_BAD = $(BUILD)/bad/worst_paths
+WORST_PATHS_BAD = $(RESULTS)/bad/worst_paths
 WORST_PATHS_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
 # $(call worst_paths_refused,CASE,MESSAGE): worst-paths fails on the run CASE with MESSAGE in its log
@@ -125,27 +125,27 @@ worst-paths-bad-input: $(WORST_PATHS_LAYOUT)
 # test_mode path
 
 # The longest path from test_mode to a reset pin at the slow corner, which the integration notes
-# quote. TEST_MODE_PATH_DEF names a DEF to time in place of the ECO database.
-TEST_MODE_PATH_REPORT ?= $(BUILD)/reports/test_mode_path.rpt
+# quote. TEST_MODE_PATH_DEF names a DEF to time in place of the layout's database.
+TEST_MODE_PATH_REPORT ?= $(REPORTS)/test_mode_path.rpt
 TEST_MODE_PATH_DEF ?=
 
-test-mode-path: $(BUILD)/eco/algieba.odb $(BUILD)/eco/slow.spef scripts/test_mode_path.tcl
+test-mode-path: $(LAYOUT)/algieba.odb $(LAYOUT)/slow.spef scripts/test_mode_path.tcl
 	@mkdir -p $(dir $(TEST_MODE_PATH_REPORT))
 	@rm -f $(TEST_MODE_PATH_REPORT)
-	@$(if $(TEST_MODE_PATH_DEF),DEF=$(TEST_MODE_PATH_DEF)) DB=$(BUILD)/eco/algieba.odb SPEF=$(BUILD)/eco/slow.spef \
+	@$(if $(TEST_MODE_PATH_DEF),DEF=$(TEST_MODE_PATH_DEF)) DB=$(LAYOUT)/algieba.odb SPEF=$(LAYOUT)/slow.spef \
 		REPORT=$(TEST_MODE_PATH_REPORT) $(call layout_check,scripts/test_mode_path.tcl,$(TEST_MODE_PATH_REPORT:.rpt=.log))
 	@head -n 2 $(TEST_MODE_PATH_REPORT)
 
-# The ECO DEF with test_mode cut from its pad's core side, which must leave no path to a reset pin.
-# The DEF is read as it stands, like the database above.
-TEST_MODE_PATH_BAD = $(BUILD)/bad/test_mode_path
+# The layout's DEF with test_mode cut from its pad's core side, which must leave no path to a reset
+# pin. The DEF is read as it stands, like the database above.
+TEST_MODE_PATH_BAD = $(RESULTS)/bad/test_mode_path
 
-test-mode-path-bad-input: $(BUILD)/eco/algieba.odb $(BUILD)/eco/slow.spef
-	@test -f $(BUILD)/eco/algieba.def || { echo "test_mode path bad input: FAIL, no $(BUILD)/eco/algieba.def"; exit 1; }
+test-mode-path-bad-input: $(LAYOUT)/algieba.odb $(LAYOUT)/slow.spef
+	@test -f $(LAYOUT)/algieba.def || { echo "test_mode path bad input: FAIL, no $(LAYOUT)/algieba.def"; exit 1; }
 	@mkdir -p $(TEST_MODE_PATH_BAD)
 	@rm -f $(TEST_MODE_PATH_BAD)/cut.rpt
-	@awk '{ gsub(/[(] u_pad_test_mode[.]u_cell p2c [)] /, ""); print }' $(BUILD)/eco/algieba.def > $(TEST_MODE_PATH_BAD)/cut.def
-	@if cmp -s $(BUILD)/eco/algieba.def $(TEST_MODE_PATH_BAD)/cut.def; then \
+	@awk '{ gsub(/[(] u_pad_test_mode[.]u_cell p2c [)] /, ""); print }' $(LAYOUT)/algieba.def > $(TEST_MODE_PATH_BAD)/cut.def
+	@if cmp -s $(LAYOUT)/algieba.def $(TEST_MODE_PATH_BAD)/cut.def; then \
 		echo "test_mode path bad input: FAIL, the pad's p2c connection is not in the DEF"; exit 1; fi
 	@if $(MAKE) --no-print-directory test-mode-path TEST_MODE_PATH_DEF=$(TEST_MODE_PATH_BAD)/cut.def \
 		TEST_MODE_PATH_REPORT=$(TEST_MODE_PATH_BAD)/cut.rpt > $(TEST_MODE_PATH_BAD)/make.log 2>&1; then \
@@ -158,26 +158,26 @@ test-mode-path-bad-input: $(BUILD)/eco/algieba.odb $(BUILD)/eco/slow.spef
 
 # Spare picture
 
-# The ECO layout with the spare clusters marked, and the same picture cropped round the TDM
+# The layout with the spare clusters marked, and the same picture cropped round the TDM
 # transmitter, drawn from the DEF with KLayout
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-spare-picture: $(BUILD)/eco/algieba.def
-	@mkdir -p $(BUILD)/reports
-	$(PYTHON_EXE) scripts/spare_picture.py $< $(BUILD)/reports/spares.png --tdm $(BUILD)/reports/spares_tdm.png
+spare-picture: $(LAYOUT)/algieba.def
+	@mkdir -p $(REPORTS)
+	$(PYTHON_EXE) scripts/spare_picture.py $< $(REPORTS)/spares.png --tdm $(REPORTS)/spares_tdm.png
 
 .PHONY: spare-picture
 
 # Decap capacitance
 
 # The kit gives its decap cells no capacitance, so we simulate them from its device models and
-# total them over the ECO layout. The DEF is read as it stands and is no prerequisite, because its
-# rule sits behind the stage hashes and would rerun the flow, so run make eco first.
-DECAP_DEF ?= $(BUILD)/eco/algieba.def
-DECAP_REPORT ?= $(BUILD)/reports/decap_capacitance.rpt
+# total them over the layout. The DEF is read as it stands and is no prerequisite, because its
+# rule sits behind the stage hashes and would rerun the flow, so build the layout first.
+DECAP_DEF ?= $(LAYOUT)/algieba.def
+DECAP_REPORT ?= $(REPORTS)/decap_capacitance.rpt
 
 decap-capacitance: scripts/decap_capacitance.py
-	@python3 scripts/decap_capacitance.py $(BUILD)/decap_capacitance --def $(DECAP_DEF) \
+	@python3 scripts/decap_capacitance.py $(RESULTS)/decap_capacitance --def $(DECAP_DEF) \
 		--report $(DECAP_REPORT) > /dev/null
 	@tail -n 1 $(DECAP_REPORT)
 
@@ -185,7 +185,7 @@ decap-capacitance: scripts/decap_capacitance.py
 # be refused
 
 DECAP_SPICE := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice
-DECAP_BAD = $(BUILD)/bad/decap_capacitance
+DECAP_BAD = $(RESULTS)/bad/decap_capacitance
 
 decap-capacitance-bad-input: scripts/decap_capacitance.py
 	@mkdir -p $(DECAP_BAD)

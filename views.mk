@@ -1,9 +1,9 @@
-# Hand-off views of the ECO layout, and the checks on them
+# Hand-off views of the layout, and the checks on them
 
-VIEWS := $(BUILD)/views
-VIEWS_WORK := $(BUILD)/reports/views
+VIEWS ?= $(RESULTS)/views
+VIEWS_WORK := $(REPORTS)/views
 VIEW_CORNERS := slow typical fast
-ECO_DB := $(BUILD)/eco/algieba.odb
+LAYOUT_DB := $(LAYOUT)/algieba.odb
 SIGNOFF_CORNER_SLOW := slow_1p08V_125C
 
 VIEW_FILES := $(VIEWS)/algieba.gds $(VIEWS)/algieba.lef \
@@ -11,13 +11,13 @@ VIEW_FILES := $(VIEWS)/algieba.gds $(VIEWS)/algieba.lef \
 	$(VIEWS)/algieba.v $(VIEWS)/algieba_pg.v $(foreach mode,$(MODES),$(VIEWS)/$(mode).sdc)
 
 views: $(VIEW_FILES) $(VIEWS_WORK)/sdc.source
-	@{ echo "Hand-off views of $(abspath $(BUILD))/eco, written by make views"; echo; \
-	  echo "algieba.gds           GDS with seal ring and fill, the ECO stream; make views-check-gds against a sign-off run's DRC and LVS"; \
+	@{ echo "Hand-off views of $(abspath $(LAYOUT)), written by make views"; echo; \
+	  echo "algieba.gds           GDS with seal ring and fill, the layout's stream; make views-check-gds against a sign-off run's DRC and LVS"; \
 	  echo "algieba.lef           abstract: die, a pin on TopMetal2 at every bond pad, every layer blocked but the pins; make views-check-lef"; \
 	  echo "algieba_CORNER.lib    timing model of the func mode, one session per corner; make views-check-timing"; \
 	  echo "algieba.v             netlist without supply pins, the one that make equiv proves (EQUIV_NETLIST of make signoff)"; \
 	  echo "algieba_pg.v          netlist with supply pins, the same cells; make views-check-netlists"; \
-	  echo "algieba_CORNER.spef   slow (max RC) and fast (min RC) from the ECO, typical extracted at nominal; make views-check-parasitics"; \
+	  echo "algieba_CORNER.spef   slow (max RC) and fast (min RC) from the layout, typical extracted at nominal; make views-check-parasitics"; \
 	  echo "MODE.sdc              $$(cat $(VIEWS_WORK)/sdc.source)"; \
 	  echo; echo "Files:"; cd $(VIEWS) && ls -l --time-style=+ $(notdir $(VIEW_FILES)) $(notdir $(wildcard $(VIEWS)/*_typical.sdc $(VIEWS)/*_fast.sdc)); \
 	} > $(VIEWS)/MANIFEST
@@ -25,26 +25,26 @@ views: $(VIEW_FILES) $(VIEWS_WORK)/sdc.source
 
 # Layout
 
-$(VIEWS)/algieba.gds: $(BUILD)/eco/algieba.gds
+$(VIEWS)/algieba.gds: $(LAYOUT)/algieba.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/algieba.lef: $(ECO_DB) flow/views/abstract.tcl
+$(VIEWS)/algieba.lef: $(LAYOUT_DB) flow/views/abstract.tcl
 	@mkdir -p $(@D) $(VIEWS_WORK)
-	DB=$(ECO_DB) LEF=$@ $(call layout,flow/views/abstract.tcl,$(VIEWS_WORK)/abstract.log)
+	DB=$(LAYOUT_DB) LEF=$@ $(call layout,flow/views/abstract.tcl,$(VIEWS_WORK)/abstract.log)
 
-# Parasitics. The slow and fast files are the ECO's own extraction; the typical one is extracted
+# Parasitics. The slow and fast files are the layout's own extraction; the typical one is extracted
 # from the sign-off database, which openroad reads, with the flow's rules.
 
-$(VIEWS)/algieba_slow.spef: $(BUILD)/eco/slow.spef
+$(VIEWS)/algieba_slow.spef: $(LAYOUT)/slow.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/algieba_fast.spef: $(BUILD)/eco/fast.spef
+$(VIEWS)/algieba_fast.spef: $(LAYOUT)/fast.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/algieba_typical.spef: $(BUILD)/eco/signoff.odb flow/views/parasitics.tcl
+$(VIEWS)/algieba_typical.spef: $(LAYOUT)/signoff.odb flow/views/parasitics.tcl
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	DB=$< SPEF=$@ openroad -exit -no_splash -threads $(THREADS) flow/views/parasitics.tcl \
 		> $(VIEWS_WORK)/parasitics.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/parasitics.log; exit 1; }
@@ -53,21 +53,21 @@ $(VIEWS)/algieba_typical.spef: $(BUILD)/eco/signoff.odb flow/views/parasitics.tc
 
 VIEW_TIMING := flow/views/timing_model.tcl flow/views/corner.tcl flow/views/read_constraints.tcl $(CONSTRAINTS)
 
-$(VIEWS)/algieba_%.lib: $(ECO_DB) $(VIEWS)/algieba_%.spef $(VIEW_TIMING)
+$(VIEWS)/algieba_%.lib: $(LAYOUT_DB) $(VIEWS)/algieba_%.spef $(VIEW_TIMING)
 	@mkdir -p $(@D) $(VIEWS_WORK)
-	CORNER=$* DB=$(ECO_DB) SPEF=$(VIEWS)/algieba_$*.spef LIBERTY=$@ \
+	CORNER=$* DB=$(LAYOUT_DB) SPEF=$(VIEWS)/algieba_$*.spef LIBERTY=$@ \
 		$(call layout,flow/views/timing_model.tcl,$(VIEWS_WORK)/timing_model_$*.log)
 
-# Netlists. The one without supply pins is the netlist of the ECO database that make equiv proves
-# equal to the RTL in make signoff.
+# Netlists. The one without supply pins is the netlist of the layout's database that make equiv
+# proves equal to the RTL in make signoff.
 
-$(VIEWS)/algieba.v: $(BUILD)/netlists/eco/algieba.v
+$(VIEWS)/algieba.v: $(LAYOUT_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/algieba_pg.v: $(ECO_DB) flow/views/netlist.tcl flow/kit.tcl
+$(VIEWS)/algieba_pg.v: $(LAYOUT_DB) flow/views/netlist.tcl flow/kit.tcl
 	@mkdir -p $(@D) $(VIEWS_WORK)
-	DB=$(ECO_DB) NETLIST=$@ $(call layout,flow/views/netlist.tcl,$(VIEWS_WORK)/netlist.log)
+	DB=$(LAYOUT_DB) NETLIST=$@ $(call layout,flow/views/netlist.tcl,$(VIEWS_WORK)/netlist.log)
 
 # Constraints of each mode. A sign-off run named on the command line (make signoff does so) gives
 # them as it read them; otherwise they are read here the same way and written again. The source
@@ -82,7 +82,7 @@ SIGNOFF_SDC_UNITS := -time ns -capacitance fF -resistance kOhm
 VIEWS_SIGNOFF_RUN := $(if $(filter command line environment,$(origin SIGNOFF_RUN)),$(SIGNOFF_RUN))
 VIEWS_SDC_SOURCE := $(strip $(if $(VIEWS_SIGNOFF_RUN),\
 	as the sign-off run $(abspath $(VIEWS_SIGNOFF_RUN)) read and timed it (timing/MODE/$(SIGNOFF_CORNER_SLOW)/effective.sdc) with the line "set_units $(SIGNOFF_SDC_UNITS)" added at the top; make views-check-sdc,\
-	constraints/MODE.sdc read on the ECO layout at the slow corner as sign-off reads it and written again by write_sdc in the units of the Liberty files (capacitance in pF) as its first line states; not timed by sign-off; make views-check-sdc))
+	constraints/MODE.sdc read on the layout at the slow corner as sign-off reads it and written again by write_sdc in the units of the Liberty files (capacitance in pF) as its first line states; not timed by sign-off; make views-check-sdc))
 
 $(VIEWS_WORK)/sdc.source: FORCE
 	@mkdir -p $(@D)
@@ -104,11 +104,11 @@ $(VIEWS)/%.sdc: $(VIEWS_WORK)/sdc.source $(VIEWS_SIGNOFF_RUN)/timing/%/$(SIGNOFF
 			&& echo "$*: the $${corner%%:*} corner read other constraints"; } || exit 1; \
 	done
 else
-$(VIEWS)/%.sdc: $(VIEWS_WORK)/sdc.source $(ECO_DB) $(VIEWS)/algieba_slow.spef flow/views/sdc.tcl flow/views/corner.tcl \
+$(VIEWS)/%.sdc: $(VIEWS_WORK)/sdc.source $(LAYOUT_DB) $(VIEWS)/algieba_slow.spef flow/views/sdc.tcl flow/views/corner.tcl \
 		flow/views/read_constraints.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
 	@rm -f $(VIEWS)/$*_typical.sdc $(VIEWS)/$*_fast.sdc
-	MODE=$* DB=$(ECO_DB) SPEF=$(VIEWS)/algieba_slow.spef SDC=$@ $(call layout,flow/views/sdc.tcl,$(VIEWS_WORK)/sdc_$*.log)
+	MODE=$* DB=$(LAYOUT_DB) SPEF=$(VIEWS)/algieba_slow.spef SDC=$@ $(call layout,flow/views/sdc.tcl,$(VIEWS_WORK)/sdc_$*.log)
 endif
 
 # Checks. Their logs go to VIEWS_CHECK_LOGS, which the bad inputs below move aside.
@@ -121,9 +121,9 @@ views-check-timing: $(foreach corner,$(VIEW_CORNERS),views-check-timing-$(corner
 
 # The model of one corner against flat timing of the same corner. TIMING_MODEL names another
 # model to compare.
-views-check-timing-%: $(ECO_DB) $(VIEWS)/algieba_%.lib $(VIEWS)/algieba_%.spef scripts/check_timing_model.tcl $(VIEW_TIMING)
+views-check-timing-%: $(LAYOUT_DB) $(VIEWS)/algieba_%.lib $(VIEWS)/algieba_%.spef scripts/check_timing_model.tcl $(VIEW_TIMING)
 	@mkdir -p $(VIEWS_CHECK_LOGS)
-	@CORNER=$* SIDE=flat DB=$(ECO_DB) SPEF=$(VIEWS)/algieba_$*.spef FIGURES=$(VIEWS_CHECK_LOGS)/timing_$*.flat \
+	@CORNER=$* SIDE=flat DB=$(LAYOUT_DB) SPEF=$(VIEWS)/algieba_$*.spef FIGURES=$(VIEWS_CHECK_LOGS)/timing_$*.flat \
 		WRAPPER=$(VIEWS_CHECK_LOGS)/algieba_board_$*.v \
 		$(call layout_check,scripts/check_timing_model.tcl,$(VIEWS_CHECK_LOGS)/check_timing_$*_flat.log)
 	@CORNER=$* SIDE=model MODEL=$(or $(TIMING_MODEL),$(VIEWS)/algieba_$*.lib) FIGURES=$(VIEWS_CHECK_LOGS)/timing_$*.flat \
@@ -133,15 +133,15 @@ views-check-timing-%: $(ECO_DB) $(VIEWS)/algieba_%.lib $(VIEWS)/algieba_%.spef s
 
 LEF_ABSTRACT ?= $(VIEWS)/algieba.lef
 
-views-check-lef: $(ECO_DB) $(LEF_ABSTRACT) scripts/check_lef_abstract.tcl
+views-check-lef: $(LAYOUT_DB) $(LEF_ABSTRACT) scripts/check_lef_abstract.tcl
 	@mkdir -p $(VIEWS_CHECK_LOGS)
-	@DB=$(ECO_DB) LEF=$(LEF_ABSTRACT) $(call layout_check,scripts/check_lef_abstract.tcl,$(VIEWS_CHECK_LOGS)/check_lef.log)
+	@DB=$(LAYOUT_DB) LEF=$(LEF_ABSTRACT) $(call layout_check,scripts/check_lef_abstract.tcl,$(VIEWS_CHECK_LOGS)/check_lef.log)
 	@grep "^lef abstract" $(VIEWS_CHECK_LOGS)/check_lef.log
 
 POWERED_NETLIST ?= $(VIEWS)/algieba_pg.v
 
-views-check-netlists: $(VIEWS)/algieba.v $(POWERED_NETLIST) $(BUILD)/netlists/eco/algieba.v scripts/check_netlists.tcl
-	@cmp $(VIEWS)/algieba.v $(BUILD)/netlists/eco/algieba.v \
+views-check-netlists: $(VIEWS)/algieba.v $(POWERED_NETLIST) $(LAYOUT_NETLIST) scripts/check_netlists.tcl
+	@cmp $(VIEWS)/algieba.v $(LAYOUT_NETLIST) \
 		|| { echo "netlists: FAIL, $(VIEWS)/algieba.v is not the netlist that make equiv proves"; exit 1; }
 	@tclsh scripts/check_netlists.tcl $(VIEWS)/algieba.v $(POWERED_NETLIST)
 
@@ -182,7 +182,7 @@ views-check-gds: $(GDS_VIEW) scripts/check_gds.py
 
 # Inputs that the checks must reject, each one edit away from a view
 
-VIEWS_BAD := $(BUILD)/bad/views
+VIEWS_BAD := $(RESULTS)/bad/views
 
 # A view from sign-off without its units line reads in the Liberty's pF. A view written here is
 # in pF already, so its units line is changed to fF instead.
