@@ -10,6 +10,31 @@ MODES := func shift mbist
 # The routed layout that the own checks, reports and hand-off views read
 LAYOUT ?= $(BUILD)/eco
 
+# Build folder lock
+#
+# The first make in a build folder takes BUILD_LOCK while it reads this file, before it looks
+# at any target, and a background waitpid keeps it until that make exits. Another run in the
+# same folder waits here and then finds the stages up to date. Makes started by a recipe see
+# the folder in BUILD_LOCKS and do not lock it again, and a dry run (-n) takes no lock.
+BUILD_LOCK := $(abspath $(BUILD))/make.lock
+
+ifeq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
+ifeq ($(filter $(realpath $(BUILD_LOCK)),$(BUILD_LOCKS)),)
+build_lock_holder := $(shell mkdir -p $(dir $(BUILD_LOCK)) && exec 9>>$(BUILD_LOCK) \
+	&& { flock -n 9 || { echo "Waiting for $(BUILD_LOCK), held by another make run" >&2; flock 9; }; } \
+	&& { waitpid -t 0.01 $$PPID; test $$? -eq 3; } \
+	&& { waitpid $$PPID < /dev/null > /dev/null 2>&1 & echo $$!; })
+ifeq ($(build_lock_holder),)
+$(error Could not lock $(BUILD_LOCK))
+endif
+export BUILD_LOCKS := $(strip $(BUILD_LOCKS) $(realpath $(BUILD_LOCK)))
+endif
+endif
+
+# A long run gives the lock back once the stages that it needs are built, so that the lock
+# covers the stage chain and the sign-off runs after it can overlap.
+release_build_lock = $(if $(build_lock_holder),kill $(build_lock_holder) 2> /dev/null || true,true)
+
 all: place
 
 include tools/tools.mk

@@ -36,6 +36,7 @@ POWER_VARS := -D stage=$(LAYOUT_NAME) \
 	$(if $(LAYOUT_SOURCES),-D design_json=$(LAYOUT)/design.json -D synth_netlist=$(LAYOUT)/synth/algieba.v)
 
 supply-em-bist: $(LAYOUT)/algieba.gds
+	@$(release_build_lock)
 	$(SIGNOFF) run signoff/algieba_bist.toml $(POWER_VARS) -j $(THREADS) --only power,ir --out $(BIST_RUN) || true
 	@$(MAKE) --no-print-directory supply-em SIGNOFF_RUN=$(BIST_RUN) EM_REPORT=$(REPORTS)/supply_em_bist.rpt \
 		EM_ACTIVITY="memory BIST pass 0 (test=bist), program macro 0 with banks X0 and Y0"
@@ -74,6 +75,7 @@ ir-report-bad-input:
 FAST_RUN ?= build/signoff/fast
 
 power-fast: $(LAYOUT)/algieba.gds
+	@$(release_build_lock)
 	$(SIGNOFF) run signoff/algieba_fast.toml $(POWER_VARS) -j $(THREADS) --only power,ir --out $(FAST_RUN) || true
 	@status=0; \
 	$(MAKE) --no-print-directory ir-report SIGNOFF_RUN=$(FAST_RUN) IR_REPORT=$(REPORTS)/ir_fast.rpt \
@@ -93,6 +95,7 @@ power-fast: $(LAYOUT)/algieba.gds
 SLOW_RUN ?= build/signoff/slow
 
 power-slow: $(LAYOUT)/algieba.gds
+	@$(release_build_lock)
 	$(SIGNOFF) run signoff/algieba_slow.toml $(POWER_VARS) -j $(THREADS) --only power,ir --out $(SLOW_RUN) || true
 	@status=0; \
 	$(MAKE) --no-print-directory ir-report SIGNOFF_RUN=$(SLOW_RUN) IR_REPORT=$(REPORTS)/ir_slow.rpt \
