@@ -211,9 +211,13 @@ bit clocks after the last sample bit.
 
 **Transmit.** The transmit FIFO holds 8 words with their channel numbers. The
 words of slot s are taken during the last eight bit clocks of slot s-1 (the
-fetch window), one FIFO action per bit clock, starting at lane 0. The expected
-channel of lane L is e = 4s + L. Each action compares the channel of the word
-at the head of the FIFO with e:
+fetch window), one FIFO action per bit clock, starting at lane 0. Action n (1
+to 8) of the window is taken at the n-th edge of the window, the edge that
+launches bit 23+n of slot s-1 (bit 32s-9+n of the frame). The first action
+therefore falls on the first of that slot's eight zero bits, and the last on
+the edge before the one that launches bit 0 of slot s. For slot 0 the window
+is the last eight edges of the frame before. The expected channel of lane L is
+e = 4s + L, and each action judges the word at the head of the FIFO:
 
 ========================================== ==========================================================
 head                                       action
@@ -221,40 +225,69 @@ head                                       action
 channel e                                  popped and sent on lane L, next lane
 late: (e - channel) mod 32 in 1 to 16      popped and dropped, TX_LATE, same lane
 early: (channel - e) mod 32 in 1 to 15     kept, TX_UNDERRUN, next lane
-FIFO empty                                 nothing popped, TX_UNDERRUN, same lane if the stale word
-                                           is late, otherwise next lane
+FIFO empty                                 nothing popped, TX_UNDERRUN, same lane
 ========================================== ==========================================================
 
 Once lane 3 has moved on, the rest of the window takes no action. A lane that
 gets no word in its window sends zero for the whole slot. Words that the core
 pushes in channel order, at least four bit clocks before a slot's window
-starts, are sent in their own slots. Late words never push later channels out
-of their slots.
+starts, are sent in their own slots and never meet the empty row of the table.
+Late words never push later channels out of their slots.
 
-An empty FIFO still shows a word at its read side, which we call the stale
-word. It is the word in the location that the next push will fill, that is the
-word accepted eight pushes earlier, or a zero sample with channel 0 when fewer
-than eight pushes have been accepted since the last chip or TDM reset. In
-steady streaming the stale word is eight channels behind and reads as late, so
-an empty window waits at its lane and raises TX_UNDERRUN at every remaining
-action, eight times when the FIFO is empty from the start of the window. After
-a reset the zero word matches lane 0 of slot 0, so that window moves on to
-lane 1 and waits there, and it is early for slots 5 to 7, whose empty windows
-step through the four lanes with four TX_UNDERRUN actions.
+An action that finds the FIFO empty keeps its lane, so the lane waits until a
+word is counted. Every waiting action raises TX_UNDERRUN, eight times in a
+window that is empty from its start. An empty FIFO still shows a word at its
+read side, which we call the stale word. It is the word in the location that
+the next push will fill, that is the word accepted eight pushes earlier, or a
+zero sample with channel 0 when fewer than eight pushes have been accepted
+since the last chip or TDM reset. The transmitter ignores it, so an empty
+window behaves the same in steady streaming and after a reset.
 
 A word pushed into an empty FIFO is in the location at once, but the
 transmitter counts it only from the third bit clock edge after the push, when
-the write pointer has crossed to tdm_bclk (in silicon the crossing can take one
-edge more). The actions before that still find the FIFO empty and compare the
-new word as the stale word. A word for the waiting lane L or for lane L+1
-therefore moves the lanes past its own lane, which sends zero, and the word is
-then dropped as late with TX_LATE, in the same window or at the first action
-of the next. A word for lane L+2 or L+3 moves the lanes on until it is counted
-and is sent on its own lane if the window still has an action for that lane.
-For example, with the FIFO empty and lane 0 of slot 3 waiting from the start,
-a word for lane 2 pushed between the fourth and fifth edges of the window is
-taken at the seventh and sent on lane 2. Lanes 0, 1 and 3 send zero, and the
-other seven actions raise TX_UNDERRUN.
+the write pointer has crossed to tdm_bclk through its two-flop synchronizer.
+Here the push is the clk edge at which the write pointer moves. Until the word
+is counted, the actions find the FIFO empty and the lane waits. Only a push
+that falls inside the setup window of the synchronizer's first stage at an
+edge can miss that edge, and it is then counted one edge later. Either count
+is allowed there, since the crossing decides it.
+
+Once counted, the word is judged by the table. A word for the waiting lane L
+is sent at once. A word for lane L+k, k lanes past the waiting one, is early
+for k actions, which step the lanes to its own, so it is sent k actions after
+it is counted. It must therefore be counted by action 8-k, and a push meets
+that when it comes before the edge of action 6-k, that is less than 5-k bit
+clocks after the window's first edge. The deadline depends only on k, not on
+which lane waits. With lane 0 waiting from the start of the window, k is the
+target lane:
+
+=========== ================= ===================== ==============================
+target lane counted by action push before the edge  that edge launches bit
+                              of action             of slot s-1
+=========== ================= ===================== ==============================
+0           8                 6                     29
+1           7                 5                     28
+2           6                 4                     27
+3           5                 3                     26
+=========== ================= ===================== ==============================
+
+A word pushed exactly in time is sent at action 8, whatever its lane. A word
+counted after its deadline stays at the head. The lanes step on it until the
+window ends, its lane sends zero, and at the first action of the next window
+it is late, so it is popped and dropped with TX_LATE. A push inside the setup
+window of its deadline edge is therefore either sent at action 8, or kept and
+dropped as late at the next window.
+
+This is the cost of the release 1.2 rule. Release 1.1 stepped the lanes on
+the uncounted word and sent some words for lanes L+2 and L+3 later than this
+deadline (see the erratum below). For example, with the FIFO empty and lane 0 of slot 3
+waiting from the start, a word for lane 2 pushed between the fourth and fifth
+edges of the window is counted at the seventh. Actions 7 and 8 find it early
+and step to lanes 1 and 2, and no action is left to pop it. All four lanes of
+slot 3 send zero, all eight actions raise TX_UNDERRUN, and the word is dropped
+with TX_LATE at the first action of the window of slot 4. Pushed one bit clock
+earlier, between the third and fourth edges, it is counted at the sixth and
+sent on lane 2 at the eighth. Release 1.1 sent it in both cases.
 
 TX_UNDERRUN and TX_LATE are sticky flags of TDM_STATUS. Every action that
 raises one sends an event to the clk domain, where the first event after the
@@ -331,11 +364,15 @@ core writes MBOX_OUT as the host's read takes it     host gets the old word, MBO
 TDM status event and clearing OUT in one cycle       flag stays set, and TDM_ERROR is raised again
 receive FIFO full                                    new word dropped, RX_OVERFLOW
 transmit FIFO full                                   pushed word dropped, TX_OVERFLOW
-transmit FIFO empty at a fetch action                TX_UNDERRUN, lane waits while the stale word
-                                                     is late, else zero sent and next lane
-transmit head early at a fetch action                word kept, zero sent, TX_UNDERRUN
-word pushed into an empty FIFO in its window         counted from the third edge, sent only on a lane
-                                                     two or three past the waiting one
+transmit FIFO empty at a fetch action                nothing popped, TX_UNDERRUN, lane waits,
+                                                     whatever the stale word holds
+transmit head early at a fetch action                word kept, zero sent, TX_UNDERRUN, next lane
+word pushed into an empty FIFO in its window         counted at the third edge, sent on lane L+k
+                                                     (lane L waiting) if counted by action 8-k, else
+                                                     zero sent and the word dropped with TX_LATE at
+                                                     the next window
+push in the first synchronizer stage's setup window  counted at the third or the fourth edge, either
+                                                     allowed
 late word at the head                                dropped, TX_LATE
 pop of an empty receive FIFO                         returns 0
 host writes MBOX_IN while MBOX_IN_FULL               new word replaces the old
@@ -346,3 +383,66 @@ chip reset during an SPI frame                       rest of the frame ignored
 spi_cs_n high during a read                          held read data dropped
 SPI access in the first cycle after a reset ends     served normally (each reset alone)
 ==================================================== ===============================================
+
+Erratum of release 1.1 and earlier
+----------------------------------
+
+Up to release 1.1 an action that found the transmit FIFO empty judged the
+stale word as if it were the head. The action kept its lane while that word
+was late and moved to the next lane otherwise, with TX_UNDERRUN in both cases,
+and it never popped or sent the stale word. A word pushed into an empty FIFO
+is in the location at once, so the actions between the push and the count
+stepped the lanes on that word before it could be popped. Words that the core
+pushes in channel order at least four bit clocks before their window are sent
+the same way under both rules.
+
+The cases below tell the two rules apart at the ports. Lane 0 waits from the
+start of the window, as it does in steady streaming, and the word is pushed
+inside the window and counted at action m. After a chip or TDM reset, and
+until eight words have been pushed, the stale word is the zero word of channel
+0 (the zero stale word). It matches lane 0 in the window of slot 0 and is
+early in those of slots 5 to 7, which the last two rows show.
+
+=============================== ========================================= ========================================
+case                            release 1.1 and earlier                   release 1.2
+=============================== ========================================= ========================================
+lane 0, m up to 8               lanes step past lane 0 before the count,  sent on lane 0 at action m
+                                zero sent, word dropped with TX_LATE at m
+lane 1, m up to 7               as for lane 0                             sent on lane 1 at action m+1
+lane 1, m = 8                   zero sent, TX_LATE at action 8            zero sent, TX_LATE at the first action
+                                                                          of the next window
+lane 2, m = 7 or 8              sent at action m                          zero sent, TX_LATE at the next window
+lane 3, m = 6 or 7              sent at action m+1                        zero sent, TX_LATE at the next window
+slot 0, zero stale word         lane 0 passed at action 1 and lane 1      as in the rows above
+                                waits, so words for lanes 0 to 2 are
+                                dropped as late, and a lane 3 word
+                                counted by action 8 is sent
+slots 5 to 7, zero stale word   the lanes step on the stale word, one per as in the rows above, TX_UNDERRUN at
+                                action, until a push replaces it. A word  all eight actions
+                                pushed after the edge of action 4 finds
+                                all four passed and is dropped as late at
+                                the next window, and only actions 1 to 4
+                                raise TX_UNDERRUN
+=============================== ========================================= ========================================
+
+Every window in the table raises TX_UNDERRUN under both rules. Where one rule
+drops a word that the other sends, the dropping rule also raises TX_LATE, and
+IRQ_STATUS.TDM_ERROR if the flag was clear. A window of the last row that
+stays empty sets the same flags under both rules, unless the core clears
+TX_UNDERRUN between its fourth and last actions.
+
+The release 1.1 outcome also depended on the crossing. Every action between
+the push and the count judged the word, two actions in simulation and three
+when the write pointer takes one edge more to cross in silicon. A word two
+lanes past the waiting one that simulation sent could then pass its own lane
+and be dropped as late, so which lane took the first word after an underrun
+was not fixed by the RTL.
+
+Two cases give the same outcome at the ports under both rules, so a test of
+either alone cannot tell which rule a chip follows. A window that is empty
+from its start and stays empty sends zero on all four lanes and sets
+TX_UNDERRUN with one interrupt, and only the number of waiting actions differs
+(the last row of the table). A word counted after the last action is not
+popped in its window under either rule. Its lane sends zero, and it is dropped
+with TX_LATE at the first action of the next window. Release 1.1 stepped the
+lanes on it, which the ports do not show.

@@ -48,7 +48,8 @@ Runs
 ----
 
 Each run is named by its plusargs. The review findings are those of the plan
-review (R1 to R16 of the first review, S1 to S5 of the second).
+review (R1 to R16 of the first review, S1 to S6 found later, and E1 to E5 of
+the release 1.2 plan).
 
 ================ ======================================================================== ========
 run              what it checks                                                           findings
@@ -101,14 +102,27 @@ test=tdm         All 32 receive channels in order, transmit words checked agains
                  transmit rule with in-order, missing, late and early words and a
                  transmit FIFO overflow, flags read and cleared by the core just after
                  a frame sync, TX_CHAN, and a receive overflow behind a halted core.
-test=tx_underrun Fetch windows that find the transmit FIFO empty, driven by a             S5
-                 straight-line program timed from a frame sync: words for the waiting
+test=tx_underrun Release 1.1: fetch windows that find the transmit FIFO empty, driven by  S5
+                 a straight-line program timed from a frame sync: words for the waiting
                  lane pushed inside the window (lane 0, and lane 2 after lanes 0 and 1
                  were sent), a word for lane 2 while lane 0 waits, windows that stay
                  empty after a reset and with a full push history, lanes that step past
                  an early stale word, the slot after each, and a ninth word into a full
                  FIFO. Every lane is checked on tdm_dout, and TX_UNDERRUN, TX_LATE and
                  TX_OVERFLOW after every window.
+test=tx_underrun Release 1.2, on the patched copy of the sources. Fetch windows that find S6, E1,
+                 the transmit FIFO empty, driven by a straight-line program timed from a  E3, E4
+                 frame sync: the first window after a chip reset and after a TDM reset,
+                 each with a lane 0 word pushed in mid-window, a word for the waiting
+                 lane pushed in mid-window (sent), the interface document's example (a
+                 lane 2 word pushed between the fourth and fifth edges while lane 0
+                 waits, dropped with TX_LATE at the next window), a word for lane L+k
+                 counted exactly at action 8-k (sent) and one action later (dropped at
+                 the next window), pushes half a bit clock either side of the deadline,
+                 and the extra crossing edge, made by holding the first stage of the
+                 write pointer's synchronizer for one edge (a bench-only force, in RTL
+                 runs only). Every lane is checked on tdm_dout, and TX_UNDERRUN, TX_LATE
+                 and TX_OVERFLOW after every window.
 test=bist        BIST started over SPI in core reset passes on all ten SRAMs. Memory      R4
                  access, a second start and clearing CORE_RESET are refused while it
                  runs, a start while the core runs is refused, and a second run clears
@@ -278,8 +292,8 @@ Known weak points of the testbench, found while writing and running it:
   zero, TX_UNDERRUN and the next lane. The frozen RTL instead compares the
   stale word at the FIFO's read side and waits at a lane for which that word
   is late, and a word pushed into the empty FIFO is counted only from the
-  third bit clock edge after the push. The interface document now gives the RTL's rule, which
-  ``test=tx_underrun`` checks lane by lane and window by window, and both TDM
+  third bit clock edge after the push. The interface document of release 1.1 gave the RTL's rule,
+  which ``test=tx_underrun`` checks lane by lane and window by window, and both TDM
   tests take their expected values from one transmit model. The test passes
   in the project's simulator and in Verilator (the sign-off bench), and in the
   project's simulator also at clk periods of 8.2 to 8.8 ns. With the model set
@@ -291,6 +305,21 @@ Known weak points of the testbench, found while writing and running it:
   WAIT. The program checks its own cycle counts between flag readings, but a
   change of that latency by more than about four cycles would move a push
   across an edge.
+* Release 1.2 changes the rule for an empty FIFO (interface document,
+  Transmit, and the erratum of release 1.1). The frozen sources still build
+  release 1.1, so the release 1.2 ``test=tx_underrun`` runs on the patched
+  copy of the sources that the ECO's make step writes. Each of its cases is
+  placed so that the outcome at the ports differs between the two rules, or
+  is marked as one that cannot differ. An empty window from its start and a
+  word counted after the last action give the same outcome under both, and so
+  does a word for the waiting lane counted one action after its deadline. A
+  word for the next lane counted one action late differs only in the window
+  whose flag reading shows TX_LATE. The test must therefore fail on release
+  1.1's RTL, and release 1.1's own test must fail on the patched RTL.
+  Neither run, nor the test itself on the patched RTL, is recorded yet. The
+  force that holds the synchronizer's first stage stands in for a push inside
+  that stage's setup window, which a zero-delay simulation never shows, and it
+  is not applied to netlists.
 * In the test-mode simulation, a fall of ``spi_cs_n`` while ``rst_n`` is low
   gave a zero-width pulse on the clear pins of 155 SPI frame flops, from
   ``spi_armed`` and ``!spi_cs_n``, because the set-dominant arming flag is
