@@ -7,8 +7,9 @@ RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 MODES := func shift mbist
 
-# The routed layout that the own checks, reports and hand-off views read
-LAYOUT ?= $(BUILD)/eco
+# The routed layout that the own checks, reports and hand-off views read: release 1.2's, which is
+# release 1.1's layout (BUILD/eco) with the metal-only ECO tx_underrun
+LAYOUT ?= $(BUILD)/tx_underrun
 
 # Build folder lock
 #
@@ -38,6 +39,7 @@ release_build_lock = $(if $(build_lock_holder),kill $(build_lock_holder) 2> /dev
 all: place
 
 include tools/tools.mk
+include eco.mk
 include ci.mk
 include checks.mk
 include races.mk

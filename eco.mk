@@ -1,0 +1,80 @@
+# Functional ECO on the released layout: a patched copy of the sources, its synthesis as the
+# reference netlist, and the metal-only change of the routed database
+
+ECO_NAME ?= tx_underrun
+ECO_BUILD := $(BUILD)/$(ECO_NAME)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard tb/*.sv model/*.sv tests/*.sv tests/*.v))
+
+# The patched copy: every source copied, then each patch applied to it
+$(ECO_BUILD)/sources.hash: $(ECO_SOURCES) $(ECO_PATCHES) design.json scripts/eco_design.py
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/sources.hash
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model tests $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; done
+	python3 scripts/eco_design.py design.json $(ECO_SRC) $@
+
+eco-sources: $(ECO_BUILD)/design.json
+
+.PHONY: eco-sources
+
+# Reference netlist: the patched RTL through the same synthesis as the base
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+$(ECO_BUILD)/synth.hash: $(ECO_BUILD)/design.json tools/synth.tcl $(CONSTRAINTS)
+$(ECO_BUILD)/synth/algieba.v: $(ECO_BUILD)/synth.hash
+	@mkdir -p $(@D)
+	$(call synthesize,$(@D),$(ECO_RTL_FILES))
+
+eco-synth: $(ECO_BUILD)/synth/algieba.v
+
+.PHONY: eco-synth
+
+# The metal-only change on release 1.1's routed layout, which must be that release's own
+ECO_BASE_DEF := $(BUILD)/eco/algieba.def
+ECO_BASE_SHA256 := fb97013dca8f992e9bea6bd4b3cd8233d13af721029ec8b4ba3c56cb6fae2333
+
+# $(call eco_guard,DEF): stops unless DEF is release 1.1's layout
+eco_guard = test "$$(sha256sum < $(1) | cut -d ' ' -f 1)" = "$(ECO_BASE_SHA256)" \
+	|| { echo "ECO guard: $(1) is not release 1.1's layout (SHA-256 $$(sha256sum < $(1) | cut -c 1-12)...)"; exit 1; }
+
+$(ECO_BUILD)/layout.hash: $(ECO_BASE_DEF) flow/tx_underrun.tcl flow/tx_underrun_db.tcl scripts/splice_nets.py
+$(ECO_BUILD)/algieba.def: $(ECO_BUILD)/layout.hash
+	@$(call eco_guard,$(ECO_BASE_DEF))
+	@rm -f $(ECO_BUILD)/scratch.def $(ECO_BUILD)/touched_nets.txt $(ECO_BUILD)/spares_used.txt
+	$(call layout,flow/tx_underrun.tcl,$(ECO_BUILD)/route.log)
+	python3 scripts/splice_nets.py $(ECO_BASE_DEF) $(ECO_BUILD)/scratch.def $@.new $$(cat $(ECO_BUILD)/touched_nets.txt)
+	mv $@.new $@
+	$(call layout,flow/tx_underrun_db.tcl,$(ECO_BUILD)/database.log)
+	$(call extract,$(ECO_BUILD))
+	@mkdir -p $(BUILD)/reports
+	$(call routed_timing,$(ECO_BUILD),$(BUILD)/reports/tx_underrun_timing)
+	$(call picture,$@,layout,$(BUILD)/reports/tx_underrun_layout.png)
+
+$(ECO_BUILD)/algieba.gds: $(ECO_BUILD)/algieba.def flow/gds.py flow/fill.py
+	$(call stream,$<,$@,$(ECO_BUILD)/gds.log)
+
+tx_underrun: $(ECO_BUILD)/algieba.gds
+
+# The guard on a copy of release 1.1's layout with one coordinate changed, which it must refuse
+eco-guard-bad-input: $(ECO_BASE_DEF)
+	@mkdir -p $(ECO_BUILD)/bad
+	@sed '0,/FIXED ( \([0-9]*\)0 /s//FIXED ( \11 /' $(ECO_BASE_DEF) > $(ECO_BUILD)/bad/algieba.def
+	@! cmp -s $(ECO_BASE_DEF) $(ECO_BUILD)/bad/algieba.def || { echo "ECO guard bad input: FAIL, the copy is unchanged"; exit 1; }
+	@$(call eco_guard,$(ECO_BASE_DEF))
+	@if ( $(call eco_guard,$(ECO_BUILD)/bad/algieba.def) ); then \
+	    echo "ECO guard bad input: FAIL, the changed layout was accepted"; exit 1; fi
+	@echo "ECO guard bad input: PASS, release 1.1's layout accepted and the changed copy refused"
+
+.PHONY: tx_underrun eco-guard-bad-input
+
+# Pins, length per layer and vias of each touched net, before and after the ECO
+eco-wires: $(ECO_BUILD)/algieba.def scripts/eco_wires.py
+	@mkdir -p $(REPORTS)
+	python3 scripts/eco_wires.py --before $(ECO_BASE_DEF) --after $< --nets $(ECO_BUILD)/touched_nets.txt \
+		--report $(REPORTS)/eco_wires.rpt
+
+.PHONY: eco-wires
