@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare-cell clusters of a placed or routed DEF: reach, completeness, ties and positions."""
+"""Spare-cell clusters of a placed or routed DEF: reach, completeness, ties, positions and ECO use."""
 
 import argparse
 import math
@@ -331,6 +331,27 @@ def kinds_missing(masters):
     return [kind for kind, pattern in KINDS if not any(re.fullmatch(pattern, master) for master in masters)]
 
 
+def unused_masters(members, used):
+    return {member.master for member in members if member.name not in used}
+
+
+# List of the spares that an ECO took
+
+def read_used(path):
+    names = []
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 1 or not SPARE_NAME.fullmatch(words[0]):
+                raise ParseError(f"{path}:{number}: '{line.strip()}' is not one spare instance name")
+            if words[0] in names:
+                raise ParseError(f"{path}:{number}: {words[0]} is listed twice")
+            names.append(words[0])
+    return names
+
+
 # Checks
 
 def classify(design, macros, failures):
@@ -379,9 +400,9 @@ def classify(design, macros, failures):
     return clusters, cells, skipped
 
 
-def drop_cluster(design, clusters, choice, cells, macros, lines):
+def drop_cluster(design, clusters, choice, cells, macros, used, lines):
     if choice == "auto":
-        centres = complete_centres(clusters, macros, design.units)
+        centres = complete_centres(clusters, macros, design.units, used)
         unique = Counter()
         for cell in cells:
             x, y = centre(cell, macros[cell.master], design.units)
@@ -410,16 +431,16 @@ def drop_cluster(design, clusters, choice, cells, macros, lines):
     return None
 
 
-def complete_centres(clusters, macros, units):
+def complete_centres(clusters, macros, units, used):
+    """Centres of the clusters that still hold an unused cell of every kind"""
     centres = {}
     for number, members in clusters.items():
-        if not kinds_missing({member.master for member in members}):
+        if not kinds_missing(unused_masters(members, used)):
             centres[number] = mean([centre(member, macros[member.master], units) for member in members])
     return centres
 
 
-def check_intact(design, macros, clusters, failures):
-    spares = {member.name: member for members in clusters.values() for member in members}
+def pin_nets(design, failures):
     pin_net = {}
     for net, pairs in design.nets.items():
         for pair in pairs:
@@ -428,11 +449,18 @@ def check_intact(design, macros, clusters, failures):
             if pair in pin_net:
                 failures.append(f"pin {pair[0]}/{pair[1]} is on nets {pin_net[pair]} and {net}")
             pin_net[pair] = net
+    return pin_net
 
+
+def check_intact(design, macros, clusters, used, pin_net):
+    """Ties and open outputs of the spares that are not listed as used"""
+    spares = {member.name: member for members in clusters.values() for member in members}
     problems = []
     unclassified = set()
     inputs = open_outputs = flops = 0
     for spare in spares.values():
+        if spare.name in used:
+            continue
         macro = macros[spare.master]
         cluster, _, index = SPARE_NAME.fullmatch(spare.name).groups()
         for pin in macro.pins:
@@ -463,15 +491,16 @@ def check_intact(design, macros, clusters, failures):
     if unclassified:
         problems.append("pins of no known direction: " + ", ".join(sorted(unclassified)))
 
-    # Every net that a spare touches must be a tie net of its own cluster, carrying spares alone
+    # Every net that an unused spare touches must be a tie net of its own cluster, carrying spares
+    # alone. A listed spare on a tie net is reported with the used spares.
     tie_nets = 0
     worst_fanout = 0
     for net, pairs in design.nets.items():
         match = TIE_NET_NAME.fullmatch(net)
-        touches = any(pair[0] in spares for pair in pairs)
         if not match:
-            if touches:
-                problems.append(f"design net {net} reaches a spare")
+            reached = sorted({pair[0] for pair in pairs if pair[0] in spares and pair[0] not in used})
+            if reached:
+                problems.append(f"design net {net} reaches {', '.join(reached)}")
             continue
         tie_nets += 1
         cluster, index = match.groups()
@@ -484,6 +513,8 @@ def check_intact(design, macros, clusters, failures):
             problems.append(f"tie net {net} has {len(loads)} loads")
         for instance, pin in loads:
             spare = spares.get(instance)
+            if instance in used:
+                continue
             if spare is None:
                 problems.append(f"tie net {net} reaches {instance}/{pin}, which is no spare")
             elif pin_role(macros[spare.master], pin) != "input":
@@ -503,7 +534,78 @@ def check_intact(design, macros, clusters, failures):
 
     summary = (f"{inputs} inputs on {tie_nets} tie nets (at most {worst_fanout} loads), "
                f"{open_outputs} outputs open, {flops} flops with {', '.join(FLOP_TIED_PINS)} tied low")
+    if used:
+        summary = f"unused spares, {summary}"
     return problems, summary
+
+
+def pin_kind(design, macros, instance, pin):
+    """'input' or 'output' of a standard cell, 'either' for a top-level pin or a macro pin, whose
+    direction this check does not read, else None"""
+    if instance == "PIN":
+        return "either"
+    component = design.components.get(instance)
+    if component is None:
+        return None
+    macro = macros.get(component.master)
+    if macro is None:
+        return "either"
+    role = pin_role(macro, pin)
+    return role if role in ("input", "output") else None
+
+
+def check_used(design, macros, clusters, used, pin_net):
+    """Connections of the listed spares, and spares on design nets that the list leaves out"""
+    spares = {member.name: member for members in clusters.values() for member in members}
+    problems = []
+    details = []
+    for name in used:
+        spare = spares.get(name)
+        if spare is None:
+            reason = "is not in the DEF" if name not in design.components else "is not a placed spare"
+            problems.append(f"listed spare {name} {reason}")
+            continue
+        macro = macros[spare.master]
+        wiring = []
+        loaded_outputs = 0
+        for pin in macro.pins:
+            role = pin_role(macro, pin)
+            net = pin_net.get((name, pin))
+            if role == "input":
+                if net is None:
+                    problems.append(f"used spare {name}/{pin} is unconnected")
+                elif TIE_NET_NAME.fullmatch(net):
+                    problems.append(f"used spare {name}/{pin} is still on tie net {net}")
+                else:
+                    others = [pair for pair in design.nets[net] if pair != (name, pin)]
+                    if not any(pin_kind(design, macros, *pair) in ("output", "either") for pair in others):
+                        problems.append(f"used spare {name}/{pin} is on {net}, which has no driver")
+                    wiring.append(f"{pin} on {net}")
+            elif role == "output" and net is not None:
+                others = [pair for pair in design.nets[net] if pair != (name, pin)]
+                loads = [pair for pair in others if pin_kind(design, macros, *pair) in ("input", "either")]
+                drivers = [pair for pair in others if pin_kind(design, macros, *pair) == "output"]
+                if TIE_NET_NAME.fullmatch(net):
+                    problems.append(f"used spare {name}/{pin} still drives tie net {net}")
+                elif drivers:
+                    problems.append(f"used spare {name}/{pin} drives {net} together with "
+                                    f"{drivers[0][0]}/{drivers[0][1]}")
+                if loads and not TIE_NET_NAME.fullmatch(net):
+                    loaded_outputs += 1
+                wiring.append(f"{pin} drives {net} ({plural(len(loads), 'load')})")
+        if not loaded_outputs:
+            problems.append(f"used spare {name} drives no load")
+        details.append(f"  {name} {spare.master}: {', '.join(wiring) or 'no net'}")
+
+    # A spare off the list must not touch a design net
+    for name, spare in sorted(spares.items()):
+        if name in used:
+            continue
+        nets = sorted({pin_net[(name, pin)] for pin in macros[spare.master].pins
+                       if (name, pin) in pin_net and not TIE_NET_NAME.fullmatch(pin_net[(name, pin)])})
+        if nets:
+            problems.append(f"{name} is connected (to {', '.join(nets[:3])}) but not on the list")
+    return problems, details
 
 
 def check_reference(design, reference_path):
@@ -540,16 +642,22 @@ def report_line(ok, name, detail):
 
 def run(arguments, lines):
     failures = []
-    for path in [arguments.def_file, arguments.lef] + ([arguments.reference] if arguments.reference else []):
+    inputs = [arguments.def_file, arguments.lef, arguments.reference, arguments.used]
+    for path in filter(None, inputs):
         if not os.path.isfile(path):
             raise ParseError(f"{path} is missing")
+    eco = arguments.used is not None
+    used = read_used(arguments.used) if eco else []
     macros = read_lef(arguments.lef)
     design = read_def(arguments.def_file)
     lines.append(f"spares of {arguments.def_file}")
+    if eco:
+        lines.append(f"used spares                   {len(used)} listed in {arguments.used}: "
+                     + (" ".join(used) or "none"))
 
     clusters, cells, skipped = classify(design, macros, failures)
     if arguments.drop_cluster:
-        problem = drop_cluster(design, clusters, arguments.drop_cluster, cells, macros, lines)
+        problem = drop_cluster(design, clusters, arguments.drop_cluster, cells, macros, set(used), lines)
         if problem:
             return [problem]
     if not clusters:
@@ -560,12 +668,14 @@ def run(arguments, lines):
     # Counts
     spare_masters = Counter(member.master for members in clusters.values() for member in members)
     spare_total = sum(spare_masters.values())
-    centres = complete_centres(clusters, macros, design.units)
+    centres = complete_centres(clusters, macros, design.units, set(used))
     incomplete = sorted(set(clusters) - set(centres))
     lines.append(f"clusters                      {len(clusters)}, {len(centres)} complete")
     for number in incomplete:
-        missing = kinds_missing({member.master for member in clusters[number]})
-        lines.append(f"  spare_{number} lacks {', '.join(missing)}")
+        missing = kinds_missing(unused_masters(clusters[number], set(used)))
+        taken = [member.name for member in clusters[number] if member.name in used]
+        lines.append(f"  spare_{number} lacks {', '.join(missing)}"
+                     + (f" (used: {' '.join(sorted(taken))})" if taken else ""))
     statuses = Counter(member.status for members in clusters.values() for member in members)
     lines.append(f"spare cells                   {spare_total}: "
                  + ", ".join(f"{master} {count}" for master, count in sorted(spare_masters.items())))
@@ -578,6 +688,7 @@ def run(arguments, lines):
 
     # Distance from every design cell to the nearest complete cluster
     worst = (-1.0, None, None)
+    beyond = 0
     for cell in cells:
         x, y = centre(cell, macros[cell.master], design.units)
         nearest = (math.inf, None)
@@ -587,7 +698,16 @@ def run(arguments, lines):
                 nearest = (distance, number)
         if nearest[0] > worst[0]:
             worst = (nearest[0], cell.name, nearest[1])
-    if cells:
+        if nearest[0] > LIMIT_UM:
+            beyond += 1
+    # The spares that an ECO takes near its logic leave their cluster incomplete, and the cells
+    # round it farther than the limit, so with used spares the reach is reported, not judged.
+    if cells and eco:
+        distance, name, number = worst
+        near = f"spare_{number}" if number is not None else "no complete cluster"
+        lines.append("     %-24s worst %.1f um (limit %.0f) at %s, nearest %s, %d cells beyond the limit, "
+                     "not judged with used spares" % ("spare_distance", distance, LIMIT_UM, name, near, beyond))
+    elif cells:
         distance, name, number = worst
         near = f"spare_{number}" if number is not None else "no complete cluster"
         lines.append(report_line(distance <= LIMIT_UM, "spare_distance",
@@ -609,15 +729,44 @@ def run(arguments, lines):
         by_cell = sorted(number for number, (cx, cy) in centres.items()
                          if any(math.hypot(x - cx, y - cy) <= LIMIT_UM for x, y in points))
         ok = bool(by_centroid) and bool(by_cell)
-        lines.append(report_line(ok, "spare_transmitter",
-                                 f"{len(transmitter)} cells, centroid ({middle[0]:.1f}, {middle[1]:.1f}) um, "
-                                 f"complete clusters within {LIMIT_UM:.0f} um of the centroid {len(by_centroid)} "
-                                 f"({' '.join(by_centroid) or 'none'}), of any cell {len(by_cell)}"))
-        if not ok:
-            failures.append("no complete cluster near the TDM transmitter")
+        detail = (f"{len(transmitter)} cells, centroid ({middle[0]:.1f}, {middle[1]:.1f}) um, "
+                  f"complete clusters within {LIMIT_UM:.0f} um of the centroid {len(by_centroid)} "
+                  f"({' '.join(by_centroid) or 'none'}), of any cell {len(by_cell)}")
+        if eco:
+            lines.append("     %-24s %s, not judged with used spares" % ("spare_transmitter", detail))
+        else:
+            lines.append(report_line(ok, "spare_transmitter", detail))
+            if not ok:
+                failures.append("no complete cluster near the TDM transmitter")
+        for number in sorted(set(by_centroid) | set(by_cell)):
+            cx, cy = centres[number]
+            free = sorted(member.name[len(f"spare_{number}_"):] for member in clusters[number]
+                          if member.name not in used)
+            lines.append(f"  spare_{number} at ({cx:.1f}, {cy:.1f}) um, "
+                         f"{math.hypot(middle[0] - cx, middle[1] - cy):.1f} um from the centroid, "
+                         f"{len(free)} unused cells: {' '.join(free)}")
+
+    pin_net = pin_nets(design, failures)
+
+    # Connections of the used spares
+    if eco:
+        problems, details = check_used(design, macros, clusters, used, pin_net)
+        unlisted = [problem for problem in problems if "not on the list" in problem]
+        lines.append(report_line(not problems, "spare_used",
+                                 f"{len(used)} listed, {len(used) - len(details)} missing, "
+                                 f"{plural(len(unlisted), 'connected spare')} off the list"))
+        lines.extend(details)
+        for problem in problems[:20]:
+            lines.append(f"  {problem}")
+        if len(problems) > 20:
+            lines.append(f"  and {len(problems) - 20} more")
+        if unlisted:
+            failures.append(unlisted[0] + (f" (and {len(unlisted) - 1} more)" if len(unlisted) > 1 else ""))
+        if len(problems) > len(unlisted):
+            failures.append(f"{plural(len(problems) - len(unlisted), 'fault')} in the used spares")
 
     # Ties and open outputs
-    problems, summary = check_intact(design, macros, clusters, failures)
+    problems, summary = check_intact(design, macros, clusters, set(used), pin_net)
     lines.append(report_line(not problems, "spare_ties", summary))
     for problem in problems[:20]:
         lines.append(f"  {problem}")
@@ -647,12 +796,15 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--report", required=True)
     parser.add_argument("--reference", help="earlier DEF whose spares must be unchanged")
+    parser.add_argument("--used", metavar="FILE", help="spares that an ECO connected, one instance a line")
     parser.add_argument("--lef", default=f"{flow_home}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")
     parser.add_argument("--drop-cluster", metavar="NN|auto",
                         help="leave one cluster out of the design read in, to see the check fail")
     arguments = parser.parse_args()
     if arguments.drop_cluster and arguments.drop_cluster != "auto" and not re.fullmatch(r"\d\d", arguments.drop_cluster):
         parser.error("--drop-cluster takes a two-digit cluster number or auto")
+    if arguments.drop_cluster and arguments.used:
+        parser.error("--drop-cluster and --used do not go together")
 
     lines = []
     try:
