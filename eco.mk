@@ -78,3 +78,28 @@ eco-wires: $(ECO_BUILD)/algieba.def scripts/eco_wires.py
 		--report $(REPORTS)/eco_wires.rpt
 
 .PHONY: eco-wires
+
+# New and removed wires of the ECO against release 1.1, round its touched nets. The layouts are
+# read as they stand and are no prerequisites, because their rules sit behind the stage hashes.
+ECO_PATCH_PICTURE ?= $(REPORTS)/$(ECO_NAME)_patch.png
+ECO_PATCH_INPUTS = $(ECO_BUILD)/algieba.def $(ECO_BUILD)/touched_nets.txt $(ECO_BUILD)/spares_used.txt
+
+eco-patch-picture: scripts/patch_picture.py
+	@mkdir -p $(dir $(ECO_PATCH_PICTURE))
+	$(PYTHON_EXE) scripts/patch_picture.py $(ECO_BASE_DEF:.def=.gds) $(ECO_BUILD)/algieba.gds \
+		$(ECO_PATCH_INPUTS) $(ECO_PATCH_PICTURE)
+
+# The ECO's layout compared with itself, which must be refused for want of changed shapes
+ECO_PATCH_BAD = $(RESULTS)/bad/eco_patch_picture
+
+eco-patch-picture-bad-input: scripts/patch_picture.py
+	@mkdir -p $(ECO_PATCH_BAD)
+	@rm -f $(ECO_PATCH_BAD)/same.png
+	@if $(PYTHON_EXE) scripts/patch_picture.py $(ECO_BUILD)/algieba.gds $(ECO_BUILD)/algieba.gds \
+		$(ECO_PATCH_INPUTS) $(ECO_PATCH_BAD)/same.png > $(ECO_PATCH_BAD)/run.log 2>&1; then \
+		echo "ECO patch picture bad input: FAIL, a layout compared with itself was accepted"; exit 1; fi
+	@grep -q "no shape on .* differs" $(ECO_PATCH_BAD)/run.log && test ! -e $(ECO_PATCH_BAD)/same.png \
+		|| { tail -n 5 $(ECO_PATCH_BAD)/run.log; echo "ECO patch picture bad input: FAIL, refused for another reason"; exit 1; }
+	@echo "ECO patch picture bad input: PASS, no changed shape between a layout and itself"
+
+.PHONY: eco-patch-picture eco-patch-picture-bad-input
