@@ -24,7 +24,9 @@ eco-sources: $(ECO_BUILD)/design.json
 # Reference netlist: the patched RTL through the same synthesis as the base
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
-$(ECO_BUILD)/synth.hash: $(ECO_BUILD)/design.json tools/synth.tcl $(CONSTRAINTS)
+$(ECO_RTL_FILES): $(ECO_BUILD)/design.json ;
+
+$(ECO_BUILD)/synth.hash: $(ECO_RTL_FILES) tools/synth.tcl $(CONSTRAINTS)
 $(ECO_BUILD)/synth/algieba.v: $(ECO_BUILD)/synth.hash
 	@mkdir -p $(@D)
 	$(call synthesize,$(@D),$(ECO_RTL_FILES))
@@ -103,3 +105,37 @@ eco-patch-picture-bad-input: scripts/patch_picture.py
 	@echo "ECO patch picture bad input: PASS, no changed shape between a layout and itself"
 
 .PHONY: eco-patch-picture eco-patch-picture-bad-input
+
+# The ECO's test on each side of the change. test=tx_underrun of the patched bench must pass on
+# the patched RTL, also with the first stage of the write pointer's synchronizer held for one
+# edge (tests/tx_crossing_hold.sv, a force that only this run binds in), and must fail on release
+# 1.1's RTL; release 1.1's own test must fail on the patched RTL.
+ECO_BENCH_DIR = $(RESULTS)/$(ECO_NAME)_bench
+
+# $(call eco_bench,NAME,RTL_ROOT,BENCH_ROOT,EXTRA_FILES): NAME.log, which ends with the exit status
+define eco_bench
+	@printf '%s\n' $(addprefix $(2),$(RTL_FILES)) $(KIT_CELL_MODELS) $(MACRO_MODELS) \
+		$(addprefix $(3),$(filter-out rtl/%,$(BENCH_FILES))) $(4) > $(ECO_BENCH_DIR)/$(1).f
+	@$(call simulate,$(ECO_BENCH_DIR)/$(1).f,algieba_tb,1,+test=tx_underrun) > $(ECO_BENCH_DIR)/$(1).log 2>&1; \
+		echo "simulator exit status $$?" >> $(ECO_BENCH_DIR)/$(1).log
+	@grep -E "^BENCH|held" $(ECO_BENCH_DIR)/$(1).log | sed 's/^/$(1): /'
+
+endef
+
+eco-bench: $(ECO_BUILD)/design.json
+	@mkdir -p $(ECO_BENCH_DIR)
+	$(call eco_bench,patched,$(ECO_SRC)/,$(ECO_SRC)/,)
+	$(call eco_bench,patched_hold,$(ECO_SRC)/,$(ECO_SRC)/,$(ECO_SRC)/tests/tx_crossing_hold.sv)
+	$(call eco_bench,patched_test_release11_rtl,,$(ECO_SRC)/,)
+	$(call eco_bench,release11_test_patched_rtl,$(ECO_SRC)/,,)
+	@status=0; \
+	grep -q "^BENCH PASS" $(ECO_BENCH_DIR)/patched.log || { echo "ECO bench: FAIL, the patched test does not pass on the patched RTL"; status=1; }; \
+	grep -q "^BENCH PASS" $(ECO_BENCH_DIR)/patched_hold.log && grep -q "held" $(ECO_BENCH_DIR)/patched_hold.log \
+		|| { echo "ECO bench: FAIL, the run with the held synchronizer stage does not pass"; status=1; }; \
+	grep -q "^BENCH FAIL" $(ECO_BENCH_DIR)/patched_test_release11_rtl.log \
+		|| { echo "ECO bench: FAIL, the patched test does not fail on release 1.1's RTL"; status=1; }; \
+	grep -q "^BENCH FAIL" $(ECO_BENCH_DIR)/release11_test_patched_rtl.log \
+		|| { echo "ECO bench: FAIL, release 1.1's test does not fail on the patched RTL"; status=1; }; \
+	test $$status -eq 0 && echo "ECO bench: PASS, the patched test passes on the patched RTL and each test fails on the other RTL"
+
+.PHONY: eco-bench

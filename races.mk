@@ -1,29 +1,32 @@
 # Unit benches for the single-cycle races of the interface document, and their mutants
 
 RACE_DIR = $(BUILD)/races
-RACE_MISSES := tests/races/known_misses.txt
+
+# Root of the sources that the benches read, for example the patched copy of an ECO
+RACE_ROOT ?= .
+RACE_MISSES := $(RACE_ROOT)/tests/races/known_misses.txt
 
 # Benches, the races that each one judges, the module that decides them and its other sources
 RACE_BENCHES := host_regs tdm
 
 RACES_host_regs := halt_req_clear mbox_in_read mbox_out_take
-RACE_MODULE_host_regs := rtl/host_regs.sv
-RACE_SOURCES_host_regs = rtl/dsp_pkg.sv rtl/sync_2ff.sv
+RACE_MODULE_host_regs := $(RACE_ROOT)/rtl/host_regs.sv
+RACE_SOURCES_host_regs = $(addprefix $(RACE_ROOT)/rtl/,dsp_pkg.sv sync_2ff.sv)
 
 RACES_tdm := tdm_flag_clear
-RACE_MODULE_tdm := rtl/tdm.sv
-RACE_SOURCES_tdm = rtl/dsp_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/async_fifo.sv \
-	rtl/tdm_frame.sv rtl/tdm_rx.sv rtl/tdm_tx.sv $(KIT_CELL_MODELS)
+RACE_MODULE_tdm := $(RACE_ROOT)/rtl/tdm.sv
+RACE_SOURCES_tdm = $(addprefix $(RACE_ROOT)/rtl/,dsp_pkg.sv sync_2ff.sv reset_sync.sv clock_gate.sv async_fifo.sv \
+	tdm_frame.sv tdm_rx.sv tdm_tx.sv) $(KIT_CELL_MODELS)
 
-RACE_INPUTS := $(foreach bench,$(RACE_BENCHES),tests/races/$(bench)_races_tb.sv $(RACE_MODULE_$(bench))) \
-	tests/races/verdicts.py $(RACE_MISSES)
+RACE_INPUTS := $(foreach bench,$(RACE_BENCHES),$(RACE_ROOT)/tests/races/$(bench)_races_tb.sv $(RACE_MODULE_$(bench))) \
+	$(RACE_ROOT)/tests/races/verdicts.py $(RACE_MISSES)
 
 # RACE=LOG for each race, from the folder that holds the bench logs
 race_logs = $(foreach bench,$(RACE_BENCHES),$(foreach race,$(RACES_$(bench)),$(race)=$(1)/$(bench).log))
 
 # $(call race_sim,STEM,BENCH,MODULE_FILE): STEM.f and STEM.log, which ends with the exit status
 define race_sim
-	@printf '%s\n' $(RACE_SOURCES_$(2)) $(3) tests/races/$(2)_races_tb.sv > $(1).f
+	@printf '%s\n' $(RACE_SOURCES_$(2)) $(3) $(RACE_ROOT)/tests/races/$(2)_races_tb.sv > $(1).f
 	@$(call simulate,$(1).f,$(2)_races_tb,1) > $(1).log 2>&1; echo "simulator exit status $$?" >> $(1).log
 
 endef
@@ -31,7 +34,7 @@ endef
 race-tests: $(RACE_INPUTS)
 	@mkdir -p $(RACE_DIR)
 	$(foreach bench,$(RACE_BENCHES),$(call race_sim,$(RACE_DIR)/$(bench),$(bench),$(RACE_MODULE_$(bench))))
-	@python3 tests/races/verdicts.py tests $(RACE_MISSES) $(call race_logs,$(RACE_DIR))
+	@python3 $(RACE_ROOT)/tests/races/verdicts.py tests $(RACE_MISSES) $(call race_logs,$(RACE_DIR))
 
 # The same benches in Verilator
 
@@ -39,7 +42,7 @@ RACE_VERILATOR_DIR = $(RACE_DIR)/verilator
 
 # $(call race_verilate,BENCH)
 define race_verilate
-	@printf '%s\n' $(RACE_SOURCES_$(1)) $(RACE_MODULE_$(1)) tests/races/$(1)_races_tb.sv > $(RACE_VERILATOR_DIR)/$(1).f
+	@printf '%s\n' $(RACE_SOURCES_$(1)) $(RACE_MODULE_$(1)) $(RACE_ROOT)/tests/races/$(1)_races_tb.sv > $(RACE_VERILATOR_DIR)/$(1).f
 	@verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module $(1)_races_tb \
 		-Mdir $(RACE_VERILATOR_DIR)/$(1) -f $(RACE_VERILATOR_DIR)/$(1).f > $(RACE_VERILATOR_DIR)/$(1).build.log 2>&1 \
 		|| { tail -n 20 $(RACE_VERILATOR_DIR)/$(1).build.log; exit 1; }
@@ -51,7 +54,7 @@ endef
 race-tests-verilator: $(RACE_INPUTS)
 	@mkdir -p $(RACE_VERILATOR_DIR)
 	$(foreach bench,$(RACE_BENCHES),$(call race_verilate,$(bench)))
-	@python3 tests/races/verdicts.py tests $(RACE_MISSES) $(call race_logs,$(RACE_VERILATOR_DIR))
+	@python3 $(RACE_ROOT)/tests/races/verdicts.py tests $(RACE_MISSES) $(call race_logs,$(RACE_VERILATOR_DIR))
 
 # Mutants. Each one is a copy of the deciding module with one line changed, so that the race
 # goes the other way, and its race must then fail. The edits avoid quote characters because the
@@ -105,7 +108,7 @@ mutant_copy = $(RACE_MUTANT_DIR)/$(1)/$(notdir $(call mutant_original,$(1)))
 
 race-mutants: race-tests
 	$(foreach mutant,$(RACE_MUTANTS),$(call race_mutant,$(mutant),$(call mutant_original,$(mutant)),$(call mutant_copy,$(mutant))))
-	@python3 tests/races/verdicts.py mutants \
+	@python3 $(RACE_ROOT)/tests/races/verdicts.py mutants \
 		$(foreach mutant,$(RACE_MUTANTS),$(mutant):$(MUTANT_RACE_$(mutant))=$(RACE_MUTANT_DIR)/$(mutant)/sim.log)
 
 .PHONY: race-tests race-tests-verilator race-mutants
