@@ -139,3 +139,10 @@ eco-bench: $(ECO_BUILD)/design.json
 	test $$status -eq 0 && echo "ECO bench: PASS, the patched test passes on the patched RTL and each test fails on the other RTL"
 
 .PHONY: eco-bench
+
+# The race benches and their mutants on the patched copy
+eco-races: $(ECO_BUILD)/design.json
+	$(MAKE) --no-print-directory race-tests race-mutants race-tests-verilator RACE_ROOT=$(ECO_SRC) \
+		RACE_DIR=$(RESULTS)/$(ECO_NAME)_races
+
+.PHONY: eco-races
