@@ -187,25 +187,34 @@ The test command, which CI runs from a fresh clone through `.ci/run`:
     make ci
 
 It runs the sign-off command's function checks on the sources (lock, design, bench, coverage
-and mutants), the race benches with their mutants in both simulators, the flow through
-detailed placement, equivalence of the placed netlist with the
-RTL, the four-state reset and scan simulations, the scan balance report, the early sign-off run
-on the placed layout, the floorplan check, and the spare-cell check with its bad input. Its
-last line counts the steps that passed and failed.
+and mutants) and lock, design and bench on the release 1.2 ECO's patched copy of the sources,
+the race benches with their mutants in both simulators, the flow through detailed placement,
+equivalence of the placed netlist with the RTL, the four-state reset and scan simulations, the
+scan balance report, the early sign-off run on the placed layout, the floorplan check, and the
+spare-cell check with its bad input. Its last line counts the steps that passed and failed.
 
 Other targets: `make place` (synthesis to placed timing), `make eco` (clock tree, routing,
-final database, ECO and GDS), `make signoff` (everything from synthesis to GDS, the whole
-sign-off on the ECO layout, then the own checks on it: equivalence, reset and scan
-simulations, scan balance, the memory BIST fault case, the test-mode change in reset,
-floorplan, clock trunk width, the spare cells, supply EM, the IR report, the clock tree
-report, the worst paths, the test_mode path, the decap capacitance and the spare picture, and
-the hand-off views with their checks), `make supply-em-bist` (power, IR and supply EM at memory BIST activity), `make
+final database, ECO and GDS of release 1.1), `make tx_underrun` (release 1.2: the metal-only
+ECO on release 1.1's layout, into `build/algieba/tx_underrun/`), `make eco-sources` and `make
+eco-synth` (the patched copy of the sources and its reference netlist), `make signoff`
+(everything from synthesis to both layouts, the sign-off of release 1.1 and of the ECO side by
+side, then the own checks on the ECO's layout: equivalence, reset and scan simulations, scan
+balance, the memory BIST fault case, the test-mode change in reset, floorplan, clock trunk
+width, the spare cells with the ECO's list, supply EM, the IR report, the clock tree report,
+the worst paths, the test_mode path, the decap capacitance, the spare picture, the mask list,
+the ECO's guard, wires, picture, bench and race runs, and the hand-off views with their
+checks), `make supply-em-bist` (power, IR and supply EM at memory BIST activity), `make
 power-fast` and `make power-slow` (the same at the fast and slow corners), `make leakage-125c`
-(the largest current at 125 C, after both), `make views` and `make pad-list`. Build results go to `build/`.
-Two make runs in one build folder must not start together: each first hashes the stage inputs
-into the same files, and a power run started at the same moment as another failed on them. Start
-the corner runs once the ECO GDS exists, a little apart. The tools that run each step,
-with their versions, are listed in [tools/README.rst](tools/README.rst).
+(the largest current at 125 C, after both), `make views` and `make pad-list`. The own checks
+and views read the layout folder that `LAYOUT` names (default `build/algieba/tx_underrun`;
+`LAYOUT=build/algieba/eco` gives release 1.1's). Build results go to `build/`.
+
+Make runs can start together. The first make in a build folder takes a lock (`make.lock` in
+that folder) before it reads any target, and another make in the same folder waits for it and
+then finds the finished stages up to date. Makes started by a recipe share their parent's lock,
+other build folders do not wait, and `make -n` takes no lock. `make signoff` and the corner runs
+give the lock back once their layouts are built, so that their sign-off runs can overlap. The
+tools that run each step, with their versions, are listed in [tools/README.rst](tools/README.rst).
 
 Needed on the machine: the `signoff` command (the project's sign-off), the synthesis,
 place-and-route, simulation and equivalence tools named in tools/, OpenROAD, KLayout,
