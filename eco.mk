@@ -146,3 +146,24 @@ eco-races: $(ECO_BUILD)/design.json
 		RACE_DIR=$(RESULTS)/$(ECO_NAME)_races
 
 .PHONY: eco-races
+
+# Timing at the changed paths: the worst setup and hold paths through the lane step gate's input
+# and the spare's inputs, in release 1.1's layout and the ECO's, in func and shift mode
+ECO_PATHS_REPORT ?= $(REPORTS)/$(ECO_NAME)_paths.rpt
+ECO_PATH_PINS_BEFORE := _34580_/B
+ECO_PATH_PINS_AFTER := _34580_/B spare_00_and2_0/A spare_00_and2_0/B
+
+# $(call eco_paths,LAYOUT_FOLDER,PINS,MODE,CORNER)
+eco_paths = MODE=$(3) CORNER=$(4) DB=$(1)/algieba.odb SPEF=$(1)/$(4).spef PINS="$(2)" REPORT=$(ECO_PATHS_REPORT) \
+	$(call layout_check,scripts/eco_paths.tcl,$(RESULTS)/$(ECO_NAME)_paths.log)
+
+eco-paths: scripts/eco_paths.tcl
+	@mkdir -p $(dir $(ECO_PATHS_REPORT))
+	@printf '%-6s %-5s %-8s %-24s %8s %8s  %s\n' mode check corner pin slack arrival path > $(ECO_PATHS_REPORT)
+	@echo "# release 1.1 ($(ECO_BASE_DEF))" >> $(ECO_PATHS_REPORT)
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call eco_paths,$(dir $(ECO_BASE_DEF)),$(ECO_PATH_PINS_BEFORE),$(mode),$(corner)) &&)) true
+	@echo "# ECO $(ECO_NAME) ($(ECO_BUILD)/algieba.def)" >> $(ECO_PATHS_REPORT)
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call eco_paths,$(ECO_BUILD),$(ECO_PATH_PINS_AFTER),$(mode),$(corner)) &&)) true
+	@cat $(ECO_PATHS_REPORT)
+
+.PHONY: eco-paths
