@@ -259,6 +259,14 @@ dont_touch once the clock trees are built, because the tree builder stops on a f
 be touched. The DEF format has no FIRM status, so the DEF shows the spares as FIXED while the
 database keeps them FIRM.
 
+Release 1.2 used one spare, the AND2 of cluster 00 at the transmitter, for the ECO
+``tx_underrun`` (record 26). That cluster has no unused AND2 left, so it no longer counts as
+complete. On the ECO's layout the worst design cell lies 238.7 um from a complete cluster (158
+cells of the transmit FIFO are beyond 200 um), and one complete cluster, 26, stays within 200 um
+of the transmitter's centroid, with 11, 12, 26, 27 and 48 within 200 um of one of its cells. A
+further fix there can still take cells of cluster 00 other than its AND2, or an AND2 of
+cluster 12 or 26, at about 100 to 200 um of wire from the transmitter's cells.
+
 Decoupling cells
 ----------------
 
