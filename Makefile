@@ -36,6 +36,10 @@ endif
 # covers the stage chain and the sign-off runs after it can overlap.
 release_build_lock = $(if $(build_lock_holder),kill $(build_lock_holder) 2> /dev/null || true,true)
 
+# A make that such a run starts afterwards takes the lock again for itself, so that it waits
+# for any other run that holds it before it hashes the stages.
+after_release = $(if $(build_lock_holder),BUILD_LOCKS=)
+
 all: place
 
 include tools/tools.mk
@@ -48,6 +52,7 @@ include handoff.mk
 include views.mk
 include spares.mk
 include reports.mk
+include masks.mk
 
 synth: $(BUILD)/synth/algieba.v
 floorplan: $(BUILD)/floorplan.odb
@@ -132,8 +137,9 @@ $(BUILD)/final/algieba.def: $(BUILD)/final.hash
 	$(call extract,$(BUILD)/final)
 	$(call routed_timing,$(BUILD)/final,$(BUILD)/reports/final_timing)
 
-$(BUILD)/final/algieba.gds: $(BUILD)/final/algieba.def flow/gds.py flow/fill.py
-	$(call stream,$<,$@,$(BUILD)/final/gds.log)
+$(BUILD)/final/gds.hash: $(BUILD)/final/algieba.def flow/gds.py flow/fill.py
+$(BUILD)/final/algieba.gds: $(BUILD)/final/gds.hash
+	$(call stream,$(BUILD)/final/algieba.def,$@,$(BUILD)/final/gds.log)
 
 # ECO on the final database
 
@@ -145,8 +151,9 @@ $(BUILD)/eco/algieba.def: $(BUILD)/eco.hash
 	$(call routed_timing,$(BUILD)/eco,$(BUILD)/reports/eco_timing)
 	$(call picture,$@,layout,$(BUILD)/reports/layout.png)
 
-$(BUILD)/eco/algieba.gds: $(BUILD)/eco/algieba.def flow/gds.py flow/fill.py
-	$(call stream,$<,$@,$(BUILD)/eco/gds.log)
+$(BUILD)/eco/gds.hash: $(BUILD)/eco/algieba.def flow/gds.py flow/fill.py
+$(BUILD)/eco/algieba.gds: $(BUILD)/eco/gds.hash
+	$(call stream,$(BUILD)/eco/algieba.def,$@,$(BUILD)/eco/gds.log)
 
 check-clock-trunks: $(LAYOUT)/algieba.def
 	@mkdir -p $(REPORTS)

@@ -41,7 +41,7 @@ signoff: $(BUILD)/eco/algieba.gds $(ECO_BUILD)/algieba.gds $(ECO_BUILD)/synth/al
 	  $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
 		> $(ECO_SIGNOFF_OUT).log 2>&1; wait; } || true
 	cat $(SIGNOFF_OUT)/algieba.log $(ECO_SIGNOFF_OUT).log
-	$(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS) LAYOUT=$(ECO_BUILD) SIGNOFF_RUN=$(ECO_SIGNOFF_OUT) \
+	$(after_release) $(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS) LAYOUT=$(ECO_BUILD) SIGNOFF_RUN=$(ECO_SIGNOFF_OUT) \
 		XCHECK_NETLISTS="$(ECO_BUILD)/synth/algieba.v $(BUILD)/netlists/$(ECO_NAME)/algieba.v"
 	$(call verdict,$(SIGNOFF_OUT)/algieba) && $(call verdict,$(ECO_SIGNOFF_OUT))
 

@@ -56,8 +56,9 @@ $(ECO_BUILD)/algieba.def: $(ECO_BUILD)/layout.hash
 	$(call routed_timing,$(ECO_BUILD),$(BUILD)/reports/tx_underrun_timing)
 	$(call picture,$@,layout,$(BUILD)/reports/tx_underrun_layout.png)
 
-$(ECO_BUILD)/algieba.gds: $(ECO_BUILD)/algieba.def flow/gds.py flow/fill.py
-	$(call stream,$<,$@,$(ECO_BUILD)/gds.log)
+$(ECO_BUILD)/gds.hash: $(ECO_BUILD)/algieba.def flow/gds.py flow/fill.py
+$(ECO_BUILD)/algieba.gds: $(ECO_BUILD)/gds.hash
+	$(call stream,$(ECO_BUILD)/algieba.def,$@,$(ECO_BUILD)/gds.log)
 
 tx_underrun: $(ECO_BUILD)/algieba.gds
 
