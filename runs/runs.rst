@@ -43,6 +43,11 @@ run  commit   stage reached          WNS ns     TNS ns     hold ns    overflow  
 30   031c5cf  power and IR, slow-3   n/a        n/a        n/a        n/a        n/a       n/a        25-release-1.1
 31   031c5cf  power and IR, fast-4   n/a        n/a        n/a        n/a        n/a       n/a        25-release-1.1
 32   031c5cf  power and IR, bist-6   n/a        n/a        n/a        n/a        n/a       n/a        25-release-1.1
+33   abb4422  whole sign-off full-10 +0.364     0.000      +0.082     0          0         612,200    26-release-1.2
+34   75f0aa3  whole sign-off full-11 +0.364     0.000      +0.082     0          0         612,200    26-release-1.2
+35   75f0aa3  power and IR, slow-4   n/a        n/a        n/a        n/a        n/a       n/a        26-release-1.2
+36   75f0aa3  power and IR, fast-5   n/a        n/a        n/a        n/a        n/a       n/a        26-release-1.2
+37   75f0aa3  power and IR, bist-7   n/a        n/a        n/a        n/a        n/a       n/a        26-release-1.2
 ==== ======== ====================== ========== ========== ========== ========== ========= ========== ======================================
 
 The placed hold figures are before the clock tree and mean little. Run 5's
@@ -108,3 +113,12 @@ the release commit with an empty build folder, and runs 30 to 32 its slow-corner
 and BIST cases. The ECO DEF is byte for byte that of run 28, and ``runs/signoff.csv`` now holds
 run 29's figures. Release 1.0.1 still builds: ``make eco`` in a fresh clone of its commit
 83ffcee gave run 24's ECO DEF byte for byte.
+
+Runs 33 and 34 are whole sign-off runs of release 1.2, each ``make signoff`` in a fresh clone
+of its commit with an empty build folder. Each rebuilt release 1.1's layout (ECO DEF byte for
+byte that of run 29), applied the metal-only ECO ``tx_underrun``, and ran the sign-off of
+release 1.1's layout and of the ECO's side by side; the row gives the ECO's figures, which
+equal release 1.1's but for the wire figures (record 26). Both ended SIGNOFF OPEN on the
+pending pad capacitance row alone. Run 33 did not run the mask check, whose make include its
+commit left out; run 34 is the release run of release 1.2, with every own check. Runs 35 to 37
+are its slow-corner, fast-corner and BIST cases on the ECO's layout.
