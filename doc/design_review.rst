@@ -78,7 +78,7 @@ S4   serious  Capture between the merged TDM, SPI and clk domains   the shift mo
 S5   minor    No rule for late TDM words: channels can slip a slot  each slot sends only its own channels, late    bench ``test=tdm``, ``test=tx_underrun``       see verification
               for good, or the head blocks and the FIFO overflows   words are dropped, missing ones sent as zero,  (words pushed inside a fetch window) and
                                                                     with sticky flags                              ``test=resets`` (core reset in mid-frame)
-S6   serious  The transmitter decides on the stale word at an empty an action that finds the FIFO empty pops      bench ``test=tx_underrun`` of release 1.2      not yet run
+S6   serious  The transmitter decides on the stale word at an empty an action that finds the FIFO empty pops      bench ``test=tx_underrun`` of release 1.2      see runs
               FIFO's read side, so a word pushed late for the       nothing, raises TX_UNDERRUN and keeps its
               waiting lane or the next lane is dropped as late, and lane, whatever the stale word holds (release
               which lane gets the first word after an underrun      1.2, a metal-only ECO)
@@ -92,21 +92,21 @@ Review of the release 1.2 plan
 ==== ======== ===================================================== ============================================= ============================================== ==========
 id   severity failing case                                          fix                                           covered by                                     status
 ==== ======== ===================================================== ============================================= ============================================== ==========
-E1   minor    A deadline test one whole bit clock late contradicts  the deadline stated per lane from the third   bench ``test=tx_underrun`` (pushes half a bit  not yet run
+E1   minor    A deadline test one whole bit clock late contradicts  the deadline stated per lane from the third   bench ``test=tx_underrun`` (pushes half a bit  see runs
               the interface document, because only a push inside    edge after the push, with the setup-window    clock either side of the deadline, and the
               the first synchronizer stage's setup window takes the case named                                    held first stage as a bench-only force)
               extra edge
-E2   serious  The spare check fails on the ECO layout by            the ECO writes its list of used spares, which spare check on the ECO layout, and once with a not yet run
+E2   serious  The spare check fails on the ECO layout by            the ECO writes its list of used spares, which spare check on the ECO layout, and once with a see runs
               construction, and it counts a cluster as complete     the spare check reads, and a cluster counts   used spare left off the list
               after its only cell of a kind is used                 as complete only while it keeps an unused
                                                                     cell of each kind
-E3   serious  The new rule sends a word for lane L+k only if it is  the cost stated in the interface document,    bench ``test=tx_underrun`` (a word counted at  not yet run
+E3   serious  The new rule sends a word for lane L+k only if it is  the cost stated in the interface document,    bench ``test=tx_underrun`` (a word counted at  see runs
               counted by action 8-k, where release 1.1 sent the     with the old rule kept as an erratum of       action 8-k and one action later, and the
               interface document's own example                      release 1.1                                   document's example)
-E4   minor    An empty window from its start, and a word counted    every test case built so that its outcome     release 1.2's test failing on release 1.1's    not yet run
+E4   minor    An empty window from its start, and a word counted    every test case built so that its outcome     release 1.2's test failing on release 1.1's    see runs
               after the last action, give the same outcome at the   differs between the rules, or marked where it RTL, and release 1.1's test failing on the
               ports under both rules, so those cases prove nothing  does not                                      patched RTL
               on their own
-E5   minor    Writing hashes through temporary files does not stop  a lock on the build folder around the stage   cold and warm starts of two runs together      not yet run
+E5   minor    Writing hashes through temporary files does not stop  a lock on the build folder around the stage   cold and warm starts of two runs together      see runs
               two cold runs from building the same stages           chain
 ==== ======== ===================================================== ============================================= ============================================== ==========

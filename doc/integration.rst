@@ -7,11 +7,14 @@ and VSS) and the pad ring from its own I/O supply (IOVDD and IOVSS). This page g
 and board owners what they need to bond, supply, clock and test the part. Register and protocol
 details are in the Interface document.
 
-Figures below name the run that measured them, from the run table (Runs). ``full-9`` is the
-release run of release 1.1, a whole sign-off run that rebuilt the routed layout with spare and
-decap cells, and ``slow-3``, ``fast-4`` and ``bist-6`` are the power and IR runs on that layout
-at the slow corner, at the fast corner and at memory BIST activity. ``sp-1``, the earlier whole
-run of the same layout in the checkout, gave the same figures.
+Figures below name the run that measured them, from the run table (Runs). ``full-11`` is the
+release run of release 1.2, which rebuilt release 1.1's routed layout with spare and decap
+cells, applied the metal-only ECO ``tx_underrun`` to it and signed off both. Its figures here
+are those of the ECO's layout, the chip that ships. ``slow-4``, ``fast-5`` and ``bist-7`` are
+the power and IR runs on that layout at the slow corner, at the fast corner and at memory BIST
+activity. The ECO changed four nets on Metal2 to Metal4, and every figure below that release
+1.1's runs (``full-9``, ``slow-3``, ``fast-4``, ``bist-6``) also gave is the same to the digits
+shown.
 
 Pads
 ----
@@ -77,13 +80,13 @@ the cells and the SRAMs' supply pins.
 ==================  ========  ========  ==========  ============  ======================  =====================
 Activity, corner    Run       Power     Leakage     VDD current   IR drop per rail        Supply EM, worst ratio
 ==================  ========  ========  ==========  ============  ======================  =====================
-Peak workload,      full-9    41.78 mW  0.063 mW    34.0 mA       VDD 0.088%, VSS 0.081%  0.53 (Metal1),
+Peak workload,      full-11   41.78 mW  0.063 mW    34.0 mA       VDD 0.088%, VSS 0.081%  0.53 (Metal1),
 typical                                             at 1.20 V                             pad connections 0.31
-Peak workload,      fast-4    53.00 mW  0.221 mW    39.1 mA       VDD 0.089%, VSS 0.082%  0.56 (Metal1),
+Peak workload,      fast-5    53.00 mW  0.221 mW    39.1 mA       VDD 0.089%, VSS 0.082%  0.56 (Metal1),
 fast                                                at 1.32 V                             pad connections 0.36
-Peak workload,      slow-3    34.57 mW  0.060 mW    31.3 mA       VDD 0.090%, VSS 0.083%  0.50 (Metal1),
+Peak workload,      slow-4    34.57 mW  0.060 mW    31.3 mA       VDD 0.090%, VSS 0.083%  0.50 (Metal1),
 slow, 125 C                                         at 1.08 V                             pad connections 0.29
-Memory BIST         bist-6    18.74 mW  0.063 mW    15.5 mA       VDD 0.047%, VSS 0.043%  0.42 (Metal1)
+Memory BIST         bist-7    18.74 mW  0.063 mW    15.5 mA       VDD 0.047%, VSS 0.043%  0.42 (Metal1)
 pass 0, typical                                     at 1.20 V
 ==================  ========  ========  ==========  ============  ======================  =====================
 
@@ -119,10 +122,10 @@ used up the 1.25 times of the IR target, and to 30.9 mA, 317 times, before the w
 ratio of the fast run reached 1. The IR limit itself would be reached only at about 660 mA. The
 EM figure assumes that leakage spreads over the grid like the workload's current.
 
-The supply EM check of ``full-9`` splits the current among the pads. Each VDD pad carries 4.98
+The supply EM check of ``full-11`` splits the current among the pads. Each VDD pad carries 4.98
 to 6.53 mA and each VSS pad 4.09 to 6.13 mA, 34.0 mA on each rail. The IR and EM solves leave out
 the pads' own power on the core supply. The IR report bounds it from the pad cells' Liberty in
-the power run: at most 0.130 mW (0.108 mA) at the peak workload in ``full-9``, from the internal
+the power run: at most 0.130 mW (0.108 mA) at the peak workload in ``full-11``, from the internal
 power and leakage of the pads on both supplies and the switching of the input pads' core-side
 nets, which leaves the 1.25 times drop at 0.111% (VDD). The rest of the pads' power, 0.838 mW,
 is the board loads' switching on IOVDD.
@@ -180,8 +183,8 @@ Levels count the cells from the pad cell to the deepest sink, and the trees have
 The 98 spare flops have their clocks tied low and are in no tree. At the typical corner and the
 peak workload the clock networks, pad cells included, take 4.55 mW, 10.9% of the power (clk
 4.50 mW, tdm_bclk 0.06 mW, and spi_sclk only leakage, since the workload keeps SPI idle). The
-figures are from the ECO layout of release 1.1 and the power of its sign-off run ``sp-1``
-(record 24 of the run table).
+figures are from ``make clock-tree-report`` on release 1.2's layout and the power of
+``full-11``, the same as on release 1.1's (record 24 of the run table).
 
 Resets
 ------
@@ -233,10 +236,10 @@ core_run, rst_n                         and every path from or to these pads is 
 
 Every output drives a 10 pF board load. Inputs are timed with the board's edge at the pad at 1.1
 to 2.0 ns (10 to 90%), which is what a 3.3 V driver of 50 to 90 ohms gives into 10 pF. A slower
-board edge is outside what was timed. ``full-9`` met every port budget with this edge.
+board edge is outside what was timed. ``full-11`` met every port budget with this edge.
 
 Note that the gpio pads (sg13g2_IOPadInOut16mA) and ``spi_miso`` (sg13g2_IOPadTriOut16mA) see the
-board's 10 pF plus their own pad capacitance and wiring, 10.29 pF in ``full-9``, while the
+board's 10 pF plus their own pad capacitance and wiring, 10.29 pF in ``full-11``, while the
 Liberty delay tables of these cells end at 10 pF. Timing at these 13 pads therefore rests on
 delays extrapolated about 3% past the kit's characterized load. The sign-off capacitance check
 reports them as over their limit, and that check stays open. Board loads above 10 pF at these
@@ -257,7 +260,7 @@ chain. A fix that uses one can add it to a chain in the same metal change.
 ``rst_n`` low for at least 40 ns on each side of the change, with ``scan_en`` low and
 ``spi_cs_n`` high. clk, tdm_bclk and spi_sclk may run or be stopped meanwhile. The 40 ns cover
 the 20 ns bound on ``rst_n`` and the 11.84 ns that ``test_mode``, which no mode times, takes to
-reach its last reset pin at the slow corner on the ECO layout of release 1.1, or 12.43 ns with
+reach its last reset pin at the slow corner on release 1.2's layout, or 12.43 ns with
 the 5% derate (``make test-mode-path``, an unconstrained path report from ``test_mode``). The
 same report gave 10.97 ns on release 1.0.1's layout, close to the 11.0 ns that a report run by
 hand had given before. A board that ties ``test_mode`` low meets the rule. If ``test_mode`` changes while ``rst_n`` is high, test mode releases the
@@ -277,11 +280,11 @@ Chain  Scan in       Scan out      Flops
 5      gpio[5]       gpio[11]      718
 =====  ============  ============  ======
 
-The lengths are from the scan report on the ECO layout of release 1.1 (4,311 flops, 0.14% apart,
-and the 98 spare flops outside the chains), which ``make signoff`` ran with ``full-9``. Shift runs at 25 MHz on clk, so a full load takes 719 clocks, 28.76 us.
+The lengths are from the scan report on release 1.2's layout (4,311 flops, 0.14% apart,
+and the 98 spare flops outside the chains), which ``make signoff`` ran with ``full-11``. Shift runs at 25 MHz on clk, so a full load takes 719 clocks, 28.76 us.
 The tester drives every input and strobes every output against the rising edge of clk with a
 budget of 16 ns (0.4 of the 40 ns shift period) each way. The scan shift simulation passed all
-six chains on the ECO netlist with ``full-9``.
+six chains on the ECO netlist with ``full-11``.
 
 **Memory BIST.** BIST runs March C- on all ten SRAMs at the clk frequency, with ``test_mode`` low.
 It is started and read over SPI, and takes about 15,400 clk cycles (130 us at 118 MHz). The
@@ -301,7 +304,7 @@ described in the Interface document (Host registers and Memory BIST).
 6. Clear IRQ_STATUS.BIST_DONE by writing 1 to bit 2. Frame: ``01 03 00 00 00 04``.
 
 Bytes are sent most significant bit first, and register data most significant byte first. Memory
-BIST passed on the final netlist of ``full-9`` from three random start states and from all ones.
+BIST passed on the final netlist of ``full-11`` from three random start states and from all ones.
 The same netlist with bit 17 of Y bank 2 held at 0 read BIST_PASS 0x2FF, which marks Y2
 alone as failed (``make bist-fault``).
 
@@ -361,8 +364,8 @@ characterized at every corner used. Some figures still rest on the SRAMs' models
 estimates:
 
 * SRAM power comes from the internal energy per access in the kit's Liberty files, not from a
-  simulation of the array. It is 25.73 of the 41.78 mW in ``full-9``, 33.65 of the 53.00 mW in
-  ``fast-4``, 21.30 of the 34.57 mW in ``slow-3`` and 12.32 of the 18.74 mW in ``bist-6``, so
+  simulation of the array. It is 25.73 of the 41.78 mW in ``full-11``, 33.65 of the 53.00 mW in
+  ``fast-5``, 21.30 of the 34.57 mW in ``slow-4`` and 12.32 of the 18.74 mW in ``bist-7``, so
   these totals and the currents above are estimates.
 * The SRAMs are abstracts (LEF) in the supply grid. The IR and EM checks end at their supply
   pins, and the drop and current density inside the arrays are not included.

@@ -315,11 +315,15 @@ Known weak points of the testbench, found while writing and running it:
   does a word for the waiting lane counted one action after its deadline. A
   word for the next lane counted one action late differs only in the window
   whose flag reading shows TX_LATE. The test must therefore fail on release
-  1.1's RTL, and release 1.1's own test must fail on the patched RTL.
-  Neither run, nor the test itself on the patched RTL, is recorded yet. The
-  force that holds the synchronizer's first stage stands in for a push inside
-  that stage's setup window, which a zero-delay simulation never shows, and it
-  is not applied to netlists.
+  1.1's RTL, and release 1.1's own test must fail on the patched RTL. In
+  ``make eco-bench`` of the release run ``full-11`` the test passed on the
+  patched RTL, also with the held stage, failed on release 1.1's RTL with 29
+  errors, and release 1.1's test failed on the patched RTL with 6 errors
+  (record 26). The force that holds the synchronizer's first stage stands in
+  for a push inside that stage's setup window, which a zero-delay simulation
+  never shows. It lives in ``tests/tx_crossing_hold.sv``, which only ``make
+  eco-bench`` binds in, because the sign-off bench may not reach inside the
+  design, so the sign-off runs and every netlist run leave that case out.
 * In the test-mode simulation, a fall of ``spi_cs_n`` while ``rst_n`` is low
   gave a zero-width pulse on the clear pins of 155 SPI frame flops, from
   ``spi_armed`` and ``!spi_cs_n``, because the set-dominant arming flag is

@@ -10,112 +10,124 @@ four-lane TDM8 audio in and out, an SPI slave for boot and control, and twelve G
 
 ![Spare cell clusters (red, with their 200 um reach in orange) over the standard cells (grey) and SRAMs (blue)](doc/images/spares.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 031c5cf. Its release run `full-9` (run 29 of
-[runs/runs.rst](runs/runs.rst)), `make signoff` with `--record` in a fresh clone of that commit
-with an empty build folder, ends:
+Release 1.2 is commit 75f0aa3: release 1.1's layout with one functional fix, made as the
+metal-only ECO `tx_underrun` on release 1.1's routed database. Its release run `full-11` (run 34
+of [runs/runs.rst](runs/runs.rst)), `make signoff` in a fresh clone of that commit with an empty
+build folder, rebuilt release 1.1's layout, applied the ECO, and ran both sign-offs side by side:
 
-    SIGNOFF OPEN algieba (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+    release 1.1's layout:  SIGNOFF OPEN algieba (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
+    release 1.2 (the ECO): SIGNOFF OPEN algieba (not signed off): 30 passed; open: electrical; not applicable: rebuilt, levels, faults
 
-**Release 1.1 is not signed off.** The one open row is the pad capacitance of the gpio and
+**Release 1.2 is not signed off.** The one open row is the pad capacitance of the gpio and
 spi_miso pads (see Status), as in every earlier release. Every own check of `make signoff`
-passed on the same layout, and the hand-off views were built and checked. The run wrote
-`runs/signoff.csv`, since the area, wire and power figures moved with the new cells.
+passed on the ECO's layout, and the hand-off views were built from it and checked.
 
-Changed since release 1.0.1 (commit 83ffcee), with the RTL, the constraints, the outline, the
-macro placement and the pad ring unchanged:
+Changed since release 1.1 (commit 031c5cf):
 
-- spare cells: 49 clusters of 18 cells (882 cells, 2.2 % of the standard cells) placed after
-  global placement for metal-only fixes, every design cell within 200 um of a complete cluster
-  (worst 174.7 um), two clusters within 200 um of the TDM transmitter's centre, inputs tied low,
-  outputs open, out of the scan chains, the clock trees and every repair (record 24 and the
-  floorplan document)
-- decap cells: 71,453 sg13g2_decap_8 and sg13g2_decap_4 in the free sites, placed before
-  detailed routing so that the router sees them, with plain fill only in gaps of one to three
-  sites; DRC with density stays clean
-- the ECO repairs setup to 0.5 ns; the worst setup slack is +0.364 ns (+0.543 ns in 1.0.1) and
-  the worst hold slack +0.082 ns (+0.097 ns)
-- reports: the clock trees per clock, mode and corner (integration notes), the ten worst setup
-  and hold endpoints of each mode with their limits, and the test_mode path from a make target
-  (release record 25)
-- own checks: the spare-cell check with its bad input (also in CI), the scan simulation's spare
-  flops, the decap capacitance from the kit's device models, and the spare picture
+- the transmit rule: an action that finds the transmit FIFO empty pops nothing, raises
+  TX_UNDERRUN and keeps its lane, whatever word stands at the FIFO's read side (interface
+  document, Transmit; release 1.1's rule is kept there as an erratum). A word for the lane k
+  past the waiting one must be counted by action 8-k of the window, so pushed before the edge
+  of action 6-k. The RTL and test changes are patches in `eco/tx_underrun/`, which make applies
+  to a copy of the sources; the frozen sources still build release 1.1.
+- the layout: spare `spare_00_and2_0` now drives the B input of the lane step gate `_34580_`
+  with `_07821_` (!head_late) and `_03877_` (the FIFO's !empty); 4 nets rerouted, on Metal2 to
+  Metal4, with 486 um of new wire. No cell was added, removed, moved or resized (the sign-off
+  frozen check against release 1.1's database: 12 of 12, goals of 0 cell changes and at most 4
+  rerouted nets met), and the record check found every figure within 2 % of release 1.1's.
+- changed masks, the order for a metal-only revision: **Via1, Metal2, Via2, Metal3, Via3 and
+  Metal4** (with the fill on Metal2 to Metal4). The wells, implants, Activ, GatPoly, Cont,
+  Metal1, Metal5 and the top metals with their vias are unchanged (`make check-masks`).
+- the build folder lock: make runs in one build folder can start together.
 
-The views, written into `build/algieba/views/` by `make views` and `make signoff`:
+The views, written into `build/algieba/views/` from the ECO's layout by `make views` and `make
+signoff`:
 
 - GDS with seal ring and fill (`algieba.gds`), the stream that the run's DRC and LVS judged clean
 - LEF abstract (`algieba.lef`): die outline, a pin at each of the 56 bond pads, obstructions
 - timing models of the func mode at the slow, typical and fast corners (`algieba_slow.lib`,
   `algieba_typical.lib`, `algieba_fast.lib`), within 5 ps of flat timing at 14 pad paths
 - final netlist without and with supply pins (`algieba.v`, `algieba_pg.v`), the first proved
-  equal to the RTL; both hold the spare, decap and fill cells
+  equal to the patched RTL; both hold the spare, decap and fill cells
 - parasitics of each corner (`algieba_slow.spef`, `algieba_typical.spef`, `algieba_fast.spef`)
 - constraints of each mode as the sign-off run read them, with their units (`func.sdc`,
   `shift.sdc`, `mbist.sdc`)
 
 The integration notes ([doc/integration.rst](doc/integration.rst)) and the pad list
-([doc/pad_list.rst](doc/pad_list.rst)) go with them, and records 17 to 25 hold the IR, supply
-EM, clock trunk, memory BIST, 125 C, spare, decap and release reports. Release 1.0.1 was commit
-83ffcee (run `full-8`) and release 1.0 commit 7f84364 (`full-7`). The repository holds no
-release tags, so releases are named by their commits. Release 1.0.1 still builds from its
-commit: `make eco` in a fresh clone of 83ffcee gave the ECO DEF of `full-8` byte for byte.
+([doc/pad_list.rst](doc/pad_list.rst)) go with them, and records 17 to 26 hold the IR, supply
+EM, clock trunk, memory BIST, 125 C, spare, decap and release reports; record 26 holds the
+patch, its picture, the mask list and the tests on each side of the change. Release 1.1 was
+commit 031c5cf (run `full-9`), release 1.0.1 commit 83ffcee (`full-8`) and release 1.0 commit
+7f84364 (`full-7`). The repository holds no release tags, so releases are named by their
+commits. Release 1.1 still builds from its commit: `make eco` in a fresh clone of 031c5cf gave
+the ECO DEF of `full-9` byte for byte (SHA-256 fb97013dca8f...), `full-11` rebuilt the same
+layout from release 1.2's commit, which the ECO stage checks before it starts, and `make views
+LAYOUT=build/algieba/eco` still writes release 1.1's views and passes their checks.
+
+![The ECO's wires: new wires by layer, removed ones hatched, the used spare and the gates it joins outlined](doc/images/tx_underrun_patch.png)
 
 ## Targets and results
 
-Figures are from the whole sign-off run `full-9` (run 29 of [runs/runs.rst](runs/runs.rst)),
-made by `make signoff` in a fresh clone of commit 031c5cf with an empty build folder, from
-synthesis to GDS, and from the project's own checks that `make signoff` ran on the same ECO
-layout, unless the run column says otherwise. `slow-3`, `fast-4` and `bist-6` are the power and
-IR runs at the slow corner, at the fast corner and at memory BIST activity, all in the same
-clone on that layout (runs 30 to 32), and `make leakage-125c` ran there after them. The same
-layout, whose ECO DEF is byte for byte that of run 28 (`sp-1`), gave the same figures there.
+Figures are from the sign-off run of release 1.2's layout in `full-11` (run 34 of
+[runs/runs.rst](runs/runs.rst)), made by `make signoff` in a fresh clone of commit 75f0aa3 with
+an empty build folder, from synthesis to GDS and the ECO, and from the project's own checks that
+`make signoff` ran on the same layout, unless the run column says otherwise. `slow-4`, `fast-5`
+and `bist-7` are the power and IR runs at the slow corner, at the fast corner and at memory BIST
+activity, all in the same clone on that layout (runs 35 to 37), and `make leakage-125c` ran
+there after them. Where release 1.1's figure differs, its own row follows, from `full-9`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), func / mbist / shift | >= 0 ns | +0.364 ns worst (func and mbist), +0.799 ns in shift | full-9 (slack PASS, 63 of 63 items) |
-| Hold, slow and fast corners, all modes | >= 0 ns | +0.082 ns worst | full-9 (slack PASS) |
-| Static IR drop per rail at the peak workload, fed only from the twelve core supply pads | specification: 2 % per rail at 1.25 x the workload's power; locked: 1.6 % at the workload's power | typical corner (the sign-off power corner), 41.78 mW at 1.20 V: VDD 0.088 % (1.06 mV), VSS 0.081 % (0.97 mV); at 1.25 x the power VDD 0.110 %, VSS 0.101 % | full-9 (ir PASS), own check `make ir-report` |
-| Static IR drop at the fast corner (1.32 V, -40 C), the largest current | as above | 53.00 mW at 1.32 V: VDD 0.089 %, VSS 0.082 %; at 1.25 x VDD 0.112 % | fast-4 (ir PASS), `make power-fast` |
-| Static IR drop at the slow corner (1.08 V, 125 C) | as above | 34.57 mW at 1.08 V: VDD 0.090 %, VSS 0.083 %; at 1.25 x VDD 0.113 % | slow-3 (ir PASS), `make power-slow` |
-| Pads' own core-side power, which the IR solve leaves out | drop with it within 2 % at 1.25 x | at most 0.130 mW (0.108 mA); VDD at 1.25 x stays 0.111 % | own check `make ir-report` on full-9 |
-| Leakage at 125 C, and the largest core current | leakage within the room of the IR target's 1.25 x and of the EM margin | 0.060 mW at 1.08 V (cells with decaps 0.047, SRAMs 0.013); 0.097 mA at 1.32 V, so 39.37 mA at most against 39.27 mA at the fast corner; room 9.82 mA (IR) and 30.9 mA (EM) | slow-3 and fast-4, own check `make leakage-125c` |
+| Setup, slow corner (1.08 V, 125 C), func / mbist / shift | >= 0 ns | +0.364 ns worst (func and mbist), +0.799 ns in shift | full-11 (slack PASS, 63 of 63 items) |
+| Hold, slow and fast corners, all modes | >= 0 ns | +0.082 ns worst | full-11 (slack PASS) |
+| Static IR drop per rail at the peak workload, fed only from the twelve core supply pads | specification: 2 % per rail at 1.25 x the workload's power; locked: 1.6 % at the workload's power | typical corner (the sign-off power corner), 41.78 mW at 1.20 V: VDD 0.088 % (1.06 mV), VSS 0.081 % (0.97 mV); at 1.25 x the power VDD 0.110 %, VSS 0.101 % | full-11 (ir PASS), own check `make ir-report` |
+| Static IR drop at the fast corner (1.32 V, -40 C), the largest current | as above | 53.00 mW at 1.32 V: VDD 0.089 %, VSS 0.082 %; at 1.25 x VDD 0.112 % | fast-5 (ir PASS), `make power-fast` |
+| Static IR drop at the slow corner (1.08 V, 125 C) | as above | 34.57 mW at 1.08 V: VDD 0.090 %, VSS 0.083 %; at 1.25 x VDD 0.113 % | slow-4 (ir PASS), `make power-slow` |
+| Pads' own core-side power, which the IR solve leaves out | drop with it within 2 % at 1.25 x | at most 0.130 mW (0.108 mA); VDD at 1.25 x stays 0.111 % | own check `make ir-report` on full-11 |
+| Leakage at 125 C, and the largest core current | leakage within the room of the IR target's 1.25 x and of the EM margin | 0.060 mW at 1.08 V (cells with decaps 0.047, SRAMs 0.013); 0.097 mA at 1.32 V, so 39.37 mA at most against 39.27 mA at the fast corner; room 9.82 mA (IR) and 30.9 mA (EM) | slow-4 and fast-5, own check `make leakage-125c` |
 | Decap cells' leakage, counted in every power run | counted | 0.054 mW at the typical corner, 0.199 mW at the fast corner, 0.013 mW at the slow corner, 0.054 mW at BIST pass 0, of 71,453 cells | the runs' `power/instances.tsv` |
-| Static IR drop at memory BIST pass 0 (R16) | as above | 18.74 mW: VDD 0.047 %, VSS 0.043 % | bist-6 (ir PASS), `make supply-em-bist` |
-| Supply EM, 35 % of the LEF DC limit, every layer, via, pad connection and SRAM via array | ratio < 1 | 1,538,256 pass, 0 fail; worst 0.53 (a 0.5 um piece of Metal1 in the supply pin of a clock buffer, sg13g2_buf_8, at (1215.1, 1066.0) in die coordinates), pad connections 0.31, SRAM TopVia1 arrays 0.15 | own check `make supply-em` on full-9's currents |
-| Supply EM at the fast and slow corners and at memory BIST pass 0 | ratio < 1 | 1,538,256 pass in each; worst 0.56 at the fast corner (the same piece, judged at the 125 C limits), 0.50 at the slow corner, 0.42 at BIST pass 0 (inside a decap cell's own Metal1 supply shape, which joins the rail and carries part of its current; 0.30 in release 1.0.1) | fast-4, slow-3 and bist-6 |
+| Static IR drop at memory BIST pass 0 (R16) | as above | 18.74 mW: VDD 0.047 %, VSS 0.043 % | bist-7 (ir PASS), `make supply-em-bist` |
+| Supply EM, 35 % of the LEF DC limit, every layer, via, pad connection and SRAM via array | ratio < 1 | 1,538,256 pass, 0 fail; worst 0.53 (a 0.5 um piece of Metal1 in the supply pin of a clock buffer, sg13g2_buf_8, at (1215.1, 1066.0) in die coordinates), pad connections 0.31, SRAM TopVia1 arrays 0.15 | own check `make supply-em` on full-11's currents |
+| Supply EM at the fast and slow corners and at memory BIST pass 0 | ratio < 1 | 1,538,256 pass in each; worst 0.56 at the fast corner (the same piece, judged at the 125 C limits), 0.50 at the slow corner, 0.42 at BIST pass 0 (inside a decap cell's own Metal1 supply shape, which joins the rail and carries part of its current; 0.30 in release 1.0.1) | fast-5, slow-4 and bist-7 |
 | Clock trunks from pad to the level above the leaves | >= 2 x minimum width | 6,598 judged segments, none narrow (clk 5,720, tdm_bclk 669, spi_sclk 209); 3,380 pin stubs left out, the longest 4.29 um | own check, clock trunk width report |
-| Spare cells for metal-only fixes | every design cell within 200 um of a complete cluster | 49 complete clusters, 882 cells (2.22 %); worst 174.7 um; 2 clusters within 200 um of the TDM transmitter's centre, 6 of its cells; every spare in its placed place and size at the ECO | own check `make check-spares` |
+| Spare cells for metal-only fixes | every design cell within 200 um of a complete cluster | 1 spare used by the ECO (spare_00_and2_0); 48 complete clusters; worst 238.7 um, 158 cells of the transmit FIFO beyond 200 um (reported, not judged, once spares are used); 1 complete cluster within 200 um of the TDM transmitter's centre, 5 within 200 um of one of its cells; the other 881 spares tied and open, every spare in its placed place | own check `make check-spares-eco` |
+| Spare cells, release 1.1 | as above | 49 complete clusters, 882 cells (2.22 %); worst 174.7 um; 2 clusters within 200 um of the TDM transmitter's centre, 6 of its cells | full-9, own check `make check-spares` |
+| Metal-only change against release 1.1 | no cell added, removed, moved or resized; Metal5 and above held | 0, 0, 0 and 0; 4 nets rerouted (at most 4); base layers, clock tree, ports, pins, pin order, outline and Metal5 to TopMetal2 unchanged; masks changed: Via1, Metal2, Via2, Metal3, Via3, Metal4 | full-11 (frozen PASS, goals PASS), own check `make check-masks` |
 | Scan chains balanced | within 5 % | 718 to 719 flops, 0.14 %; the 98 spare flops outside | own check, scan report |
 | Scan shift and capture on the ECO netlist | every chain | 6 chains, 4,704 bits compared, capture cycle passes, spare flops in reset outside the chains | own check `make scan-sim` |
 | No control output unknown after reset | 19 output pads known | RTL, synthesized and ECO netlists pass | own check `make reset-xcheck` |
 | test_mode changed while rst_n is low | every flop stays in reset, no SRAM access | 4,409 flops (4,311 and the 98 spares) compared after each of 28 changes, with both sets of cell models, on the ECO netlist; the same changes with rst_n high fail | own check `make test-mode-reset` |
 | test_mode to its last reset pin, behind the 40 ns rule | within 40 ns less the 20 ns of rst_n | 11.84 ns at the slow corner, 12.43 ns with the 5 % derate | own report `make test-mode-path` |
-| Single-cycle races of the interface document | the document's outcome | 4 of 4 at the deciding module's ports in both simulators; 6 of 6 mutants fail their race | own checks `make race-tests`, `race-mutants` (CI) |
-| Cells (planned 31,000) | about 31,000 | 30,496 at synthesis, NUM_DREGS = 24; 27,458 without buffers and ties | synthesis log; full-9 (size PASS) |
-| 256-tap FIR output | <= 136 cycles | 134 | full-9 (goals PASS) |
-| Accumulator issue to readable | <= 5 cycles | 3 | full-9 (goals PASS) |
-| Line and branch coverage of the RTL | >= 90 % | 99.7 % lines, 99.6 % branches | full-9 (coverage PASS) |
-| Memory BIST on the final netlist, all ten SRAMs | passes, and fails on a stuck bit | passes from three random starts and all ones; with bit 17 of Y bank 2 held at 0 it reads BIST_PASS 2ff | full-9 (gatesim PASS); own check `make bist-fault` |
+| Single-cycle races of the interface document | the document's outcome | 4 of 4 at the deciding module's ports in both simulators; 6 of 6 mutants fail their race | own checks `make race-tests`, `race-mutants` (CI), `make eco-races` on the patched copy |
+| Transmit rule at an empty FIFO (review S6) | the interface document's rule | release 1.2's `test=tx_underrun` passes on the patched RTL in both simulators, also with the write pointer's first synchronizer stage held for one edge, and fails on release 1.1's RTL (29 errors); release 1.1's test fails on the patched RTL (6 errors) | full-11 (bench PASS, 16 of 16), own check `make eco-bench` |
+| Cells (planned 31,000) | about 31,000 | 30,487 in the reference netlist of the patched RTL, 27,530 without buffers and ties (release 1.1's synthesis: 30,462 and 27,458) | full-11 (size PASS) |
+| 256-tap FIR output | <= 136 cycles | 134 | full-11 (goals PASS) |
+| Accumulator issue to readable | <= 5 cycles | 3 | full-11 (goals PASS) |
+| Line and branch coverage of the RTL | >= 90 % | 99.7 % lines, 99.6 % branches | full-11 (coverage PASS) |
+| Memory BIST on the final netlist, all ten SRAMs | passes, and fails on a stuck bit | passes from three random starts and all ones; with bit 17 of Y bank 2 held at 0 it reads BIST_PASS 2ff | full-11 (gatesim PASS); own check `make bist-fault` |
 | Core at start | square, 53 % | 1,622.88 x 1,621.62 um, 53.01 % at the floorplan, 54.8 % placed with the spares | own floorplan check |
-| Die area | <= 5,693,000 um2 | 2,384 x 2,384 um, 5,683,456 um2 | full-9 (goals PASS) |
-| DRC with seal ring and fill | clean | 0 markers (863 rules and density), with the decap cells | full-9 (drc PASS) |
-| LVS | clean | clean, 27 of 27 items | full-9 (lvs PASS) |
-| Pad capacitance, every pad pin | within Liberty's range | 13 pins at 10.29 pF against tables ending at 10 pF (gpio, spi_miso) | full-9 (electrical OPEN, pending) |
+| Die area | <= 5,693,000 um2 | 2,384 x 2,384 um, 5,683,456 um2 | full-11 (goals PASS) |
+| DRC with seal ring and fill | clean | 0 markers (863 rules and density), with the decap cells | full-11 (drc PASS) |
+| LVS | clean | clean, 27 of 27 items | full-11 (lvs PASS) |
+| Pad capacitance, every pad pin | within Liberty's range | 13 pins at 10.29 pF against tables ending at 10 pF (gpio, spi_miso) | full-11 (electrical OPEN, pending) |
 
 ## Status
 
-The chip is **not signed off**: `full-9` ends SIGNOFF OPEN with 28 checks passing and one open,
-the pad capacitance below, which stands in `signoff/pending` with its figure. `make signoff` therefore
-exits with an error, since only SIGNOFF PASS is a sign-off.
+The chip is **not signed off**: in `full-11` both sign-off runs, of release 1.2's layout and of
+release 1.1's, end SIGNOFF OPEN with one check open, the pad capacitance below, which stands in
+`signoff/pending` with its figure. `make signoff` therefore exits with an error, since only
+SIGNOFF PASS is a sign-off.
 
-Closed: function (bench, coverage, mutants), gate-level simulation of every run on the
-synthesized and final netlists, equivalence of the final netlist with the RTL, crossings,
-timing in all three modes at all three corners, clocks, port budgets and constraints,
-placement, macros, the power grid, routing, antennas, power, static IR drop, DRC, LVS, the
-goals (the die area among them) and the lock. The record check had nothing to compare, since
-this run wrote the figures that later runs are compared with. The own checks that `make signoff`
-runs all passed on the same layout, the spare-cell check and the core at 53 % among them.
+Closed on release 1.2's layout: function (bench, coverage, mutants on the patched copy), gate-level
+simulation on the patched synthesis and the ECO's netlist, equivalence of the ECO's netlist with
+the patched synthesis and with the patched RTL, crossings, timing in all three modes at all
+three corners, clocks, port budgets and constraints, placement, macros, the power grid,
+routing, antennas, power, static IR drop, DRC, LVS, the frozen check against release 1.1's
+database, the goals (the die area and the ECO's cell and net bounds among them), the record
+(every figure within 2 % of release 1.1's) and the lock. The own checks that `make signoff` runs
+all passed on the same layout, the spare check with the ECO's list and the mask list among them.
 
 Open, the one pending row:
 
@@ -130,38 +142,44 @@ Open, the one pending row:
 
 Also listed:
 
-- The spares have not yet served a fix. Their reach rests on the 175 um plan radius of the spare
-  stage, and the worst design cell lies 174.7 um from a complete cluster, 25 um inside the bound.
-  A fix far from a cluster may need two clusters' cells or a longer wire.
+- The ECO used cluster 00's only AND2, so that cluster no longer counts as complete: 158 cells
+  of the transmit FIFO now lie beyond 200 um of a complete cluster (worst 238.7 um), and one
+  complete cluster stays within 200 um of the transmitter's centre. The spare check reports
+  these figures but does not judge them once spares are used.
+- The new rule has a cost that release 1.1 did not have: with a lane waiting at an empty FIFO,
+  a word for the lane k past it must be counted by action 8-k, so the interface document's own
+  example (a lane 2 word pushed between the fourth and fifth edges) is now dropped with TX_LATE
+  at the next window, where release 1.1 sent it. Words pushed in channel order before their
+  window are not affected.
+- The extra crossing edge of silicon is tested only by a bench-only force that holds the
+  synchronizer's first stage for one edge in RTL runs (`make eco-bench`); the sign-off bench
+  cannot reach inside the design, so its runs and the netlist runs leave that case out.
+- The build lock serializes whole make runs in one folder until a long run gives it back after
+  its stages; a run that deletes the build folder while another holds the lock defeats it.
 - The decap capacitance (2.40 nF in all) is our own simulation with the kit's typical models,
   since the kit gives no figure, and it leaves out the cells' series resistance.
 - The worst setup group (clk, into the data banks' A_DIN and the AGU address registers) is limited
   by cell delay on long nets that the repair left on chains of the smallest buffers; release
   record 25 gives the ten worst endpoints of each mode and the next step.
-
-- The transmit rule of the interface document is now the RTL's: an action that finds the FIFO
-  empty waits at its lane while the stale word at the FIFO's read side is late, and a word
-  pushed into an empty FIFO inside its window is sent only on a lane two or three past the
-  waiting one. `test=tx_underrun` checks it in both simulators. The pointer crossing can take
-  one bit clock edge more in silicon than in simulation, which the tests do not cover.
 - The testbench's weak points listed in the verification document: the spi_miso turn-on
   multicycle rests on the SPI host's assertion, the rst_n release is tested at the bench's
   timing only, the race benches stand in for the SPI slave and the core's read multiplexer,
   the interface document gives no outcome for a core write of MBOX_OUT one cycle before the
-  host's take (the RTL keeps MBOX_OUT_FULL set), and the test-mode simulation has zero delay and keeps spi_cs_n high (a fall of spi_cs_n in
-  reset gives a zero-width clear pulse on 155 SPI frame flops, which changes no Q).
+  host's take (the RTL keeps MBOX_OUT_FULL set), and the test-mode simulation has zero delay
+  and keeps spi_cs_n high (a fall of spi_cs_n in reset gives a zero-width clear pulse on 155 SPI
+  frame flops, which changes no Q).
 
 RTL freeze is declared at the sources of commit e287f29 (`NUM_DREGS` = 24), with the core and
 die outline derived in the specification (core 1,622.88 x 1,621.62 um at 53 %, die 2,384 um
-square). From here on an RTL change needs a reason from a report, a review finding or a failing
-test. The design is flat (one level), so flat timing across a hierarchy does not apply.
+square). The frozen sources are release 1.1's; release 1.2's RTL change stands as a patch in
+`eco/tx_underrun/`, with the plan review finding S6 as its reason. The design is flat (one
+level), so flat timing across a hierarchy does not apply.
 
-Not run: a metal-only fix with the spare cells, which is the next job, the AC (RMS and peak)
-current limits of the grid, because the technology LEF gives only DC limits
-(`DCCURRENTDENSITY AVERAGE`), and leakage of fast silicon at 125 C, for which the kit has no
-view. The largest current at 125 C is an estimate (the fast corner's current plus the slow
-corner's leakage scaled to 1.32 V), and the pads' own core-side current enters the IR check as
-an upper bound only.
+Not run: the AC (RMS and peak) current limits of the grid, because the technology LEF gives only
+DC limits (`DCCURRENTDENSITY AVERAGE`), and leakage of fast silicon at 125 C, for which the kit
+has no view. The largest current at 125 C is an estimate (the fast corner's current plus the
+slow corner's leakage scaled to 1.32 V), and the pads' own core-side current enters the IR
+check as an upper bound only.
 
 ## Hand-off
 
