@@ -52,6 +52,7 @@ include spares.mk
 include reports.mk
 include branches.mk
 include picture.mk
+include gpio.mk
 
 synth: $(BUILD)/synth/algieba.v
 floorplan: $(BUILD)/floorplan.odb

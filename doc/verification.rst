@@ -133,7 +133,9 @@ test=gpio        Directions after reset, host and core outputs, synchronized inp
                  mode with scan_en low, in which gpio[5:0] are undriven and gpio[11:6]
                  driven, whatever GPIO_DIR holds. CORE_RESET is left set through test
                  mode, which releases the core, so its program must raise spi_irq
-                 through MBOX_OUT.
+                 through MBOX_OUT. The pins are read under a low and then a high pull,
+                 both while clk is high in one cycle, so a driven pin reads the same
+                 under both whatever its value, even one that changes at clk edges.
 ================ ======================================================================== ========
 
 NORM results
@@ -233,6 +235,33 @@ flops, in its reset state after each, with no SRAM access (see the checks beside
 simulation has zero delay, so a runt pulse from a multiplexer select rests on
 the structure: while ``rst_n`` is low every reset pin that ``test_mode``
 reaches is held asserted for either value of ``test_mode``.
+
+On a netlist, gpio[11:6] carry the ends of the scan chains in test mode, and
+the core that test mode releases keeps changing them at clk edges. In release
+1.3's layout chain 4 ends at ``u_core.u_host.irq_q``, which drives gpio[10]
+and rose between the two samples of the earlier check, taken 20 ns apart, so
+the gate-level run of ``test=gpio`` failed (record 27). ``make
+gpio-netlist-check`` runs ``test=gpio`` in the project's four-state simulator
+on release 1.3's ECO netlist, which it rebuilds from commit 10fbdb3 in a copy
+of that commit. It makes three runs:
+
+================ ============================================== =================================
+run              bench                                          outcome required
+================ ============================================== =================================
+mended           this test                                      pass
+pad_oe_off       this test with ``tests/gpio_pad_oe_off.sv``    fail on gpio[7] alone
+release13_test   release 1.3's test                             fail on its test-mode check
+================ ============================================== =================================
+
+``tests/gpio_pad_oe_off.sv`` forces the output enable of gpio[7]'s pad cell
+(``u_pad_gpio_7.u_cell``) low while ``test_mode`` is high. It names a cell of
+the netlist and reaches inside the design, so neither the RTL runs nor the
+sign-off bench hold it. Release 1.3's test fails at 223,882.1 ns with gpio[10]
+at 0 and then 1, as in sign-off, and the mended test passes. ``make
+gpio-netlist-check-bad-input`` runs the forced case with ``+no_force``, which
+takes the force out, and the check must reject that passing run. On RTL,
+``tests/faults/gpio_test_undriven.patch`` leaves gpio[9] undriven in test mode,
+and ``bench`` must catch it as a fault of the sign-off configuration.
 
 Known weak points of the testbench, found while writing and running it:
 

@@ -16,6 +16,11 @@ gds = "build/algieba/$stage/algieba.gds"
 patch = "tests/faults/tx_lane_step_release11.patch"
 fails = "bench"
 
+# gpio[9] left undriven in test mode, which the in-cycle test-mode check of test=gpio must see
+[[fault]]
+patch = "tests/faults/gpio_test_undriven.patch"
+fails = "bench"
+
 
 # Release 1.3's setup and hold margins. Shift's worst path runs from spi_cs_n to spi_miso through
 # the pads and the tester's budgets, so its bound stands apart from the core modes'.

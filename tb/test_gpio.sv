@@ -9,16 +9,29 @@ module test_gpio;
 
     bundle_list code;
 
+    // The pins under a low and then a high pull, both taken while clk is high in one cycle.
+    // In test mode the running core drives gpio[11:6] from chain ends, which change only at clk
+    // edges, so a driven pin reads the same under both pulls and a floating one follows them.
+    task automatic sample_pulled(output logic [11:0] with_low, output logic [11:0] with_high);
+        realtime step;
+        step = algieba_tb.clk_period_ns / 8.0 * 1ns;
+        @(posedge algieba_tb.clk);
+        #(step);
+        algieba_tb.gpio_pull = 12'h000;
+        #(step);
+        with_low = algieba_tb.gpio_pins;
+        algieba_tb.gpio_pull = 12'hFFF;
+        #(step);
+        with_high = algieba_tb.gpio_pins;
+        algieba_tb.check(algieba_tb.clk === 1'b1, "gpio samples not within one clk high phase");
+        algieba_tb.gpio_pull = 12'h000;
+    endtask
+
     // Pins that follow the bench's weak pull are not driven by the chip
     task automatic check_driven(input logic [11:0] driven, input logic [11:0] level, input string what);
         logic [11:0] with_low;
         logic [11:0] with_high;
-        algieba_tb.gpio_pull = 12'h000;
-        #(20ns);
-        with_low = algieba_tb.gpio_pins;
-        algieba_tb.gpio_pull = 12'hFFF;
-        #(20ns);
-        with_high = algieba_tb.gpio_pins;
+        sample_pulled(with_low, with_high);
         for (int pin = 0; pin < 12; pin++) begin
             if (algieba_tb.gpio_drive_enable[pin])
                 continue;
@@ -29,7 +42,6 @@ module test_gpio;
                 algieba_tb.check(with_low[pin] === 1'b0 && with_high[pin] === 1'b1,
                                  $sformatf("%s: gpio[%0d] driven by the chip", what, pin));
         end
-        algieba_tb.gpio_pull = 12'h000;
     endtask
 
     // The core writes GPIO_OUT twice and reports GPIO_IN and GPIO_OUT through Y
@@ -152,16 +164,13 @@ module test_gpio;
         begin
             logic [11:0] with_low;
             logic [11:0] with_high;
-            algieba_tb.gpio_pull = 12'h000;
-            #(20ns);
-            with_low = algieba_tb.gpio_pins;
-            algieba_tb.gpio_pull = 12'hFFF;
-            #(20ns);
-            with_high = algieba_tb.gpio_pins;
-            algieba_tb.gpio_pull = 12'h000;
+            sample_pulled(with_low, with_high);
             algieba_tb.check_equal("gpio[5:0] follow the bench in test mode (R6)", with_low[5:0], 6'h00);
             algieba_tb.check_equal("gpio[5:0] follow the bench in test mode (R6)", with_high[5:0], 6'h3F);
-            algieba_tb.check_equal("gpio[11:6] driven by the chip in test mode", with_low[11:6], with_high[11:6]);
+            for (int pin = 6; pin < 12; pin++)
+                algieba_tb.check(with_low[pin] === with_high[pin],
+                                 $sformatf("test mode: gpio[%0d] follows the pull (%b then %b), not driven by the chip",
+                                           pin, with_low[pin], with_high[pin]));
         end
         algieba_tb.wait_clk(20);
         algieba_tb.check(algieba_tb.spi_irq === 1'b1, "core released by test mode wrote MBOX_OUT");
