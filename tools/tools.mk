@@ -42,3 +42,35 @@ tool-versions:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do $$tool --version; done
 
 .PHONY: tool-versions
+
+# Crosstalk warnings of repair
+
+# The router's repair prints RSZ-9971 with the count of nets ahead of set or reset pins that
+# switching neighbours could flip, and the worst share of the supply that one of them may move.
+# The last warning of each stage's log is written as "STAGE COUNT WORST_SHARE", with "0 -" for a
+# stage that printed none. A missing log or a warning in another form fails.
+CROSSTALK_STAGES := cts global_route eco
+CROSSTALK_WARNINGS ?= $(REPORTS)/crosstalk_warnings.txt
+
+# $(call crosstalk_warnings,OUT_FILE)
+define crosstalk_warnings
+	@mkdir -p $(dir $(1))
+	@rm -f $(1)
+	@(for stage in $(CROSSTALK_STAGES); do \
+		test -f $(BUILD)/$$stage.log || { echo "crosstalk warnings: FAIL, no $(BUILD)/$$stage.log" >&2; exit 1; }; \
+		awk -v stage=$$stage -v file=$(BUILD)/$$stage.log ' \
+			/RSZ-9971/ { \
+				if ($$0 !~ /^\[WARNING RSZ-9971\] Switching neighbours could flip [0-9]+ net\(s\) ahead of set or reset pins: [^ ]+ may move by [0-9.]+ of the supply[.]/) { \
+					printf "crosstalk warnings: FAIL, %s:%d: unparsed warning\n", file, NR > "/dev/stderr"; bad = 1; exit 1 } \
+				count = $$7; share = $$19 } \
+			END { if (bad) exit 1; if (count == "") print stage, 0, "-"; else print stage, count, share }' \
+			$(BUILD)/$$stage.log || exit 1; \
+	done) > $(1).new || { rm -f $(1).new; exit 1; }; mv $(1).new $(1)
+	@cat $(1)
+
+endef
+
+crosstalk-warnings:
+	$(call crosstalk_warnings,$(CROSSTALK_WARNINGS))
+
+.PHONY: crosstalk-warnings
