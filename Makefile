@@ -52,6 +52,7 @@ include spares.mk
 include reports.mk
 include branches.mk
 include picture.mk
+include wirefit.mk
 include gpio.mk
 
 synth: $(BUILD)/synth/algieba.v
@@ -144,7 +145,7 @@ $(BUILD)/final/algieba.gds: $(BUILD)/final/gds.hash
 
 # ECO on the final database
 
-$(BUILD)/eco.hash: $(BUILD)/final/algieba.def flow/clock_leaves.tcl flow/eco.tcl flow/extract.tcl $(LATE_STAGE)
+$(BUILD)/eco.hash: $(BUILD)/final/algieba.def flow/clock_leaves.tcl flow/clock_leaves_apply.tcl flow/eco.tcl flow/extract.tcl $(LATE_STAGE)
 $(BUILD)/eco/algieba.def: $(BUILD)/eco.hash
 	@mkdir -p $(BUILD)/eco
 	$(call layout,flow/clock_leaves.tcl,$(BUILD)/clock_leaves.log)

@@ -208,8 +208,9 @@ decap-capacitance-bad-input: scripts/decap_capacitance.py
 
 # Timing and power of each layout stage against the release goals and a sign-off run of the same
 # layout. The stage timing comes from the flow's own summaries; the power of each stage's database
-# is taken at the typical corner with that run's workload activity. The layout is read as it
-# stands and never rebuilt here, so build it and run the sign-off first.
+# is taken at the typical corner with that run's workload activity. The router's count of
+# crosstalk-prone nets per stage is written by crosstalk-warnings from the stage logs. The layout is
+# read as it stands and never rebuilt here, so build it and run the sign-off first.
 STAGE_FIGURES_DIR ?= $(REPORTS)/stage_figures
 STAGE_FIGURES_REPORT ?= $(REPORTS)/stage_figures.rpt
 STAGE_DATABASES := cts:$(BUILD)/cts.odb global_route:$(BUILD)/global_route.odb final:$(BUILD)/final/algieba.odb \
@@ -218,15 +219,15 @@ STAGE_DATABASES := cts:$(BUILD)/cts.odb global_route:$(BUILD)/global_route.odb f
 # $(call stage_power,STAGE,DB,ACTIVITY,OUT_DIR)
 stage_power = STAGE=$(1) DB=$(2) ACTIVITY=$(3) OUT=$(4)/$(1).tsv $(call layout_check,scripts/stage_power.tcl,$(4)/$(1).log)
 
-stage-figures: scripts/stage_power.tcl scripts/stage_figures.py
+stage-figures: crosstalk-warnings scripts/stage_power.tcl scripts/stage_figures.py
 	@mkdir -p $(STAGE_FIGURES_DIR)
 	@rm -f $(STAGE_FIGURES_REPORT) $(STAGE_FIGURES_DIR)/*.tsv
 	@$(foreach entry,$(STAGE_DATABASES),$(call stage_power,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(SIGNOFF_RUN)/activity/activity.tcl,$(STAGE_FIGURES_DIR)) &&) true
 	@python3 scripts/stage_figures.py --reports $(REPORTS) --power $(STAGE_FIGURES_DIR) \
-		--config $(SIGNOFF_CONFIG) --signoff $(SIGNOFF_RUN) --out $(STAGE_FIGURES_REPORT)
+		--flagged $(CROSSTALK_WARNINGS) --config $(SIGNOFF_CONFIG) --signoff $(SIGNOFF_RUN) --out $(STAGE_FIGURES_REPORT)
 
-# Inputs that the report must refuse: a stage timing summary cut short, and a sign-off run
-# without the power figure
+# Inputs that the report must refuse: a stage timing summary cut short, a sign-off run without the
+# power figure, a count file without the ECO stage, and a build folder without the ECO stage's log
 STAGE_FIGURES_BAD = $(RESULTS)/bad/stage_figures
 
 stage-figures-bad-input: scripts/stage_figures.py
@@ -236,7 +237,7 @@ stage-figures-bad-input: scripts/stage_figures.py
 	@cp $(REPORTS)/*_timing.txt $(STAGE_FIGURES_BAD)/reports/
 	@head -n 2 $(REPORTS)/final_timing.txt > $(STAGE_FIGURES_BAD)/reports/final_timing.txt
 	@if python3 scripts/stage_figures.py --reports $(STAGE_FIGURES_BAD)/reports --power $(STAGE_FIGURES_DIR) \
-		--config $(SIGNOFF_CONFIG) --signoff $(SIGNOFF_RUN) --out $(STAGE_FIGURES_BAD)/cut.rpt \
+		--flagged $(CROSSTALK_WARNINGS) --config $(SIGNOFF_CONFIG) --signoff $(SIGNOFF_RUN) --out $(STAGE_FIGURES_BAD)/cut.rpt \
 		> $(STAGE_FIGURES_BAD)/cut.log 2>&1; then echo "stage figures bad input cut: FAIL, accepted"; exit 1; fi
 	@grep -q "no line for shift_slow, shift_fast" $(STAGE_FIGURES_BAD)/cut.log && test ! -e $(STAGE_FIGURES_BAD)/cut.rpt \
 		|| { cat $(STAGE_FIGURES_BAD)/cut.log; echo "stage figures bad input cut: FAIL, refused for another reason"; exit 1; }
@@ -244,10 +245,27 @@ stage-figures-bad-input: scripts/stage_figures.py
 	@python3 -c "import json, sys; report = json.load(open('$(SIGNOFF_RUN)/report.json')); \
 		del report['figures']['power_mw']; json.dump(report, open('$(STAGE_FIGURES_BAD)/signoff/report.json', 'w'))"
 	@if python3 scripts/stage_figures.py --reports $(REPORTS) --power $(STAGE_FIGURES_DIR) \
-		--config $(SIGNOFF_CONFIG) --signoff $(STAGE_FIGURES_BAD)/signoff --out $(STAGE_FIGURES_BAD)/no_power.rpt \
+		--flagged $(CROSSTALK_WARNINGS) --config $(SIGNOFF_CONFIG) --signoff $(STAGE_FIGURES_BAD)/signoff --out $(STAGE_FIGURES_BAD)/no_power.rpt \
 		> $(STAGE_FIGURES_BAD)/no_power.log 2>&1; then echo "stage figures bad input no_power: FAIL, accepted"; exit 1; fi
 	@grep -q "no figure power_mw" $(STAGE_FIGURES_BAD)/no_power.log && test ! -e $(STAGE_FIGURES_BAD)/no_power.rpt \
 		|| { cat $(STAGE_FIGURES_BAD)/no_power.log; echo "stage figures bad input no_power: FAIL, refused for another reason"; exit 1; }
 	@echo "stage figures bad input no_power: refused, $$(grep -o 'FAIL, .*' $(STAGE_FIGURES_BAD)/no_power.log | cut -c 7-)"
+	@grep -v '^eco ' $(CROSSTALK_WARNINGS) > $(STAGE_FIGURES_BAD)/no_eco_count.txt
+	@if python3 scripts/stage_figures.py --reports $(REPORTS) --power $(STAGE_FIGURES_DIR) \
+		--flagged $(STAGE_FIGURES_BAD)/no_eco_count.txt --config $(SIGNOFF_CONFIG) --signoff $(SIGNOFF_RUN) \
+		--out $(STAGE_FIGURES_BAD)/no_eco_count.rpt > $(STAGE_FIGURES_BAD)/no_eco_count.log 2>&1; then \
+		echo "stage figures bad input no_eco_count: FAIL, accepted"; exit 1; fi
+	@grep -q "no line for eco" $(STAGE_FIGURES_BAD)/no_eco_count.log && test ! -e $(STAGE_FIGURES_BAD)/no_eco_count.rpt \
+		|| { cat $(STAGE_FIGURES_BAD)/no_eco_count.log; echo "stage figures bad input no_eco_count: FAIL, refused for another reason"; exit 1; }
+	@echo "stage figures bad input no_eco_count: refused, $$(grep -o 'FAIL, .*' $(STAGE_FIGURES_BAD)/no_eco_count.log | cut -c 7-)"
+	@mkdir -p $(STAGE_FIGURES_BAD)/no_eco_log
+	@cp $(BUILD)/cts.log $(BUILD)/global_route.log $(STAGE_FIGURES_BAD)/no_eco_log/
+	@if $(MAKE) --no-print-directory crosstalk-warnings BUILD=$(STAGE_FIGURES_BAD)/no_eco_log LAYOUT=$(STAGE_FIGURES_BAD)/no_eco_log/eco \
+		CROSSTALK_WARNINGS=$(STAGE_FIGURES_BAD)/no_eco_log/counts.txt > $(STAGE_FIGURES_BAD)/no_eco_log.log 2>&1; then \
+		echo "stage figures bad input no_eco_log: FAIL, accepted"; exit 1; fi
+	@grep -q "no $(STAGE_FIGURES_BAD)/no_eco_log/eco.log" $(STAGE_FIGURES_BAD)/no_eco_log.log \
+		&& test ! -e $(STAGE_FIGURES_BAD)/no_eco_log/counts.txt \
+		|| { cat $(STAGE_FIGURES_BAD)/no_eco_log.log; echo "stage figures bad input no_eco_log: FAIL, refused for another reason"; exit 1; }
+	@echo "stage figures bad input no_eco_log: refused, $$(grep -o 'FAIL, .*' $(STAGE_FIGURES_BAD)/no_eco_log.log | cut -c 7-)"
 
 .PHONY: stage-figures stage-figures-bad-input

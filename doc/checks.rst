@@ -387,8 +387,19 @@ estimates, with the sign-off run's workload activity read pin by pin
 ``scripts/stage_figures.py`` writes ``build/algieba/reports/stage_figures.rpt`` with the goals
 of ``signoff/algieba.toml``, each stage, the sign-off figures and the offset from each stage to
 sign-off, from which the stages' repair margins are set. It is not among the checks of ``make
-signoff``, since it reads the sign-off run's results. ``make stage-figures-bad-input`` must see a
-stage summary cut short and a sign-off run without its power figure refused.
+signoff``, since it reads the sign-off run's results.
+
+Each stage's row also gives the router's own count of nets ahead of set or reset pins that
+switching neighbours could flip, with the worst share of the supply, as its repair last reported
+it in the stage. ``make crosstalk-warnings`` (``tools/tools.mk``) reads the count from the logs of
+the clock tree, global route and ECO stages into ``build/algieba/reports/crosstalk_warnings.txt``,
+one line per stage (``eco 6 0.81`` on release 1.3's layout), and ``make stage-figures`` runs it
+first. The final stage runs no repair, so its row reads n/a. The count is a cross-check of our
+own noise estimate, since the router names only its worst net.
+
+``make stage-figures-bad-input`` must see four inputs refused: a stage summary cut short, a
+sign-off run without its power figure, a count file without the ECO stage's line, and a build
+folder without the ECO stage's log.
 
 Worst paths
 -----------
@@ -657,3 +668,33 @@ Pad list
 on its net, a direction that agrees with its port, and 32 signal, 12 I/O supply and 12 core
 supply pads. ``make pad-list-bad-inputs`` removes one bond pad and one pad cell from copies of
 the ECO DEF and fails unless both are refused.
+
+Wire values
+-----------
+
+The clock tree and global route stages price wires with the capacitance per um of Metal2 to
+Metal5 in ``flow/wire_rc.tcl``, fitted to an extracted database. ``make wire-fit`` fits them
+again by least squares on the DEF and slow SPEF in ``WIRE_FIT_DIR`` (``build/algieba/final``),
+over the signal nets on the default rule with more than 20 um on those layers, and writes
+``build/algieba/reports/wire_fit.rpt`` with the fitted and current value of each layer. A net's
+capacitance is its SPEF total with coupling. The SPEF holds no pin capacitance, and Metal1 and
+the vias are not fitted, so their share falls on the four layers, as the estimates see it.
+
+The residual of each layer is the RMS error of the nets with more than 70% of their wire on it.
+On release 1.3's final database the fit gave:
+
+=========  ==============  ==============  ======  ============  =============
+Layer      Fitted (pF/um)  Before (pF/um)  Nets    RMS, fitted   RMS, before
+=========  ==============  ==============  ======  ============  =============
+Metal2     2.02E-04        2.19E-04        1,752   38.3%         45.5%
+Metal3     1.91E-04        1.69E-04        4,267   18.9%         19.9%
+Metal4     1.93E-04        1.81E-04        1,305   31.9%         28.6%
+Metal5     1.55E-04        1.56E-04        825     21.4%         21.5%
+All nets                                   19,893  22.9%         23.9%
+=========  ==============  ==============  ======  ============  =============
+
+The fitted values are rounded into ``flow/wire_rc.tcl`` by hand, since the file is an input of
+the stage hashes. Coupling makes up 38% of the fitted nets' capacitance and depends on each
+net's neighbours, which the estimates do not see, so the error of a single net stays large. Fitted
+to the ground capacitance alone, the same nets would leave 14% RMS error. ``make wire-fit-bad-input`` must see a SPEF cut inside
+a net, a capacitance with a decimal comma and a missing SPEF refused.

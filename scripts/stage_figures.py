@@ -2,10 +2,10 @@
 """Timing and power of each layout stage against the release goals and a sign-off run.
 
 Reads the stage timing summaries that the flow writes (one line per scene: setup WNS, TNS and hold
-WNS), the stage power files of scripts/stage_power.tcl, the [[goal]] rows of the sign-off
-configuration and the figures of a sign-off run's report.json, and writes a table with each stage,
-the sign-off run, and the offset from each stage to sign-off. Any missing or unreadable input
-fails the report.
+WNS), the stage power files of scripts/stage_power.tcl, the router's count of crosstalk-prone nets
+per stage, the [[goal]] rows of the sign-off configuration and the figures of a sign-off run's
+report.json, and writes a table with each stage, the sign-off run, and the offset from each stage
+to sign-off. Any missing or unreadable input fails the report.
 """
 
 import argparse
@@ -20,6 +20,9 @@ STAGES = [
     ("final", "final, extracted", "final_timing.txt"),
     ("eco", "ECO, extracted", "eco_timing.txt"),
 ]
+
+# The final stage runs no repair, so the router gives it no count
+REPAIR_STAGES = ("cts", "global_route", "eco")
 SCENES = ("slow", "fast", "shift_slow", "shift_fast")
 LINE = re.compile(r"^(\S+)\s+setup WNS\s+(-?\d+\.\d+) TNS\s+(-?\d+\.\d+) hold WNS\s+(-?\d+\.\d+)$")
 COLUMNS = [
@@ -69,10 +72,37 @@ def stage_power(path, stage):
         fail(f"{path}: unparsed power line {fields!r}")
 
 
+def flagged_nets(path):
+    counts = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"{path}: {error.strerror}")
+    for line in lines:
+        fields = line.split()
+        if len(fields) != 3 or fields[0] not in REPAIR_STAGES or not fields[1].isdigit():
+            fail(f"{path}: unparsed line {line!r}")
+        stage, count, share = fields[0], int(fields[1]), fields[2]
+        if stage in counts:
+            fail(f"{path}: two lines for {stage}")
+        if share == "-" and count == 0:
+            counts[stage] = (0, None)
+            continue
+        try:
+            counts[stage] = (count, float(share))
+        except ValueError:
+            fail(f"{path}: unparsed line {line!r}")
+    missing = [stage for stage in REPAIR_STAGES if stage not in counts]
+    if missing:
+        fail(f"{path}: no line for {', '.join(missing)}")
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", required=True, help="folder of the stage timing summaries")
     parser.add_argument("--power", required=True, help="folder of the stage power files")
+    parser.add_argument("--flagged", required=True, help="the router's crosstalk count per stage")
     parser.add_argument("--config", required=True, help="sign-off configuration with [[goal]] rows")
     parser.add_argument("--signoff", required=True, help="sign-off run folder with report.json")
     parser.add_argument("--out", required=True)
@@ -101,12 +131,19 @@ def main():
             fail(f"{args.signoff}/report.json: no figure {figure}")
         signoff[figure] = float(figures[figure])
 
+    flagged = flagged_nets(args.flagged)
     rows = []
     for stage, label, timing_file in STAGES:
         values = stage_timing(f"{args.reports}/{timing_file}")
         power, found, missing = stage_power(f"{args.power}/{stage}.tsv", stage)
         values["power_mw"] = power
-        rows.append((label, values, f"{found} with activity, {missing} without"))
+        if stage not in flagged:
+            nets = "n/a"
+        elif flagged[stage][1] is None:
+            nets = "0"
+        else:
+            nets = f"{flagged[stage][0]} ({flagged[stage][1]:.2f})"
+        rows.append((label, values, nets, f"{found} with activity, {missing} without"))
 
     def cell(figure, value):
         return f"{value:.3f}" if figure != "power_mw" else f"{value:.2f}"
@@ -120,16 +157,21 @@ def main():
         "corners, in ns. The stages' timing is the flow's own (estimates up to the global routes,",
         "extracted parasitics from the final database on). Power is at the typical corner with the",
         "sign-off run's workload activity on placement estimates, in mW. Offset: sign-off less the stage.",
+        "Flagged nets: the router's own count of nets ahead of set or reset pins that switching",
+        "neighbours could flip, with the worst share of the supply, from its last repair in the stage",
+        "(a cross-check only; the final stage runs no repair).",
         "",
-        f"{'stage':<{width}}" + "".join(f"{name:>18}" for _, name in COLUMNS) + "  power activity",
+        f"{'stage':<{width}}" + "".join(f"{name:>18}" for _, name in COLUMNS) + f"{'flagged nets':>15}"
+        + "  power activity",
         f"{'goal':<{width}}" + "".join(f"{goals[f][0] + ' ' + cell(f, goals[f][1]):>18}" for f, _ in COLUMNS),
     ]
-    for label, values, note in rows:
-        out.append(f"{label:<{width}}" + "".join(f"{cell(f, values[f]):>18}" for f, _ in COLUMNS) + f"  {note}")
+    for label, values, nets, note in rows:
+        out.append(f"{label:<{width}}" + "".join(f"{cell(f, values[f]):>18}" for f, _ in COLUMNS)
+                   + f"{nets:>15}  {note}")
     out.append(f"{'sign-off':<{width}}" + "".join(f"{cell(f, signoff[f]):>18}" for f, _ in COLUMNS))
     out.append("")
     out.append("Offset, sign-off less the stage:")
-    for label, values, _ in rows:
+    for label, values, _, _ in rows:
         out.append(f"{label:<{width}}" + "".join(f"{signoff[f] - values[f]:>+18.3f}" for f, _ in COLUMNS))
     out.append("")
     met = []
@@ -139,6 +181,8 @@ def main():
         met.append(ok)
         out.append(f"goal {name}: sign-off {cell(figure, signoff[figure])} against {kind} "
                    f"{cell(figure, bound)}: {'met' if ok else 'missed'}")
+    count, share = flagged["eco"]
+    out.append(f"flagged nets at the ECO stage: {count}" + (f", worst {share:.2f} of the supply" if share else ""))
     out.append(f"stage_figures: {len(rows)} stages, {sum(met)} of {len(met)} goals met at sign-off")
     open(args.out, "w").write("\n".join(out) + "\n")
     print(out[-1])
