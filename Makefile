@@ -52,6 +52,7 @@ include spares.mk
 include reports.mk
 include branches.mk
 include picture.mk
+include noise.mk
 include wirefit.mk
 include gpio.mk
 

@@ -698,3 +698,72 @@ the stage hashes. Coupling makes up 38% of the fitted nets' capacitance and depe
 net's neighbours, which the estimates do not see, so the error of a single net stays large. Fitted
 to the ground capacitance alone, the same nets would leave 14% RMS error. ``make wire-fit-bad-input`` must see a SPEF cut inside
 a net, a capacitance with a decimal comma and a missing SPEF refused.
+
+Crosstalk on the static and clock nets
+--------------------------------------
+
+The sign-off command checks no noise, and the kit's Liberty has no noise data, so ``make
+noise-report`` gives our own estimate. It covers every net of four kinds, found from the
+connectivity of the routed DEF (``$(LAYOUT)/algieba.def``):
+
+* every net ahead of an asynchronous set or reset pin, back from the pin through buffers and
+  inverters to the cell that drives the tree (a reset bypass multiplexer, the ``rst_n`` pad or a
+  tie cell)
+* every clock net, forward from ``clk``, ``tdm_bclk`` and ``spi_sclk`` through buffers,
+  inverters, clock gates and clock multiplexers to the register and SRAM clock pins
+* every net of ``test_mode`` and of ``scan_en``, from the port through buffers and inverters,
+  with the scan_en nets into clock gates kept apart from those into flops
+
+Each net is held by its driver, whose hold resistance is the slope of its Liberty delay against
+load at the smallest input slew, divided by ln 2 (the pull-up for a net held high, the pull-down
+for one held low, the larger of both on a clock net). The largest wire resistance from the driver
+in the SPEF is added. Every neighbour then switches at once, with the edge of its own driver at its
+load, and the one-pole peaks are added as if aligned:
+
+.. math::
+
+   V_{peak} = V_{DD} \sum_k \frac{C_{c,k}}{C} \frac{\tau}{t_k} \left(1 - e^{-t_k/\tau}\right),
+   \qquad \tau = R C
+
+Here C is the net's ground and coupling capacitance with its pin loads. Each term stays below
+charge sharing and below :math:`R C_{c,k} V_{DD} / t_k`. The estimate leaves out timing windows,
+the neighbours' real activity, delay noise, noise that a buffer passes on and distributed effects
+along the wire. The sign-off run's SPEF at the three corners is read with each corner's Liberty and
+supply (1.08, 1.20 and 1.32 V). Couplings under 0.1 fF are grounded by the extraction, which the
+estimate cannot see. Where the SPEF holds no coupling at all, the DEF is extracted again with
+coupling by ``flow/extract.tcl`` and the report says so.
+
+The thresholds are simulated by ``scripts/noise_thresholds.py`` for every receiving cell and pin
+that the covered nets reach, with the kit's cell netlists and its models at mos_ss, mos_tt and
+mos_ff (125, 25 and -40 C). The threshold is the smallest steady deviation from the held level at
+which the output crosses VDD/2 (a DC sweep for logic) or the stored state flips (a transient for
+flops and clock gates, for example a flop holding 1 with RESET_B lowered, or a clock gate with CLK
+low and SCE raised before a CLK pulse). A steady deviation is the worst case for a glitch of any
+width, so the threshold is conservative. The table is generated into the build folder and reused
+by later runs. SRAM and pad pins have no netlist in the kit and take the smallest simulated
+threshold of their corner. On release 1.3's layout the thresholds lie between 0.47 and 0.53 of
+the supply.
+
+A net fails when its peak reaches the lowest threshold of its pins at any corner. A flop
+scan-enable net over it may stand only with a written reason in the file that ``NOISE_WAIVERS``
+names, one net and its reason a line, and none is listed by default. The report
+(``noise.rpt``), a TSV of every net and a list of the worst nets with their layers and
+neighbours are written to ``$(REPORTS)``. ``make noise-report-bad-input`` must see the report fail
+on a copy of the SPEF with one reset net's couplings twenty times larger, on a garbled SPEF line
+and on a missing slow SPEF.
+
+The clock leaf balancing calls the script as ``noise_report.py --probe NET=CELL --spef
+slow=FILE --spef fast=FILE``. It prints ``probe NET CELL CORNER peak_V threshold_V ratio`` for
+each net and corner with the net's driver replaced by CELL, and exits with 0 when every net is
+under its threshold, 1 when one is over and 2 on an error.
+
+On release 1.3's layout (3,726 nets) no net is over its threshold:
+
+==========  ======  ====  ===========  =================================
+Kind        Nets    Over  Worst ratio  Worst net
+==========  ======  ====  ===========  =================================
+reset       1,094   0     0.37         net11867 (buf_2, rst_n tree)
+clock       1,446   0     0.18         clknet_leaf_5__00592_ (buf_1)
+test_mode   59      0     0.31         net13130 (buf_2)
+scan_en     1,127   0     0.69         net13471 (buf_1, clock gates)
+==========  ======  ====  ===========  =================================
