@@ -47,8 +47,11 @@ tool-versions:
 
 # The router's repair prints RSZ-9971 with the count of nets ahead of set or reset pins that
 # switching neighbours could flip, and the worst share of the supply that one of them may move.
-# The last warning of each stage's log is written as "STAGE COUNT WORST_SHARE", with "0 -" for a
-# stage that printed none. A missing log or a warning in another form fails.
+# Every repair_design call judges the whole layout (RSZ-9970 gives the nets found, RSZ-9971 those
+# left), and repair_timing sometimes adds an RSZ-9971 of its own. Each call ends with an LPN-0001
+# line. The stage's count is that of its last call that printed either, written as "STAGE COUNT
+# WORST_SHARE", with "0 -" where that call found nets and left none. A missing log, a stage with
+# no such call or a warning in another form fails.
 CROSSTALK_STAGES := cts global_route eco
 CROSSTALK_WARNINGS ?= $(REPORTS)/crosstalk_warnings.txt
 
@@ -62,8 +65,13 @@ define crosstalk_warnings
 			/RSZ-9971/ { \
 				if ($$0 !~ /^\[WARNING RSZ-9971\] Switching neighbours could flip [0-9]+ net\(s\) ahead of set or reset pins: [^ ]+ may move by [0-9.]+ of the supply[.]/) { \
 					printf "crosstalk warnings: FAIL, %s:%d: unparsed warning\n", file, NR > "/dev/stderr"; bad = 1; exit 1 } \
-				count = $$7; share = $$19 } \
-			END { if (bad) exit 1; if (count == "") print stage, 0, "-"; else print stage, count, share }' \
+				count = $$7; share = $$19; judged = 1 } \
+			/^\[INFO RSZ-9970\] / { judged = 1 } \
+			/^\[INFO LPN-0001\] repair_(design|timing): / { \
+				if (judged) { calls++; last_count = count; last_share = share } count = ""; share = ""; judged = 0 } \
+			END { if (bad) exit 1; \
+				if (!calls) { printf "crosstalk warnings: FAIL, %s: no repair call judged crosstalk\n", file > "/dev/stderr"; exit 1 } \
+				if (last_count == "") print stage, 0, "-"; else print stage, last_count, last_share }' \
 			$(BUILD)/$$stage.log || exit 1; \
 	done) > $(1).new || { rm -f $(1).new; exit 1; }; mv $(1).new $(1)
 	@cat $(1)
