@@ -47,11 +47,12 @@ tool-versions:
 
 # The router's repair prints RSZ-9971 with the count of nets ahead of set or reset pins that
 # switching neighbours could flip, and the worst share of the supply that one of them may move.
-# Every repair_design call judges the whole layout (RSZ-9970 gives the nets found, RSZ-9971 those
-# left), and repair_timing sometimes adds an RSZ-9971 of its own. Each call ends with an LPN-0001
-# line. The stage's count is that of its last call that printed either, written as "STAGE COUNT
-# WORST_SHARE", with "0 -" where that call found nets and left none. A missing log, a stage with
-# no such call or a warning in another form fails.
+# Every repair_design call judges the whole layout (RSZ-9970 gives the nets found, if any, and
+# RSZ-9971 those left), and repair_timing sometimes adds an RSZ-9971 of its own. Each call ends
+# with an LPN-0001 line. The stage's count is that of its last repair_design call, or of a later
+# repair_timing call that printed RSZ-9971, written as "STAGE COUNT WORST_SHARE", with "0 -" where
+# that call left none. A missing log, a stage without repair_design or a warning in another form
+# fails.
 CROSSTALK_STAGES := cts global_route eco
 CROSSTALK_WARNINGS ?= $(REPORTS)/crosstalk_warnings.txt
 
@@ -67,10 +68,11 @@ define crosstalk_warnings
 					printf "crosstalk warnings: FAIL, %s:%d: unparsed warning\n", file, NR > "/dev/stderr"; bad = 1; exit 1 } \
 				count = $$7; share = $$19; judged = 1 } \
 			/^\[INFO RSZ-9970\] / { judged = 1 } \
+			/^\[INFO LPN-0001\] repair_design: / { judged = 1 } \
 			/^\[INFO LPN-0001\] repair_(design|timing): / { \
 				if (judged) { calls++; last_count = count; last_share = share } count = ""; share = ""; judged = 0 } \
 			END { if (bad) exit 1; \
-				if (!calls) { printf "crosstalk warnings: FAIL, %s: no repair call judged crosstalk\n", file > "/dev/stderr"; exit 1 } \
+				if (!calls) { printf "crosstalk warnings: FAIL, %s: no repair_design call\n", file > "/dev/stderr"; exit 1 } \
 				if (last_count == "") print stage, 0, "-"; else print stage, last_count, last_share }' \
 			$(BUILD)/$$stage.log || exit 1; \
 	done) > $(1).new || { rm -f $(1).new; exit 1; }; mv $(1).new $(1)
