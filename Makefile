@@ -55,6 +55,7 @@ include picture.mk
 include noise.mk
 include wirefit.mk
 include gpio.mk
+include resetpicture.mk
 
 synth: $(BUILD)/synth/algieba.v
 floorplan: $(BUILD)/floorplan.odb
