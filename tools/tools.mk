@@ -27,6 +27,10 @@ layout_check = BUILD_DIR=$(BUILD) THREADS=$(CHECK_THREADS) $(LAYPNR) -exit $(1) 
 layout_verdict = BUILD_DIR=$(BUILD) THREADS=$(CHECK_THREADS) $(LAYPNR) -exit $(1) > $(2) 2>&1; \
 	echo "exit status $$?" >> $(2)
 
+# $(call layout_verdict_in,BUILD_DIR,SCRIPT,LOG): layout_verdict on a scratch copy of a build folder
+layout_verdict_in = BUILD_DIR=$(1) THREADS=$(CHECK_THREADS) $(LAYPNR) -exit $(2) > $(3) 2>&1; \
+	echo "exit status $$?" >> $(3)
+
 # $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS): a four-state simulation without cell timing,
 # which fails on $$error or an assertion
 simulate = $(POPPY) sim -nospecify --threads $(CHECK_THREADS) -f $(1) --top $(2) --seed $(3) $(4)
