@@ -7,6 +7,19 @@ proc clock_sink {iterm} {
     return [expr {[$master getName] ne "sg13g2_slgcp_1" && [regexp {^sg13g2_s?d(f|lh|ll)} [$master getName]]}]
 }
 
+# The core-side net of an input port, behind its pad
+proc port_core_net {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL"} { error "no port $port" }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isPad] || [[$iterm getMTerm] getName] ne "pad"} continue
+        set core_side [$inst findITerm p2c]
+        if {$core_side ne "NULL" && [$core_side getNet] ne "NULL"} { return [$core_side getNet] }
+    }
+    error "port $port reaches no net in the core"
+}
+
 # The nets of the clock networks that start at these ports, each once
 proc clock_nets {{ports {clk tdm_bclk spi_sclk}}} {
     set block [ord::get_db_block]

@@ -54,8 +54,87 @@ foreach name $reset_nets {
     }
 }
 if {![llength $reset_nets]} { error "no reset synchronizer found" }
+
+# The nets of these trees are static in the functional mode, so a switching neighbour can pull
+# them only as far as their driver and wire resistance let it. Only strong cells drive them, and
+# no wire of the tree runs over 160 um: test_mode's few loads had left a single strong inverter
+# driving 740 um of wire, which the router's estimate moved by the whole supply. Their nets keep
+# the default rule: twice the spacing on them tripled the global router's overflow, and clk's
+# latest sinks, behind the host capture gate, came 0.18 ns later at the fast corner.
+set static_tree_options {-sink_clustering_size 8 -apply_ndr none -distance_between_buffers 160
+    -buf_list {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}}
 puts "Reset trees: [llength $reset_nets] nets"
-clock_trees_in_regions -clk_nets $reset_nets -sink_clustering_size 8 -apply_ndr none
+clock_trees_in_regions -clk_nets $reset_nets {*}$static_tree_options
+
+# Port trees
+
+# scan_en and test_mode are held in the functional mode, where a glitch from the neighbours is
+# all that they see, and a glitch at a clock gate's SCE opens it for a cycle. rst_n is held as
+# long as the chip runs and reaches the synchronizers' reset pins. Repair had buffered all three
+# as chains of single-strength cells, test_mode 25 deep and rst_n 27 deep across the core, so each
+# gets a tree of strong cells from its pad like the resets.
+proc flatten_buffers {net} {
+    set block [ord::get_db_block]
+    set loads {0 {} 1 {}}
+    set cells {}
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] current parity
+        set queue [lrange $queue 1 end]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} $master] && ![$inst isDoNotTouch]} {
+                lappend cells $inst
+                set inverted [string match sg13g2_inv_* $master]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [list [$output getNet] [expr {$parity ^ $inverted}]]
+                    }
+                }
+            } else {
+                dict lappend loads $parity $iterm
+            }
+        }
+    }
+    set roots [list $net]
+    if {[llength [dict get $loads 1]]} {
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_8] [$net getName]_inverted]
+        set inverted [odb::dbNet_create $block [$net getName]_inverted]
+        [$inverter findITerm A] connect $net
+        [$inverter findITerm Y] connect $inverted
+        lassign [[lindex $cells 0] getLocation] x y
+        $inverter setLocation $x $y
+        $inverter setPlacementStatus PLACED
+        lappend roots $inverted
+    }
+    foreach inst $cells {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        foreach output $nets {
+            foreach iterm [$output getITerms] {
+                $iterm disconnect
+            }
+            odb::dbNet_destroy $output
+        }
+    }
+    foreach iterm [dict get $loads 0] { $iterm connect $net }
+    foreach iterm [dict get $loads 1] { $iterm connect [lindex $roots 1] }
+    puts "Port trees: [$net getName] loses [llength $cells] buffers and inverters, [llength [dict get $loads 0]] loads on it and [llength [dict get $loads 1]] on its complement"
+    return $roots
+}
+
+set port_nets {}
+foreach port {scan_en test_mode rst_n} {
+    foreach root [flatten_buffers [port_core_net $port]] {
+        lappend port_nets [$root getName]
+    }
+}
+clock_trees_in_regions -clk_nets $port_nets {*}$static_tree_options
 
 # Setup repair rebuffered the recovery paths through these trees, and the next stage's chain
 # removal and slew repair then left the core reset as a chain of over 40 buffers (7 ns). The
@@ -63,7 +142,7 @@ clock_trees_in_regions -clk_nets $reset_nets -sink_clustering_size 8 -apply_ndr 
 # open to repair.
 set reset_cells 0
 set queue {}
-foreach name $reset_nets { lappend queue [$block findNet $name] }
+foreach name [concat $reset_nets $port_nets] { lappend queue [$block findNet $name] }
 while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -82,7 +161,7 @@ while {[llength $queue]} {
         }
     }
 }
-puts "Reset trees: $reset_cells buffers and inverters kept as built"
+puts "Reset and port trees: $reset_cells buffers and inverters kept as built"
 
 # Spare flops, left free for the tree builder, may not be touched from here on either
 set spare_flops 0
