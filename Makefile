@@ -145,13 +145,24 @@ $(BUILD)/final/gds.hash: $(BUILD)/final/algieba.def flow/gds.py flow/fill.py
 $(BUILD)/final/algieba.gds: $(BUILD)/final/gds.hash
 	$(call stream,$(BUILD)/final/algieba.def,$@,$(BUILD)/final/gds.log)
 
-# ECO on the final database
+# Noise thresholds of the pins that the final database's static and clock nets reach, which the
+# clock leaf balancing asks before it weakens a leaf
+$(BUILD)/noise/thresholds.tsv: $(BUILD)/final/algieba.def scripts/noise_report.py scripts/noise_thresholds.py
+	$(MAKE) --no-print-directory noise-thresholds NOISE_DEF=$(BUILD)/final/algieba.def NOISE_DIR=$(BUILD)/noise \
+		NOISE_THRESHOLDS=$@ NOISE_THREADS=$(THREADS)
 
-$(BUILD)/eco.hash: $(BUILD)/final/algieba.def flow/clock_leaves.tcl flow/clock_leaves_apply.tcl flow/eco.tcl flow/extract.tcl $(LATE_STAGE)
+# ECO on the final database, in two rounds
+
+# The first round's reroute took up to 0.25 ns from the paths that it had repaired, so a second
+# round repairs the first one's extracted result.
+$(BUILD)/eco.hash: $(BUILD)/final/algieba.def $(BUILD)/noise/thresholds.tsv flow/clock_leaves.tcl flow/clock_leaves_apply.tcl \
+	flow/eco.tcl flow/extract.tcl scripts/noise_report.py $(LATE_STAGE)
 $(BUILD)/eco/algieba.def: $(BUILD)/eco.hash
-	@mkdir -p $(BUILD)/eco
+	@mkdir -p $(BUILD)/eco_1 $(BUILD)/eco
 	$(call layout,flow/clock_leaves.tcl,$(BUILD)/clock_leaves.log)
-	$(call layout,flow/eco.tcl,$(BUILD)/eco.log)
+	ECO_FROM=$(BUILD)/final ECO_TO=$(BUILD)/eco_1 $(call layout,flow/eco.tcl,$(BUILD)/eco_1.log)
+	$(call extract,$(BUILD)/eco_1)
+	ECO_FROM=$(BUILD)/eco_1 ECO_TO=$(BUILD)/eco $(call layout,flow/eco.tcl,$(BUILD)/eco.log)
 	$(call extract,$(BUILD)/eco)
 	$(call routed_timing,$(BUILD)/eco,$(BUILD)/reports/eco_timing)
 	$(call picture,$@,layout,$(BUILD)/reports/layout.png)
@@ -189,7 +200,7 @@ check-floorplan: $(BUILD)/scan_swap.odb $(BUILD)/detail_place.odb
 	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/views $(BUILD)/reports $(BUILD)/final $(BUILD)/eco $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.guide $(BUILD)/*.log $(BUILD)/*.hash
+	rm -rf $(BUILD)/synth $(BUILD)/views $(BUILD)/reports $(BUILD)/final $(BUILD)/eco_1 $(BUILD)/eco $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.guide $(BUILD)/*.log $(BUILD)/*.hash
 
 FORCE:
 .PHONY: all synth floorplan spares place cts route final gds eco check-floorplan check-clock-trunks clean FORCE

@@ -68,3 +68,36 @@ clock-branch-report-bad-input: scripts/clock_branches.tcl scripts/clock_branches
 	@echo "clock branch bad input: PASS, the four bad inputs were refused"
 
 .PHONY: clock-branch-report clock-branch-report-bad-input
+
+# Clock leaf balancing
+
+# The balancing must stop without the noise thresholds that it asks before it weakens a leaf, and
+# the ECO's apply step must refuse a change whose cell is not the one in the database. Both run on
+# the final database through links in a scratch folder, so the build's own list stays as it is.
+CLOCK_LEAVES_BAD = $(RESULTS)/bad/clock_leaves
+
+clock-leaves-bad-input: flow/clock_leaves.tcl flow/clock_leaves_apply.tcl tests/cases/clock_leaves_apply.tcl
+	@test -s $(BUILD)/clock_leaves.txt || { echo "clock leaves bad input: FAIL, no $(BUILD)/clock_leaves.txt, build the ECO first"; exit 1; }
+	@rm -rf $(CLOCK_LEAVES_BAD)
+	@for case in no_thresholds wrong_cell; do \
+		mkdir -p $(CLOCK_LEAVES_BAD)/$$case/final && \
+		for file in algieba.odb slow.spef fast.spef; do \
+			ln -s $(abspath $(BUILD)/final)/$$file $(CLOCK_LEAVES_BAD)/$$case/final/$$file || exit 1; \
+		done; \
+	done
+	@NOISE_THRESHOLDS=$(CLOCK_LEAVES_BAD)/no_thresholds/missing.tsv \
+		$(call layout_verdict_in,$(CLOCK_LEAVES_BAD)/no_thresholds,flow/clock_leaves.tcl,$(CLOCK_LEAVES_BAD)/no_thresholds.log)
+	@grep -q "^exit status [1-9]" $(CLOCK_LEAVES_BAD)/no_thresholds.log && test ! -e $(CLOCK_LEAVES_BAD)/no_thresholds/clock_leaves.txt \
+		|| { tail -n 5 $(CLOCK_LEAVES_BAD)/no_thresholds.log; echo "clock leaves bad input no_thresholds: FAIL, the balancing ran"; exit 1; }
+	@echo "clock leaves bad input no_thresholds: refused, $$(grep -m 1 -o 'Error: .*' $(CLOCK_LEAVES_BAD)/no_thresholds.log | cut -c 1-120)"
+	@awk '$$1 == "resize" && !done { $$3 = "sg13g2_buf_16"; print; done = 1 }' $(BUILD)/clock_leaves.txt \
+		> $(CLOCK_LEAVES_BAD)/wrong_cell/clock_leaves.txt
+	@test -s $(CLOCK_LEAVES_BAD)/wrong_cell/clock_leaves.txt \
+		|| { echo "clock leaves bad input wrong_cell: FAIL, the list has no resize line to change"; exit 1; }
+	@$(call layout_verdict_in,$(CLOCK_LEAVES_BAD)/wrong_cell,tests/cases/clock_leaves_apply.tcl,$(CLOCK_LEAVES_BAD)/wrong_cell.log)
+	@grep -q "^exit status [1-9]" $(CLOCK_LEAVES_BAD)/wrong_cell.log && grep -q "is no sg13g2_buf_16" $(CLOCK_LEAVES_BAD)/wrong_cell.log \
+		|| { tail -n 5 $(CLOCK_LEAVES_BAD)/wrong_cell.log; echo "clock leaves bad input wrong_cell: FAIL, the change was applied"; exit 1; }
+	@echo "clock leaves bad input wrong_cell: refused, $$(grep -m 1 -o 'clock leaf .* is no sg13g2_buf_16' $(CLOCK_LEAVES_BAD)/wrong_cell.log)"
+	@echo "clock leaves bad input: PASS, both bad inputs were refused"
+
+.PHONY: clock-leaves-bad-input

@@ -1,91 +1,360 @@
-# Clock leaf balancing on the final database, at the fast corner, before the ECO
-#
-# After routing and the repairs of the later stages, clk's insertion at the fast corner spread
-# over 0.157 ns against the 0.15 ns aimed at. The earliest sinks hang on leaf buffers of size 2
-# close to strong trunk buffers (memory BIST and Y bank read registers near (1270, 840) um, the
-# cycle counter, the host mailbox), up to 15 ps ahead of the rest. The latest are the X bank 3 read
-# registers behind the single-strength clock gate, and they are left as they are. So the leaf
-# buffer of the earliest sink is made one size smaller, one at a time, with the timing updated
-# after each, until the spread is within the bound or that leaf is already the smallest. The
-# session writes the changes, one line each, and the ECO applies them before its repairs. Timing
-# here is the clock tree report's: the fast corner's views and parasitics alone, the func
-# constraints, and no OCV derate. A leaf of size 1 drives its sinks with at most 0.12 ns of slew
-# at the typical corner, against sign-off's 0.15 ns.
+# Clock leaf balancing on the final database, before the ECO
 
+source flow/corners.tcl
 source flow/clock_network.tcl
-set build $::env(BUILD_DIR)
-set_thread_count $::env(THREADS)
-set clock clk
-set bound 0.140
-set rounds 16
-
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-    read_liberty $sram_views/${macro}_fast_1p32V_m55C.lib
-}
 read_db $build/final/algieba.odb
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-unset_timing_derate
-read_spef $build/final/fast.spef
+source flow/modes.tcl
+set block [ord::get_db_block]
 
-proc carries {pin clock} {
-    foreach found [get_property $pin clocks] {
-        if {[get_full_name $found] eq $clock} { return 1 }
-    }
-    return 0
+# clk's spread is judged in four scenes, func and shift at the slow and the fast corner, each with
+# the views and parasitics of its own corner (memory BIST takes func's constraints). A session with
+# both corners mixes them in the latency of a generated clock, but clk has none, and the spreads
+# here equal those of the clock tree report's one-corner sessions.
+set scene_corners {slow slow fast fast shift_slow slow shift_fast fast}
+dict for {scene corner} $scene_corners {
+    read_spef -corner $scene $build/final/$corner.spef
 }
 
-# The sinks of clk: register and SRAM clock pins on its network that carry it in func
+# Insertion is the tree's own delay, as the clock tree report takes it
+foreach mode {func shift} {
+    set_mode $mode
+    unset_timing_derate
+}
+
+# The ECO's repairs and rerouting moved the fast spread by 1 ps in release 1.3, so the bounds keep
+# 10 ps under the fast target (0.15 ns) and 25 ps under the slow one (0.35 ns), where delays are
+# about 2.3 times as long.
+set clock clk
+set bounds {slow 0.325 fast 0.140}
+set rounds 32
+set delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+
+# Sinks of clk
+
+# Register and SRAM clock pins below clk's pad, through the test clock muxes too, which are the
+# sinks that the clock tree report counts in shift. Those that func also clocks are told apart
+# by their arrivals. Only rising arrivals are read, so an inverter in the tree stops the session.
+set network [dict create]
 set sinks {}
 foreach net [clock_nets [list $clock]] {
+    dict set network [$net getName] 1
     foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] && [regexp {^sg13g2_inv} [$master getName]]} {
+            error "clock leaves: $clock's tree holds the inverter [[$iterm getInst] getName]"
+        }
         if {![$iterm isInputSignal] || ![clock_sink $iterm]} continue
-        set pin [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-        if {[llength $pin] != 1} { error "no timing pin for [[$iterm getInst] getName]" }
-        if {[carries $pin $clock]} { lappend sinks $pin }
+        set pin [sta::db_to_sta_pin $iterm]
+        if {[get_property $pin is_register_clock] || ([$master isBlock] && [get_property $pin is_clock])} {
+            lappend sinks $pin
+        }
     }
 }
-if {[llength $sinks] < 3000} { error "only [llength $sinks] sinks of $clock found" }
+if {[llength $sinks] < 3000} { error "clock leaves: only [llength $sinks] sinks of $clock found" }
 
-proc spread {sinks} {
-    set first ""
-    set min 1e9
-    set max -1e9
+# Arrival of clk's rising edge at each sink, by scene. A path's tag names its scene and clock, as in
+# "0 shift_fast ^max clk ^ (clock prop)".
+proc arrivals_of {pin} {
+    global clock
+    set found [dict create]
+    set paths [[$pin vertices] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \^max (\S+) \^} [$path tag] -> scene source] || $source ne $clock} continue
+        set arrival [expr {[$path arrival] * 1e9}]
+        if {![dict exists $found $scene] || [dict get $found $scene] < $arrival} { dict set found $scene $arrival }
+    }
+    $paths finish
+    return $found
+}
+
+proc arrivals {} {
+    global sinks
+    set found [dict create]
     foreach pin $sinks {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival < $min} { set min $arrival; set first $pin }
-        if {$arrival > $max} { set max $arrival }
+        dict for {scene arrival} [arrivals_of $pin] { dict set found $scene $pin $arrival }
     }
-    return [list $min $max $first]
+    return $found
 }
 
+# Per scene: sinks, earliest and latest insertion, the earliest sink and the spread over its bound
+proc spreads {} {
+    global scene_corners bounds
+    set found [arrivals]
+    set figures [dict create]
+    dict for {scene corner} $scene_corners {
+        if {![dict exists $found $scene]} { error "clock leaves: no sink has an arrival in $scene" }
+        set min 1e9
+        set max -1e9
+        dict for {pin arrival} [dict get $found $scene] {
+            if {$arrival < $min} { set min $arrival; set first $pin }
+            if {$arrival > $max} { set max $arrival }
+        }
+        dict set figures $scene [list [dict size [dict get $found $scene]] $min $max $first \
+            [expr {$max - $min - [dict get $bounds $corner]}]]
+    }
+    return $figures
+}
+
+proc worst_scene {figures} {
+    set worst ""
+    dict for {scene figure} $figures {
+        if {$worst eq "" || [lindex $figure 4] > [lindex [dict get $figures $worst] 4]} { set worst $scene }
+    }
+    return $worst
+}
+
+proc report_spreads {figures} {
+    global scene_corners bounds
+    dict for {scene figure} $figures {
+        lassign $figure count min max
+        set corner [dict get $scene_corners $scene]
+        puts [format "Clock leaves: %-5s %-4s %4d sinks, insertion %.3f to %.3f ns, spread %.3f ns (bound %.3f)" \
+            [expr {[string match shift_* $scene] ? "shift" : "func"}] $corner $count $min $max \
+            [expr {$max - $min}] [dict get $bounds $corner]]
+    }
+}
+
+# A move stands if it delays the earliest sink of the worst scene, takes no scene over its bound,
+# and leaves no scene that is over it more than 0.5 ps worse. A smaller leaf also speeds up its
+# neighbours a little, by its smaller input, so a strict rule stopped short where a few leaves
+# start together.
+proc acceptable {before after scene pin} {
+    set tolerance 0.0005
+    set found [arrivals_of $pin]
+    if {![dict exists $found $scene] || [dict get $found $scene] <= [lindex [dict get $before $scene] 1]} { return 0 }
+    dict for {name figure} $after {
+        set was [lindex [dict get $before $name] 4]
+        set now [lindex $figure 4]
+        if {$was <= 0 ? $now > 0 : $now > $was + $tolerance} { return 0 }
+    }
+    return 1
+}
+
+proc overshoot {figures} {
+    set total 0.0
+    dict for {scene figure} $figures { set total [expr {$total + max([lindex $figure 4], 0.0)}] }
+    return $total
+}
+
+# Moves
+
+# The driver of a sink's net, and the input that carries clk into a cell of the tree
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc clock_input {inst} {
+    global network
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $network [[$iterm getNet] getName]]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The clk input of the nearest test clock mux above a sink, if there is one
+proc mux_leg {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {[set driver [driver_of $net]] ne ""} {
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isPad]} break
+        set input [clock_input $inst]
+        if {$input eq ""} break
+        if {[regexp {^sg13g2_mux} [[$inst getMaster] getName]]} { return $input }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# A delay cell ahead of a clock input, placed at that input and named exactly, since insert_buffer
+# adds a number to the names that it is given
+proc put_delay {iterm cell name} {
+    global network
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "clock leaves: [pin_name $iterm] has no shape" }
+    set inst [insert_buffer -buffer_cell $cell -load_pins [sta::db_to_sta_pin $iterm] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name]
+    set db_inst [sta::sta_to_db_inst $inst]
+    $db_inst rename $name
+    [$iterm getNet] rename $name
+    dict set network $name 1
+}
+
+proc apply_move {move} {
+    lassign $move kind target cell name
+    if {$kind eq "resize"} {
+        replace_cell [sta::db_to_sta_inst [[ord::get_db_block] findInst $target]] $name
+    } else {
+        put_delay $target $cell $name
+    }
+}
+
+# Each answer of the noise estimate is kept. It reads the final DEF and parasitics, which the moves
+# here do not change, so the same question always gets the same answer.
+set noise_script [expr {[info exists ::env(NOISE_SCRIPT)] ? $::env(NOISE_SCRIPT) : "scripts/noise_report.py"}]
+set noise_thresholds [expr {[info exists ::env(NOISE_THRESHOLDS)] ? $::env(NOISE_THRESHOLDS) : "$build/noise/thresholds.tsv"}]
+set noise_command [list python3 $noise_script --def $build/final/algieba.def --thresholds $noise_thresholds \
+    --spef slow=$build/final/slow.spef --spef fast=$build/final/fast.spef]
+set noise_answers [dict create]
+
+proc noise_allows {net cell} {
+    global noise_command noise_answers
+    if {[dict exists $noise_answers $net $cell]} { return [dict get $noise_answers $net $cell] }
+    set status 0
+    if {[catch {exec {*}$noise_command --probe $net=$cell 2>@1} output options]} {
+        set code [dict get $options -errorcode]
+        if {[lindex $code 0] ne "CHILDSTATUS"} { error "clock leaves: the noise estimate did not run: $output" }
+        set status [lindex $code 2]
+    }
+    set lines 0
+    foreach line [split $output "\n"] {
+        set fields [regexp -all -inline {\S+} $line]
+        if {[lrange $fields 0 2] ne [list probe $net $cell]} continue
+        if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 6]]} {
+            error "clock leaves: unparsed noise estimate line: $line"
+        }
+        puts "Clock leaves: noise $line"
+        incr lines
+    }
+    if {$status > 1 || !$lines} { error "clock leaves: the noise estimate failed on $net=$cell (exit $status): $output" }
+    dict set noise_answers $net $cell [expr {$status == 0}]
+    return [expr {$status == 0}]
+}
+
+# The moves for a sink, in the order they are tried. Where a test clock mux feeds it, a delay cell
+# on the mux's clk leg. On clk's own leaves, the leaf buffer one size smaller if the noise estimate
+# keeps its net under the threshold, and else a delay cell ahead of that buffer, which leaves the
+# buffer's drive as it is.
+proc moves_for {pin} {
+    global block delay_cells delay_count
+    set moves {}
+    set target [mux_leg $pin]
+    if {$target eq ""} {
+        set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+        if {$driver eq ""} { return {} }
+        set leaf [$driver getInst]
+        set master [[$leaf getMaster] getName]
+        if {[string match clkbuf_* [$leaf getName]] && [regexp {^sg13g2_buf_(\d+)$} $master -> size] && $size >= 2} {
+            set smaller sg13g2_buf_[expr {$size / 2}]
+            set net [string map {\\ {}} [[$driver getNet] getName]]
+            if {[noise_allows $net $smaller]} {
+                lappend moves [list resize [$leaf getName] $master $smaller]
+            } else {
+                puts "Clock leaves: $smaller would take $net over the noise threshold, so [$leaf getName] keeps $master"
+            }
+        }
+        set target [clock_input $leaf]
+        if {$target eq ""} { return $moves }
+    }
+    set number [expr {$delay_count + 1}]
+    while {[$block findInst clkdelay_$number] ne "NULL" || [$block findNet clkdelay_$number] ne "NULL"} { incr number }
+    foreach cell $delay_cells {
+        lappend moves [list delay $target $cell clkdelay_$number]
+    }
+    return $moves
+}
+
+proc describe {move} {
+    lassign $move kind target cell name
+    if {$kind eq "resize"} { return "$target $cell -> $name" }
+    return "$cell $name ahead of [pin_name $target]"
+}
+
+# Balancing
+
+proc score {figures} {
+    return [list [lindex [dict get $figures [worst_scene $figures]] 4] [overshoot $figures]]
+}
+
+# Scores within 0.5 ps count as equal, so that moves which gain less are not kept
+proc better {score than} {
+    lassign $score worst over
+    lassign $than than_worst than_over
+    return [expr {$worst < $than_worst - 5e-4 || ($worst < $than_worst + 5e-4 && $over < $than_over - 5e-4)}]
+}
+
+set start [clock seconds]
+set delay_count 0
 set changes {}
-lassign [spread $sinks] min max first
-puts [format "Clock leaves: %d sinks of %s, insertion %.3f to %.3f ns, spread %.3f ns (bound %.3f)" \
-    [llength $sinks] $clock $min $max [expr {$max - $min}] $bound]
-for {set round 1} {$round <= $rounds && $max - $min > $bound} {incr round} {
-    set driver [get_pins -of_objects [get_nets -of_objects $first] -filter "direction == output"]
-    set inst [$driver instance]
-    set master [get_property $inst ref_name]
-    if {![string match clkbuf_* [get_full_name $inst]] || ![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size < 2} {
-        puts "Clock leaves: the earliest sink [get_full_name $first] hangs on [get_full_name $inst] ($master), which cannot be made smaller"
+set figures [spreads]
+set history [list [list 0 $figures]]
+puts "Clock leaves: [llength $sinks] sinks of $clock, before the moves:"
+report_spreads $figures
+for {set round 1} {$round <= $rounds} {incr round} {
+    set scene [worst_scene $figures]
+    lassign [dict get $figures $scene] count min max first excess
+    if {$excess <= 0} break
+    set early [get_full_name $first]
+    set early_at $min
+
+    # Every move is timed in a trial that is then taken back. A smaller leaf that stands is made at
+    # once, and otherwise the delay cell that leaves the best spread.
+    set best ""
+    foreach move [moves_for $first] {
+        begin_trial
+        apply_move $move
+        set after [spreads]
+        set stands [acceptable $figures $after $scene $first]
+        end_trial -undo
+        if {!$stands} {
+            puts "Clock leaves: [describe $move] refused, it does not narrow the spread"
+            continue
+        }
+        if {$best eq "" || [better [score $after] $best_score]} {
+            set best $move
+            set best_score [score $after]
+        }
+        if {[lindex $move 0] eq "resize"} break
+    }
+    if {$best eq ""} {
+        puts "Clock leaves: no move stands for the earliest sink $early in $scene"
         break
     }
-    set smaller sg13g2_buf_[expr {$size / 2}]
-    set early [get_full_name $first]
-    replace_cell $inst $smaller
-    lappend changes [list [get_full_name $inst] $master $smaller]
-    set before $min
-    lassign [spread $sinks] min max first
-    puts [format "Clock leaves: %s %s -> %s for %s at %.3f ns; now %.3f to %.3f ns, spread %.3f ns" \
-        [get_full_name $inst] $master $smaller $early $before $min $max [expr {$max - $min}]]
+    apply_move $best
+    lassign $best kind target cell name
+    if {$kind eq "resize"} {
+        lappend changes [list resize $target $cell $name]
+    } else {
+        lappend changes [list delay [pin_name $target] $cell $name]
+        regexp {(\d+)$} $name -> delay_count
+    }
+    set figures [spreads]
+    lappend history [list [llength $changes] $figures]
+    set worst [worst_scene $figures]
+    lassign [dict get $figures $worst] count min max
+    puts [format "Clock leaves: %s for %s at %.4f ns in %s; worst now %s, spread %.4f ns" \
+        [describe $best] $early $early_at $scene $worst [expr {$max - $min}]]
 }
+
+# The moves up to the best state are kept, since the last ones may have stood within the tolerance
+# and gained nothing
+set kept [lindex $history 0]
+foreach state $history {
+    if {[better [score [lindex $state 1]] [score [lindex $kept 1]]]} { set kept $state }
+}
+lassign $kept count figures
+if {$count < [llength $changes]} {
+    puts "Clock leaves: the last [expr {[llength $changes] - $count}] moves are left out, as they did not narrow the spread"
+    set changes [lrange $changes 0 [expr {$count - 1}]]
+}
+puts "Clock leaves: after the moves:"
+report_spreads $figures
 
 set out [open $build/clock_leaves.txt w]
 foreach change $changes { puts $out [join $change " "] }
 close $out
-puts [format "Clock leaves: %d leaf buffers made smaller, spread %.3f ns" [llength $changes] [expr {$max - $min}]]
+set resized [llength [lsearch -all -index 0 $changes resize]]
+set worst [worst_scene $figures]
+lassign [dict get $figures $worst] count min max
+puts [format "Clock leaves: %d leaf buffers made smaller, %d delay cells put in; worst %s, spread %.3f ns (bound %.3f); %d s" \
+    $resized [expr {[llength $changes] - $resized}] $worst [expr {$max - $min}] \
+    [dict get $bounds [dict get $scene_corners $worst]] [expr {[clock seconds] - $start}]]

@@ -1,18 +1,21 @@
-# Timing and electrical ECO on the routed database, against its extracted parasitics
+# Timing and electrical ECO on a routed database, against its extracted parasitics: ECO_FROM
+# (the final database, then the first round's), ECO_TO (eco_1, then eco)
 
 source flow/corners.tcl
 source flow/clock_network.tcl
-read_db $build/final/algieba.odb
+read_db $::env(ECO_FROM)/algieba.odb
 source flow/modes.tcl
 source flow/regions.tcl
+set eco_out $::env(ECO_TO)
+set round [file tail $eco_out]
 set block [ord::get_db_block]
 
 # Each scene takes the parasitics of its corner, as sign-off extracts them.
 foreach {scene corner} {slow slow shift_slow slow fast fast shift_fast fast} {
-    read_spef -corner $scene $build/final/$corner.spef
+    read_spef -corner $scene $::env(ECO_FROM)/$corner.spef
 }
-report_scenes $build/reports/eco_before.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_before_electrical.rpt
+report_scenes $build/reports/${round}_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${round}_before_electrical.rpt
 
 # Repairs
 
@@ -31,11 +34,19 @@ foreach inst [$block getInsts] {
 # Hold keeps 0.1 ns in hand, since 0.05 ns gave 0.052 ns after rerouting.
 global_route -start_incremental
 
-source flow/clock_leaves_apply.tcl
+# Clock leaf changes go in with the first round alone
+if {$round eq "eco_1"} {
+    source flow/clock_leaves_apply.tcl
+}
 
 repair_design
 repair_timing -setup -setup_margin 1.0
 repair_timing -hold -hold_margin 0.1
+
+# The first pass left one of its own slew buffers, a buf_8 with 300 um of wire on a path into
+# reset pins, open to switching neighbours, and timing repair adds cells after it. A second pass
+# takes in every cell that the repairs added.
+repair_design
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -66,20 +77,20 @@ check_placement -verbose
 
 # Only the nets whose pins were added, removed or moved are routed again.
 global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_route_drc.rpt -verbose 1
-reroute_narrow_trunks 4 -output_drc $build/reports/eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/${round}_route_drc.rpt -verbose 1
+reroute_narrow_trunks 4 -output_drc $build/reports/${round}_route_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "Routing violations after the ECO: $violations"
-check_antennas -report_file $build/reports/eco_antenna.rpt
+check_antennas -report_file $build/reports/${round}_antenna.rpt
 
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 report_design_area
-report_scenes $build/reports/eco_estimate.txt
+report_scenes $build/reports/${round}_estimate.txt
 
-write_db $build/eco/algieba.odb
-write_def $build/eco/algieba.def
-write_verilog $build/eco/algieba.v
+write_db $eco_out/algieba.odb
+write_def $eco_out/algieba.def
+write_verilog $eco_out/algieba.v
 
 if {$violations != 0} { error "the ECO's routing left $violations violations" }
