@@ -176,7 +176,8 @@ proc pin_name {iterm} {
 }
 
 # A delay cell ahead of a clock input, placed at that input and named exactly, since insert_buffer
-# adds a number to the names that it is given
+# adds a number to the names that it is given. Its net takes the name with _net added, because a
+# net and a cell of one name cannot stand in a Verilog netlist.
 proc put_delay {iterm cell name} {
     global network
     lassign [$iterm getAvgXY] found x y
@@ -185,8 +186,8 @@ proc put_delay {iterm cell name} {
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name]
     set db_inst [sta::sta_to_db_inst $inst]
     $db_inst rename $name
-    [$iterm getNet] rename $name
-    dict set network $name 1
+    [$iterm getNet] rename ${name}_net
+    dict set network ${name}_net 1
 }
 
 proc apply_move {move} {

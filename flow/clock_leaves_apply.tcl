@@ -32,18 +32,19 @@ foreach change $leaf_changes {
         set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$cut + 1}] end]]}]
         if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { error "no input pin $pin for a clock delay" }
         if {![dict exists $clock_tree_nets [[$iterm getNet] getName]]} { error "clock delay pin $pin is on no net of clk" }
-        if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} { error "clock delay name $name is taken" }
+        if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} { error "clock delay name $name is taken" }
         if {[[ord::get_db] findMaster $cell] eq "NULL"} { error "no cell $cell for clock delay $name" }
 
         # The cell goes at the pin, and the legalization of the ECO moves it to a site. Names are
-        # set afterwards, since insert_buffer adds a number to those it is given.
+        # set afterwards, since insert_buffer adds a number to those it is given, and the net
+        # takes _net after the cell's name, since Verilog gives both one name space.
         lassign [$iterm getAvgXY] found x y
         if {!$found} { error "clock delay pin $pin has no shape" }
         set added [insert_buffer -buffer_cell $cell -load_pins [sta::db_to_sta_pin $iterm] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name]
         [sta::sta_to_db_inst $added] rename $name
-        [$iterm getNet] rename $name
-        dict set clock_tree_nets $name 1
+        [$iterm getNet] rename ${name}_net
+        dict set clock_tree_nets ${name}_net 1
         incr delayed
     } else {
         error "unparsed clock leaf change: $change"

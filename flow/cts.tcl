@@ -100,7 +100,7 @@ proc flatten_buffers {net} {
     }
     set roots [list $net]
     if {[llength [dict get $loads 1]]} {
-        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_8] [$net getName]_inverted]
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_8] [$net getName]_inverter]
         set inverted [odb::dbNet_create $block [$net getName]_inverted]
         [$inverter findITerm A] connect $net
         [$inverter findITerm Y] connect $inverted
