@@ -767,3 +767,20 @@ clock       1,446   0     0.18         clknet_leaf_5__00592_ (buf_1)
 test_mode   59      0     0.31         net13130 (buf_2)
 scan_en     1,127   0     0.69         net13471 (buf_1, clock gates)
 ==========  ======  ====  ===========  =================================
+
+Clock leaf balancing
+--------------------
+
+``flow/clock_leaves.tcl`` runs before the ECO on the final database. It judges clk's spread in
+four scenes, func and shift at the slow and the fast corner, each with its own corner's views and
+parasitics, and works on the scene furthest over its bound (0.325 ns slow, 0.140 ns fast). Where
+the earliest sink is fed through a test clock multiplexer, a delay cell goes on the
+multiplexer's clk input. On clk's own leaves the leaf buffer is made one size smaller only where
+``noise_report.py --probe`` keeps the leaf net under its threshold with the smaller driver, and a
+delay cell goes ahead of the leaf otherwise. Each move is timed and kept only if it narrows the
+spread. The list it writes is applied by ``flow/clock_leaves_apply.tcl`` in the ECO's first
+round, which checks every line against the database.
+
+``make clock-leaves-bad-input`` runs both on links to the final database in a scratch folder. The
+balancing must stop when the noise thresholds are missing, and the apply step must refuse a
+resize line whose cell is not the one in the database.

@@ -4,8 +4,8 @@ Plan review
 Each row is a fault in the plan that a failing case could show, the fix now in the
 specification, and the test or run that covers it. R1 to R16 come from the review of the plan
 before design work, S1 to S6 from failing cases found later against the specification, E1
-to E5 from the review of the release 1.2 plan, and P1 to P5 from the review of the release 1.3
-plan.
+to E5 from the review of the release 1.2 plan, P1 to P5 from the review of the release 1.3
+plan, and Q1 to Q5 from the review of the release 1.4 plan.
 Bench runs are named by their plusargs (``test=...``), and flow runs by their stage. The status
 column says what has been run so far.
 
@@ -140,4 +140,30 @@ P4   minor    An unused antenna diode's input pin fails the spare   each cluster
 P5   serious  Repair margins below the goals: hold repaired with    each stage's margins set from the goal plus   the stage figures against the goals, and the   see runs
               0.05 ns against a goal of +0.08 ns, setup with 0.5    the offset measured between that stage and    release run (record 27)
               ns, which left +0.364 ns at sign-off                  sign-off, with timing recorded at each stage
+==== ======== ===================================================== ============================================= ============================================== ==========
+
+Review of the release 1.4 plan
+------------------------------
+
+==== ======== ===================================================== ============================================= ============================================== ==========
+id   severity failing case                                          fix                                           covered by                                     status
+==== ======== ===================================================== ============================================= ============================================== ==========
+Q1   serious  The mended ``tb/test_gpio.sv`` would differ from the  the one file taken out of the lock, every     ``lock`` in CI and in the release run          see runs
+              locked copy, so the lock check would fail in CI and   other bench file still locked                 (record 28)
+              in the release run
+Q2   serious  Comparing a pin with its pad cell's input, or forcing the check in the bench samples both pulls     ``make gpio-netlist-check`` (the forced case   see runs
+              an output enable from the bench, reaches into the     within one clk high phase and reads the pins  fails on gpio[7] alone, release 1.3's test
+              design, and Verilator keeps no drive strength         alone; the forced pad is a module of          fails, the mended one passes) and the
+                                                                    ``tests/`` bound only by that target          ``[[fault]]`` that leaves gpio[9] undriven
+Q3   serious  A glitch on scan_en at a clock gate's SCE opens the   scan_en judged by the noise estimate like the ``make noise-report`` on the release run,      see runs
+              gate for a cycle while clk is low, for example a      resets, and given a tree of strong cells from with the SCE pins' thresholds simulated in
+              register file entry written with whatever is on the   its pad                                       ngspice (record 28)
+              write port
+Q4   minor    The router's warning names only its worst net, and a  the victims come from the project's own       ``make noise-report``; ``make                  see runs
+              count parsed outside ``tools/`` breaks the tools      estimate; the count is written by a recipe in crosstalk-warnings`` and the stage figures
+              rule                                                  ``tools/`` to a plain file                    (record 28)
+Q5   serious  The leaf balancing reads func alone, so shift's       the balancing judges func and shift at both   the clock tree report on the release run, and  see runs
+              mux-fed sinks could break the fast-corner skew        corners, delays the test clock muxes' clk     ``make clock-leaves-bad-input`` (no
+              unseen, and its only move, a smaller leaf buffer,     legs, and asks the noise estimate before it   thresholds, a wrong cell)
+              weakens the driver that holds a clock net             weakens a leaf
 ==== ======== ===================================================== ============================================= ============================================== ==========

@@ -366,3 +366,8 @@ Known weak points of the testbench, found while writing and running it:
 * The release of ``rst_n`` is tested at the bench's own timing only; its
   recovery and removal against ``spi_sclk`` rest on the input budget in the
   SPI constraints.
+* ``test=gpio`` tells a driven pin from a floating one in test mode by two
+  samples within one high phase of clk, so it assumes that the chain ends on
+  gpio[11:6] change only at clk's rising edges and settle within an eighth of
+  the period (1.06 ns). The gate-level runs have zero delay, so they hold it;
+  a run with cell and pad delays was not made.
