@@ -9,13 +9,16 @@ GPIO_INPUTS := $(GPIO_NETLIST) $(LIBERTY_CELL_MODELS) $(BENCH_FILES) $(GPIO_OE_O
 
 # The release's own make builds its layout and netlist in a copy of the commit. The copy's make
 # gets no flags or variables from this one except a dry run's -n, so that a BUILD or LAYOUT given
-# here cannot reach it.
+# here cannot reach it. Variables given on a make command line also reach recipes through the
+# environment, so those that the makefiles read are taken out of it: make signoff gives LAYOUT and
+# SIGNOFF_RUN to the make of its own checks, and the release 1.3 copy stopped on that LAYOUT.
 $(GPIO_RELEASE_DIR)/algieba/netlists/eco/algieba.v:
 	rm -rf $(GPIO_RELEASE_DIR)/source
 	mkdir -p $(GPIO_RELEASE_DIR)/source
 	git archive -o $(GPIO_RELEASE_DIR)/source.tar $(GPIO_RELEASE)
 	tar -x -f $(GPIO_RELEASE_DIR)/source.tar -C $(GPIO_RELEASE_DIR)/source
-	MAKEFLAGS= $(MAKE) $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n) -C $(GPIO_RELEASE_DIR)/source \
+	env -u LAYOUT -u SIGNOFF_RUN -u SIGNOFF_ARGS -u RESULTS -u REPORTS -u BUILD MAKEFLAGS= MAKEOVERRIDES= \
+		$(MAKE) $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n) -C $(GPIO_RELEASE_DIR)/source \
 		BUILD=$(abspath $(GPIO_RELEASE_DIR)/algieba) THREADS=$(THREADS) eco $(abspath $@)
 
 # $(call gpio_case,NAME,TEST_FILE,EXTRA_FILES,PLUSARGS): NAME.log, which ends with the simulator's
