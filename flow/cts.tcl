@@ -24,36 +24,7 @@ repair_design
 adopt_region_cells
 detailed_placement
 
-# Trees
-
-# The library limits every cell to a fanout of 8, clock cells too, so no cluster may be larger.
-# Clusters span 80 um at most: unbounded, one mbist flop was put on a leaf 180 um away, and its
-# clock slew came to 246 ps at the typical corner against sign-off's 150 ps. The SRAM clock pins
-# are sinks like the read registers beside them, so both sides of the read path are balanced.
-set tree_options {-sink_clustering_size 8 -sink_clustering_max_diameter 80 -apply_ndr none}
-source_hook clock_tree
-
-clock_trees_in_regions {*}$tree_options
-
-# Reset trees
-
-# Each synchronized reset reaches up to 2,300 flops and must arrive within one core cycle for
-# their recovery checks, yet repair had buffered the core reset as a chain that wandered across
-# the core. Each reset gets a balanced buffer tree like a clock's instead, from the bypass mux at
-# its synchronizer's output.
-set reset_nets {}
-foreach inst [$block getInsts] {
-    if {[regexp {[./]u_bypass$} [$inst getName]]} {
-        lappend reset_nets [[[$inst findITerm X] getNet] getName]
-    }
-}
-foreach name $reset_nets {
-    set buffers [buffer_tree [$block findNet $name]]
-    if {[llength $buffers]} {
-        remove_buffers {*}$buffers
-    }
-}
-if {![llength $reset_nets]} { error "no reset synchronizer found" }
+# Static trees
 
 # The nets of these trees are static in the functional mode, so a switching neighbour can pull
 # them only as far as their driver and wire resistance let it. Only strong cells drive them, and
@@ -63,8 +34,6 @@ if {![llength $reset_nets]} { error "no reset synchronizer found" }
 # latest sinks, behind the host capture gate, came 0.18 ns later at the fast corner.
 set static_tree_options {-sink_clustering_size 8 -apply_ndr none -distance_between_buffers 160
     -buf_list {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}}
-puts "Reset trees: [llength $reset_nets] nets"
-clock_trees_in_regions -clk_nets $reset_nets {*}$static_tree_options
 
 # Port trees
 
@@ -72,7 +41,9 @@ clock_trees_in_regions -clk_nets $reset_nets {*}$static_tree_options
 # all that they see, and a glitch at a clock gate's SCE opens it for a cycle. rst_n is held as
 # long as the chip runs and reaches the synchronizers' reset pins. Repair had buffered all three
 # as chains of single-strength cells, test_mode 25 deep and rst_n 27 deep across the core, so each
-# gets a tree of strong cells from its pad like the resets.
+# gets a tree of strong cells from its pad like the resets. These trees come before the clock
+# trees: test_mode selects the test clock muxes, and its tree, built after them, rebuilt the TDM
+# and SPI clocks behind the muxes with its own cells (tdm_bclk skew 0.078 to 0.220 ns).
 proc flatten_buffers {net} {
     set block [ord::get_db_block]
     set loads {0 {} 1 {}}
@@ -135,6 +106,41 @@ foreach port {scan_en test_mode rst_n} {
     }
 }
 clock_trees_in_regions -clk_nets $port_nets {*}$static_tree_options
+
+# Trees
+
+# The library limits every cell to a fanout of 8, clock cells too, so no cluster may be larger.
+# Clusters span 80 um at most: unbounded, one mbist flop was put on a leaf 180 um away, and its
+# clock slew came to 246 ps at the typical corner against sign-off's 150 ps. The SRAM clock pins
+# are sinks like the read registers beside them, so both sides of the read path are balanced.
+set tree_options {-sink_clustering_size 8 -sink_clustering_max_diameter 80 -apply_ndr none}
+source_hook clock_tree
+
+clock_trees_in_regions {*}$tree_options
+
+# Reset trees
+
+# Each synchronized reset reaches up to 2,300 flops and must arrive within one core cycle for
+# their recovery checks, yet repair had buffered the core reset as a chain that wandered across
+# the core. Each reset gets a balanced buffer tree like a clock's instead, from the bypass mux at
+# its synchronizer's output.
+set reset_nets {}
+foreach inst [$block getInsts] {
+    if {[regexp {[./]u_bypass$} [$inst getName]]} {
+        lappend reset_nets [[[$inst findITerm X] getNet] getName]
+    }
+}
+foreach name $reset_nets {
+    set buffers [buffer_tree [$block findNet $name]]
+    if {[llength $buffers]} {
+        remove_buffers {*}$buffers
+    }
+}
+if {![llength $reset_nets]} { error "no reset synchronizer found" }
+
+puts "Reset trees: [llength $reset_nets] nets"
+clock_trees_in_regions -clk_nets $reset_nets {*}$static_tree_options
+
 
 # Setup repair rebuffered the recovery paths through these trees, and the next stage's chain
 # removal and slew repair then left the core reset as a chain of over 40 buffers (7 ns). The
