@@ -26,7 +26,7 @@ foreach mode {func shift} {
 # about 2.3 times as long.
 set clock clk
 set bounds {slow 0.325 fast 0.140}
-set rounds 32
+set rounds 48
 set delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 
 # Sinks of clk

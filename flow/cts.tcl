@@ -41,9 +41,11 @@ set static_tree_options {-sink_clustering_size 8 -apply_ndr none -distance_betwe
 # all that they see, and a glitch at a clock gate's SCE opens it for a cycle. rst_n is held as
 # long as the chip runs and reaches the synchronizers' reset pins. Repair had buffered all three
 # as chains of single-strength cells, test_mode 25 deep and rst_n 27 deep across the core, so each
-# gets a tree of strong cells from its pad like the resets. These trees come before the clock
-# trees: test_mode selects the test clock muxes, and its tree, built after them, rebuilt the TDM
-# and SPI clocks behind the muxes with its own cells (tdm_bclk skew 0.078 to 0.220 ns).
+# gets a tree of strong cells from its pad like the resets. test_mode's tree comes before the
+# clock trees: test_mode selects the test clock muxes, and its tree, built after them, rebuilt the
+# TDM and SPI clocks behind the muxes with its own cells (tdm_bclk skew 0.078 to 0.220 ns). The
+# other two come after the clock and reset trees, since with all three first clk's spread at the
+# fast corner grew from 0.164 to 0.206 ns once routed.
 proc flatten_buffers {net} {
     set block [ord::get_db_block]
     set loads {0 {} 1 {}}
@@ -99,13 +101,19 @@ proc flatten_buffers {net} {
     return $roots
 }
 
-set port_nets {}
-foreach port {scan_en test_mode rst_n} {
-    foreach root [flatten_buffers [port_core_net $port]] {
-        lappend port_nets [$root getName]
+proc port_trees {ports} {
+    global static_tree_options
+    set roots {}
+    foreach port $ports {
+        foreach root [flatten_buffers [port_core_net $port]] {
+            lappend roots [$root getName]
+        }
     }
+    clock_trees_in_regions -clk_nets $roots {*}$static_tree_options
+    return $roots
 }
-clock_trees_in_regions -clk_nets $port_nets {*}$static_tree_options
+
+set port_nets [port_trees test_mode]
 
 # Trees
 
@@ -140,6 +148,7 @@ if {![llength $reset_nets]} { error "no reset synchronizer found" }
 
 puts "Reset trees: [llength $reset_nets] nets"
 clock_trees_in_regions -clk_nets $reset_nets {*}$static_tree_options
+lappend port_nets {*}[port_trees {scan_en rst_n}]
 
 
 # Setup repair rebuffered the recovery paths through these trees, and the next stage's chain
