@@ -57,6 +57,11 @@ run  commit   stage reached          WNS ns     TNS ns     hold ns    overflow  
 44   10fbdb3  power and IR, slow-5   n/a        n/a        n/a        n/a        n/a       n/a        27-release-1.3
 45   10fbdb3  power and IR, fast-6   n/a        n/a        n/a        n/a        n/a       n/a        27-release-1.3
 46   10fbdb3  power and IR, bist-8   n/a        n/a        n/a        n/a        n/a       n/a        27-release-1.3
+47   35ca261  whole sign-off full-14 +0.988     0.000      +0.102     0          0         697,288    28-release-1.4
+48   c2cae2a  whole sign-off full-15 +0.989     0.000      +0.101     0          0         687,453    28-release-1.4
+49   c2cae2a  power and IR, slow-6   n/a        n/a        n/a        n/a        n/a       n/a        28-release-1.4
+50   c2cae2a  power and IR, fast-7   n/a        n/a        n/a        n/a        n/a       n/a        28-release-1.4
+51   c2cae2a  power and IR, bist-9   n/a        n/a        n/a        n/a        n/a       n/a        28-release-1.4
 ==== ======== ====================== ========== ========== ========== ========== ========= ========== ======================================
 
 The placed hold figures are before the clock tree and mean little. Run 5's
@@ -151,3 +156,16 @@ own check passing. Run 43 is the release run of release 1.3, the same in a fresh
 10fbdb3, which adds the pending row for that item; its ECO DEF is byte for byte that of run 42
 (SHA-256 0317928511fb...), and ``runs/signoff.csv`` holds its figures. Runs 44 to 46 are its
 slow-corner, fast-corner and BIST cases on the same layout.
+
+Run 47 is the first whole sign-off run of release 1.4's sources, ``make signoff`` with
+``--record`` in a fresh clone of commit 35ca261 with an empty build folder. It ended SIGNOFF OPEN
+on the pending pad capacitance row alone, with gate-level simulation 22 of 22. Its own checks
+passed but for ``gpio-netlist-check``, whose copy of release 1.3 stopped on a variable that make
+signoff passes on (fixed in 52ebfe6, after which both gpio targets passed in the same clone and
+the rebuilt release 1.3 gave its ECO DEF byte for byte). Its clock tree report showed tdm_bclk
+and spi_sclk skew at 0.220 and 0.104 ns against 0.130 and 0.057 ns, which led to the order of the
+port trees in the next commits (record 28). Run 48 is the release run of release 1.4, the same in
+a fresh clone of commit c2cae2a, and ``runs/signoff.csv`` holds its figures. Runs 49 to 51 are its
+slow-corner, fast-corner and BIST cases on the same layout, run in a second clone of that commit
+on a copy of its build folder, beside run 48's own checks.
+
