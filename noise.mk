@@ -17,8 +17,9 @@ NOISE_WAIVERS ?=
 noise_spef = $(NOISE_PARASITICS)/$(word 2,$(subst :, ,$(1))).spef
 noise_spef_args = $(foreach corner,$(NOISE_CORNERS),--spef $(word 1,$(subst :, ,$(corner)))=$(call noise_spef,$(corner)))
 
-# $(call noise_run,PARASITICS,REPORT,NOTE): the report on the SPEF files in PARASITICS
-noise_run = python3 scripts/noise_report.py --def $(NOISE_DEF) --thresholds $(NOISE_THRESHOLDS) \
+# $(call noise_run,PARASITICS,REPORT,NOTE,THRESHOLDS): the report on the SPEF files in PARASITICS,
+# with the threshold table NOISE_THRESHOLDS unless another is given
+noise_run = python3 scripts/noise_report.py --def $(NOISE_DEF) --thresholds $(or $(4),$(NOISE_THRESHOLDS)) \
 	$(foreach corner,$(NOISE_CORNERS),--spef $(word 1,$(subst :, ,$(corner)))=$(1)/$(word 2,$(subst :, ,$(corner))).spef) \
 	$(if $(NOISE_WAIVERS),--waivers $(NOISE_WAIVERS)) --jobs $(NOISE_THREADS) --report $(2) --tsv $(2:.rpt=.tsv) --details $(2:.rpt=_worst.txt) $(3)
 
@@ -55,13 +56,14 @@ noise-report: noise-thresholds
 , := ,
 
 # Inputs that the report must refuse: one covered net's couplings twenty times larger in a copy of
-# the SPEF, a garbled SPEF line, and a run without its slow SPEF
+# the SPEF, a garbled SPEF line, a run without its slow SPEF, and a copy of the threshold table
+# without the rows of scan enable pins held high, which only the high level of scan_en needs
 NOISE_BAD = $(RESULTS)/bad/noise
 NOISE_BAD_SCALE := 20
 
 noise-report-bad-input: noise-thresholds
 	@rm -rf $(NOISE_BAD)
-	@mkdir -p $(NOISE_BAD)/scaled $(NOISE_BAD)/garbled $(NOISE_BAD)/missing
+	@mkdir -p $(NOISE_BAD)/scaled $(NOISE_BAD)/garbled $(NOISE_BAD)/missing $(NOISE_BAD)/high
 	@test -s $(NOISE_TSV) || { echo "noise report bad input: FAIL, run make noise-report first ($(NOISE_TSV))"; exit 1; }
 	@victim=$$(awk -F'\t' 'NR > 1 && $$2 == "reset" && $$9 < 1 && $$9 > 0.1 { print $$1; exit }' $(NOISE_TSV)); \
 	test -n "$$victim" || { echo "noise report bad input: FAIL, no reset net to scale"; exit 1; }; \
@@ -95,6 +97,15 @@ noise-report-bad-input: noise-thresholds
 	grep -q "parasitics file missing" $(NOISE_BAD)/missing.log && test ! -e $(NOISE_BAD)/missing.rpt \
 		|| { tail -n 3 $(NOISE_BAD)/missing.log; echo "noise report bad input missing: FAIL, refused for another reason"; exit 1; }; \
 	echo "noise report bad input missing: refused, $$(grep -o 'parasitics file missing.*' $(NOISE_BAD)/missing.log)"
-	@echo "noise report bad input: PASS, the three bad inputs failed the report"
+	@awk -F'\t' '!($$1 == "threshold" && $$4 == "SCE" && $$5 == 1)' $(NOISE_THRESHOLDS) > $(NOISE_BAD)/high/thresholds.tsv
+	@cmp -s $(NOISE_THRESHOLDS) $(NOISE_BAD)/high/thresholds.tsv \
+		&& { echo "noise report bad input high: FAIL, the table has no SCE row held at 1 to take out"; exit 1; } || true
+	@if $(call noise_run,$(NOISE_PARASITICS),$(NOISE_BAD)/high.rpt,,$(NOISE_BAD)/high/thresholds.tsv) > $(NOISE_BAD)/high.log 2>&1; then \
+		echo "noise report bad input high: FAIL, accepted"; exit 1; fi; \
+	grep -q "no threshold for sg13g2_[a-z0-9_]*/SCE held at 1 .*(row threshold [a-z]* sg13g2_[a-z0-9_]* SCE 1)" $(NOISE_BAD)/high.log \
+		&& test ! -e $(NOISE_BAD)/high.rpt \
+		|| { tail -n 3 $(NOISE_BAD)/high.log; echo "noise report bad input high: FAIL, refused for another reason"; exit 1; }; \
+	echo "noise report bad input high: refused, $$(grep -o 'no threshold for .*' $(NOISE_BAD)/high.log | cut -c 1-150)"
+	@echo "noise report bad input: PASS, the four bad inputs failed the report"
 
 .PHONY: noise-thresholds noise-report noise-report-bad-input

@@ -733,40 +733,74 @@ supply (1.08, 1.20 and 1.32 V). Couplings under 0.1 fF are grounded by the extra
 estimate cannot see. Where the SPEF holds no coupling at all, the DEF is extracted again with
 coupling by ``flow/extract.tcl`` and the report says so.
 
+``test_mode`` and ``scan_en`` are held low in the functional mode and high in test: scan_en
+through every shift (719 shift cycles while every scan flop toggles), and test_mode while the
+test clock multiplexers select. Each of their nets is therefore judged at both levels, each time
+with the driver's resistance on that side and the thresholds of its pins at that level. A net
+behind an odd number of inverters is held at the opposite level of its port. A reset net is judged
+at the level that it holds, and a clock net once, with the weaker side of its driver and the lower
+threshold of either level.
+
 The thresholds are simulated by ``scripts/noise_thresholds.py`` for every receiving cell and pin
 that the covered nets reach, with the kit's cell netlists and its models at mos_ss, mos_tt and
 mos_ff (125, 25 and -40 C). The threshold is the smallest steady deviation from the held level at
 which the output crosses VDD/2 (a DC sweep for logic) or the stored state flips (a transient for
-flops and clock gates, for example a flop holding 1 with RESET_B lowered, or a clock gate with CLK
-low and SCE raised before a CLK pulse). A steady deviation is the worst case for a glitch of any
-width, so the threshold is conservative. The table is generated into the build folder and reused
-by later runs. SRAM and pad pins have no netlist in the kit and take the smallest simulated
-threshold of their corner. On release 1.3's layout the thresholds lie between 0.47 and 0.53 of
-the supply.
+flops and clock gates, for example a flop holding 1 with RESET_B lowered, a clock gate with CLK
+low and SCE raised before a CLK pulse, or one with SCE lowered from 1 that must still pass the
+pulse). A steady deviation is the worst case for a glitch of any width, so the threshold is
+conservative. The table is generated into the build folder and reused by later runs, and only
+rows that it lacks are simulated. A standard cell pin without its row stops the report, which
+names the row. SRAM and pad pins have no netlist in the kit and take the smallest simulated
+threshold of their corner and level. On release 1.3's layout the thresholds lie between 0.47 and
+0.53 of the supply.
 
-A net fails when its peak reaches the lowest threshold of its pins at any corner. A flop
-scan-enable net over it may stand only with a written reason in the file that ``NOISE_WAIVERS``
-names, one net and its reason a line, and none is listed by default. The report
-(``noise.rpt``), a TSV of every net and a list of the worst nets with their layers and
-neighbours are written to ``$(REPORTS)``. ``make noise-report-bad-input`` must see the report fail
-on a copy of the SPEF with one reset net's couplings twenty times larger, on a garbled SPEF line
-and on a missing slow SPEF.
+A net fails when its peak reaches the lowest threshold of its pins at any corner and level. A
+flop scan-enable net over it may stand only with a written reason in the file that
+``NOISE_WAIVERS`` names, one net and its reason a line, and none is listed by default. The target
+of the next release is every covered net at no more than 0.5 of its threshold. The report counts
+the nets over it by kind and level, but does not fail on them. The report (``noise.rpt``), a TSV
+of every net and a list of the worst nets with their layers and neighbours are written to
+``$(REPORTS)``. The TSV gives each net's worst level and corner, its ratio at each level
+(``ratio_held_0``, ``ratio_held_1``) and its driving instance. ``make noise-report-bad-input``
+must see the report fail on a copy of the SPEF with one reset net's couplings twenty times larger,
+on a garbled SPEF line, on a missing slow SPEF, and on a copy of the threshold table without the
+rows of SCE pins held high, where it must name the missing row.
 
 The clock leaf balancing calls the script as ``noise_report.py --probe NET=CELL --spef
 slow=FILE --spef fast=FILE``. It prints ``probe NET CELL CORNER peak_V threshold_V ratio`` for
-each net and corner with the net's driver replaced by CELL, and exits with 0 when every net is
-under its threshold, 1 when one is over and 2 on an error.
+each net and corner with the net's driver replaced by CELL, at the worst of the net's levels, and
+exits with 0 when every net is under its threshold, 1 when one is over and 2 on an error.
 
-On release 1.3's layout (3,726 nets) no net is over its threshold:
+On release 1.4's layout and sign-off parasitics (run full-15, 5,883 nets), no net is over its
+threshold or over 0.5 of it. For test_mode and scan_en the level is that of the port:
 
-==========  ======  ====  ===========  =================================
-Kind        Nets    Over  Worst ratio  Worst net
-==========  ======  ====  ===========  =================================
-reset       1,094   0     0.37         net11867 (buf_2, rst_n tree)
-clock       1,446   0     0.18         clknet_leaf_5__00592_ (buf_1)
-test_mode   59      0     0.31         net13130 (buf_2)
-scan_en     1,127   0     0.69         net13471 (buf_1, clock gates)
-==========  ======  ====  ===========  =================================
+==========  =====  ======  ====  ===========  =====================================
+Kind        Level  Nets    Over  Worst ratio  Worst net
+==========  =====  ======  ====  ===========  =====================================
+reset       0      322     0     0.15         spare_50_tie_0 (tielo of a spare flop)
+reset       1      1,005   0     0.30         net12081 (buf_1)
+clock       both   1,465   0     0.25         clknet_leaf_36__00530_ (buf_2)
+test_mode   low    68      0     0.06         clknet_9_1_0__00532_ (inv_16)
+test_mode   high   68      0     0.07         clknet_9_1_0__00532_ (inv_16)
+scan_en     low    3,023   0     0.30         net25743 (dlygate4sd1_1)
+scan_en     high   3,023   0     0.31         net25743 (dlygate4sd1_1)
+==========  =====  ======  ====  ===========  =====================================
+
+The static trees (the reset trees and those of test_mode, scan_en and rst_n) are kept as built
+from the clock tree stage on, so repair cannot make their drivers stronger. ``scripts/tree_drivers.py``
+reads the noise TSV of the final database, estimated on its own slow and fast parasitics, and
+lists the driver of every tree net over 0.5 of its threshold with the size of its own family
+(``sg13g2_buf_N`` or ``sg13g2_inv_N``, up to 16) that the probe brings to 0.5 or less. A net that
+size 16 leaves over 0.5, or whose driver has no larger size (a delay cell), stays in the list as
+a comment and gives a warning. The spare flops' tie nets belong to no tree and are only named.
+``flow/tree_crosstalk.tcl`` runs the router's own crosstalk check on the same database. The
+router counts the nets that it flags but names only the worst, so the list adds that net alone,
+one size up where our estimate already meets 0.5. The ECO's first round applies the list with
+``flow/tree_drivers_apply.tcl``, which checks every line before it changes a cell: the instance
+must exist, drive a net of a static tree and get a larger size of its own family. ``make
+tree-drivers-bad-input`` must see a good list applied and three bad lists refused (an unknown
+instance, a master of another family and a clock buffer). On release 1.4's final database the
+list is empty, since no tree net is over 0.5 and the router flags none.
 
 Clock leaf balancing
 --------------------
@@ -784,3 +818,68 @@ round, which checks every line against the database.
 ``make clock-leaves-bad-input`` runs both on links to the final database in a scratch folder. The
 balancing must stop when the noise thresholds are missing, and the apply step must refuse a
 resize line whose cell is not the one in the database.
+
+Area by cause
+-------------
+
+``make area-report`` splits the standard-cell area of releases 1.3 and 1.4 by the step that put
+each cell there, on the final database, the first ECO round (``eco_1``) and the ECO database of
+each. Both layouts are rebuilt from their commits with their own make: release 1.3 (10fbdb3) by
+the rule that ``make gpio-netlist-check`` uses, in ``$(BUILD)/release13``, and release 1.4
+(c2cae2a) in the same way in ``$(BUILD)/release14``. ``AREA_RELEASE13_BUILD`` and
+``AREA_RELEASE14_BUILD`` can name a ready build folder of the same commit instead, and nothing is
+rebuilt then.
+
+``scripts/area_classes.tcl`` reads each routed DEF, from which sign-off's database is written,
+and writes a TSV of every standard cell with its master, area and class. A cell falls in exactly
+one class. The steps of the flow are told apart by the names that they give their cells, as the
+stage databases of release 1.4 show them:
+
+===============================  ===========================================================
+Class                            Cells
+===============================  ===========================================================
+Synthesized logic                cells of the synthesized netlist, each at the area of its
+                                 synthesized master (a flop at its scan twin's)
+Setup repair: buffers            ``rebuffer*``, from timing-driven global placement and
+                                 ``repair_timing -setup``
+Setup repair: rebuilt gates      ``remap*``, the gates of logic cones that setup repair rebuilt
+Repair: resizing                 a synthesized cell's area over that of its synthesized master,
+                                 up or down
+Electrical repair: buffers       ``fanout*``, ``load_slew*`` and ``max_cap*`` of
+                                 ``repair_design``
+Hold                             ``hold*``, by the net group whose endpoints they serve
+Trees                            ``clkbuf_*`` of the tree builder and the ``<net>_inverter`` of
+                                 the port trees, by tree
+Clock leaf balancing             ``clkdelay_*``
+Spares, ties, antenna diodes     ``spare_*``, then every tie cell (repair names a tie after the
+                                 pin that it feeds) and every ``sg13g2_antennanp`` (``ANTENNA_*``)
+Decap and fill                   shown apart, and not in the total
+===============================  ===========================================================
+
+Each tree is walked down from its root. The walks of ``clk``, ``tdm_bclk`` and ``spi_sclk`` start
+at the clock pads and pass every cell but the register and SRAM clock pins, so the cells behind
+clock gates and test clock multiplexers belong to that clock. The functional clocks are walked
+first, so a tree behind a test clock multiplexer counts for ``tdm_bclk`` or ``spi_sclk``. The
+five reset trees start at the output of each ``u_bypass`` multiplexer, and the trees of
+``scan_en``, ``test_mode`` and ``rst_n`` at their pads. These walks pass only buffers, inverters
+and delay cells, and a hold cell that one of them reaches serves that group (``scan_en``,
+``test_mode``, ``rst_n`` or the synchronized resets). Every other hold cell counts as data.
+
+``scripts/area_report.py`` then checks every cell of the synthesized class against the
+synthesized netlist of the same build, and every cell named by a step against its absence there.
+A cell that falls in no class, such as a tree builder's cell that no walk reaches, fails the
+report. Both ``repair_design`` and ``repair_timing`` resize cells, and the database does not tell
+which one did. At the detailed placement of release 1.4 setup repair resized 3,922 cells and
+electrical repair 294. Repair also removes synthesized buffers and gates, so the report gives
+the synthesized netlist's own area and how many of its cells are gone.
+
+The ECO database's total must equal the ``cell_area_um2`` of a sign-off run with ``--only
+placement`` on its ``signoff.odb``, which counts every placed cell but fill, decap and taps. That
+run is made in a copy of the release commit with ``build/algieba/eco`` linked to the ECO folder,
+so that the release's own configuration reads it. The report also gives the figure that the
+release run recorded in ``runs/signoff.csv`` and the SHA-256 of the ECO DEF beside that of the
+release run. It is written to ``build/algieba/reports/area.rpt``.
+
+``make area-report-bad-input`` must see three inputs refused: a build folder without its ECO
+DEF, a copy of release 1.4's ECO DEF with one cell that no step names and synthesis did not make
+and one tree builder's cell on no tree, and a sign-off figure 10 um2 off the total.

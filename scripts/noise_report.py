@@ -165,10 +165,13 @@ def read_liberty(path):
 
 
 def merge_libraries(paths):
-    merged = {"cells": {}, "ramp": None, "smallest_transition": math.inf}
+    merged = {"cells": {}, "ramp": None, "smallest_transition": math.inf, "netlist_cells": set()}
     for path in paths:
         library = read_liberty(path)
         merged["cells"].update(library["cells"])
+        # The kit has a transistor netlist of every standard cell, and none of its pads and SRAMs
+        if os.path.basename(path).startswith("sg13g2_stdcell"):
+            merged["netlist_cells"].update(library["cells"])
         if merged["ramp"] is None:
             merged["ramp"] = library["ramp"]
         merged["smallest_transition"] = min(merged["smallest_transition"], library["smallest_transition"])
@@ -423,7 +426,8 @@ def connectivity(components, nets, library):
 
 
 def find_covered(components, nets, ports, library):
-    """Covered nets: name to kind, trees, held levels (set of 0 and 1) and root driver."""
+    """Covered nets: name to kind, trees, held levels (set of 0 and 1) and root driver. A test_mode or
+    scan_en net also gets port_levels, its own level while that port is low."""
     driver, loads, pin_net = connectivity(components, nets, library)
     covered = {}
 
@@ -507,7 +511,8 @@ def find_covered(components, nets, ports, library):
                     continue
                 pending.extend(output_nets(instance))
 
-    # test_mode and scan_en, forward through buffers and inverters
+    # test_mode and scan_en, forward through buffers and inverters. Each is held low in the functional
+    # mode and high in test (scan_en through every shift), so every net is judged at both levels.
     for port in STATIC_PORTS:
         if port not in ports:
             raise CheckError(f"port {port} is not in the DEF")
@@ -518,7 +523,8 @@ def find_covered(components, nets, ports, library):
             if net in seen:
                 continue
             seen.add(net)
-            add(net, port, port, level)
+            add(net, port, port, None)
+            covered[net].setdefault("port_levels", {})[port] = level
             for instance, pin, cell_name in loads[net]:
                 cell = library["cells"].get(cell_name)
                 if cell is None:
@@ -669,8 +675,15 @@ def node_net(node, names, pin_net, port_net):
 
 # Estimate
 
-def estimate(victim, corner, spef, library, context, driver_override=None):
-    """Peak glitch in volts and its parts for one victim at one corner."""
+def judged_levels(entry):
+    """Held levels judged one at a time. A clock net is judged once, on the weaker side of its driver."""
+    if "clock" in entry["kinds"]:
+        return [None]
+    return sorted(entry["levels"])
+
+
+def estimate(victim, corner, spef, library, context, level, driver_override=None):
+    """Peak glitch in volts and its parts for one victim held at level (None: either) at one corner."""
     entry = context["covered"][victim]
     details = spef["details"].get(victim)
     vdd = CORNERS[corner]["vdd"]
@@ -700,7 +713,6 @@ def estimate(victim, corner, spef, library, context, driver_override=None):
 
     # Driver's hold resistance and the largest wire resistance from it
     source = entry["driver"]
-    level = None if len(entry["levels"]) > 1 else next(iter(entry["levels"]))
     if driver_override:
         cell_name = driver_override
         outputs = output_pins(library["cells"].get(cell_name, {"pins": {}}))
@@ -786,18 +798,18 @@ def read_thresholds(path):
     return thresholds, resistances
 
 
-def net_threshold(entry, corner, context):
-    """Smallest threshold over the net's receiving pins and held levels, with where it comes from."""
+def net_threshold(entry, corner, context, held):
+    """Smallest threshold over the net's receiving pins at level held (None: both), with where it comes from."""
     best = None
     for _, pin, cell in entry["loads"]:
-        for level in sorted(entry["levels"]):
+        for level in (sorted(entry["levels"]) if held is None else [held]):
             key = (corner, cell, pin, level)
             if key in context["thresholds"]:
                 value, deck, test = context["thresholds"][key]
                 source = f"{cell}/{pin} held {level}, {test}"
             elif cell in context["netlist_cells"]:
-                raise CheckError(f"no threshold for {cell}/{pin} held at {level} at {corner}: "
-                                 f"characterize it first")
+                raise CheckError(f"no threshold for {cell}/{pin} held at {level} at {corner} in the table "
+                                 f"(row threshold {corner} {cell} {pin} {level}): characterize it first")
             else:
                 # Macros and pads have no transistor netlist in the kit
                 candidates = [item[0] for key_, item in context["thresholds"].items()
@@ -867,6 +879,7 @@ def main():
     parser.add_argument("--tsv")
     parser.add_argument("--details", help="the worst nets and every net over, with layers and neighbours")
     parser.add_argument("--worst", type=int, default=10)
+    parser.add_argument("--target", type=float, default=0.5, help="share of the threshold that the release aims under")
     parser.add_argument("--note", action="append", default=[], help="line for the report's heading")
     parser.add_argument("--probe", action="append", default=[], metavar="NET=CELL")
     parser.add_argument("--jobs", type=int, default=3)
@@ -909,26 +922,29 @@ def main():
     wanted = {net for net, _ in probes} if probes else set(covered)
 
     thresholds, resistances = read_thresholds(arguments.thresholds)
-    netlist_cells = {key[1] for key in thresholds}
     context = {"covered": covered, "nets": nets, "driver": driver, "pin_net": pin_net, "port_net": port_net,
                "pin_load": pin_load, "thresholds": thresholds, "tie_resistance": resistances,
-               "netlist_cells": netlist_cells}
+               "netlist_cells": loaded[arguments.corners[0]]["netlist_cells"]}
 
     scales = {}
     with ProcessPoolExecutor(max_workers=min(3, arguments.jobs)) as pool:
         jobs = [(spefs[corner], wanted, scales) for corner in arguments.corners]
         parsed = dict(zip(arguments.corners, pool.map(read_spef_job, jobs)))
 
+    # A probe line gives the worst of the net's held levels at each corner
     if probes:
         over = False
         for net, cell in probes:
             for corner in arguments.corners:
-                result = estimate(net, corner, parsed[corner], loaded[corner], context, driver_override=cell)
-                limit, _ = net_threshold(covered[net], corner, context)
-                peak = result["peak"] if result else 0.0
-                ratio = peak / limit
-                over = over or ratio >= 1.0
-                print(f"probe {net} {cell} {corner} {peak:.4f} {limit:.4f} {ratio:.3f}")
+                worst = None
+                for level in judged_levels(covered[net]):
+                    result = estimate(net, corner, parsed[corner], loaded[corner], context, level, driver_override=cell)
+                    limit, _ = net_threshold(covered[net], corner, context, level)
+                    peak = result["peak"] if result else 0.0
+                    if worst is None or peak / limit > worst[2]:
+                        worst = (peak, limit, peak / limit)
+                over = over or worst[2] >= 1.0
+                print(f"probe {net} {cell} {corner} {worst[0]:.4f} {worst[1]:.4f} {worst[2]:.3f}")
         return 1 if over else 0
 
     extracted_here = any(parsed[corner]["couplings"] == 0 for corner in arguments.corners)
@@ -948,29 +964,33 @@ def main():
                     raise CheckError(f"{arguments.waivers}:{number}: a waiver needs a net and a reason")
                 waivers[fields[0]] = fields[1].strip()
 
-    # Every covered net at every corner
+    # Every covered net at each held level and every corner
     rows = []
     for net in sorted(covered):
         entry = covered[net]
-        worst = None
-        for corner in arguments.corners:
-            result = estimate(net, corner, parsed[corner], loaded[corner], context)
-            limit, source = net_threshold(entry, corner, context)
-            if result is None:
-                continue
-            ratio = result["peak"] / limit
-            if worst is None or ratio > worst["ratio"]:
-                worst = dict(result, corner=corner, threshold=limit, source=source, ratio=ratio)
-        if worst is None:
-            worst = {"peak": 0.0, "vdd": CORNERS[arguments.corners[0]]["vdd"], "ratio": 0.0, "threshold": 0.0,
-                     "corner": "-", "source": "unrouted", "parts": [], "total": 0.0, "coupling": 0.0,
-                     "driver": entry["driver"][2] if entry["driver"] else "port", "drive": 0.0, "wire": 0.0,
-                     "tau": 0.0}
-        rows.append((net, entry, worst))
+        by_level = {}
+        for level in judged_levels(entry):
+            worst = None
+            for corner in arguments.corners:
+                result = estimate(net, corner, parsed[corner], loaded[corner], context, level)
+                limit, source = net_threshold(entry, corner, context, level)
+                if result is None:
+                    continue
+                ratio = result["peak"] / limit
+                if worst is None or ratio > worst["ratio"]:
+                    worst = dict(result, corner=corner, threshold=limit, source=source, ratio=ratio, level=level)
+            if worst is None:
+                worst = {"peak": 0.0, "vdd": CORNERS[arguments.corners[0]]["vdd"], "ratio": 0.0, "threshold": 0.0,
+                         "corner": "-", "source": "unrouted", "parts": [], "total": 0.0, "coupling": 0.0,
+                         "driver": entry["driver"][2] if entry["driver"] else "port", "drive": 0.0, "wire": 0.0,
+                         "tau": 0.0, "level": level}
+            by_level[level] = worst
+        worst = max(by_level.values(), key=lambda item: item["ratio"])
+        rows.append((net, entry, worst, by_level))
 
     failures = []
     waived = []
-    for net, entry, worst in rows:
+    for net, entry, worst, _ in rows:
         if worst["ratio"] < 1.0:
             continue
         flop_scan_only = entry["kinds"] == {"scan_en"} and entry["scan_targets"] == ["flop"]
@@ -981,13 +1001,15 @@ def main():
     unused = sorted(set(waivers) - set(waived))
     bad_waivers = [net for net in waivers if net in covered and not (covered[net]["kinds"] == {"scan_en"}
                    and covered[net]["scan_targets"] == ["flop"])]
+    over_target = [row for row in rows if row[2]["ratio"] > arguments.target]
 
     lines = write_report(arguments, rows, parsed, thresholds, failures, waived, waivers, bad_waivers, nets)
     lines.append(f"Run time {time.monotonic() - start:.0f} s.")
     verdict = "PASS" if not failures and not bad_waivers else "FAIL"
     worst_row = max(rows, key=lambda row: row[2]["ratio"])
-    summary = (f"noise report: {verdict}, {len(failures)} of {len(rows)} nets over the threshold, worst "
-               f"{worst_row[0]} at {worst_row[2]['ratio']:.2f} ({worst_row[2]['corner']})")
+    summary = (f"noise report: {verdict}, {len(failures)} of {len(rows)} nets over the threshold and "
+               f"{len(over_target)} over {arguments.target:g} of it, worst {worst_row[0]} at "
+               f"{worst_row[2]['ratio']:.2f} ({worst_row[2]['corner']}, held {level_text(worst_row[2]['level'])})")
     if bad_waivers:
         summary += f", waivers on nets that are not flop scan enables: {' '.join(bad_waivers)}"
     lines.append(summary)
@@ -1013,18 +1035,34 @@ def kind_of(entry):
     return text
 
 
+def level_text(level):
+    return "0/1" if level is None else str(level)
+
+
+def port_level(entry, kind, level):
+    """Level of the test_mode or scan_en port while the net is held at level."""
+    if level is None or kind not in entry.get("port_levels", {}):
+        return None
+    return level ^ entry["port_levels"][kind]
+
+
 def write_tsv(path, rows, nets):
     with open(path, "w", encoding="utf-8") as handle:
         handle.write("net\tkind\ttree\tdriver\tcorner\tpeak_V\tshare_of_vdd\tthreshold_V\tratio\t"
-                     "total_fF\tcoupling_fF\thold_ohm\twire_ohm\tlength_um\tlayers\tthreshold_source\n")
-        for net, entry, worst in sorted(rows, key=lambda row: -row[2]["ratio"]):
+                     "total_fF\tcoupling_fF\thold_ohm\twire_ohm\tlength_um\tlayers\tthreshold_source\t"
+                     "level\tport_level\tratio_held_0\tratio_held_1\tdriver_instance\n")
+        for net, entry, worst, by_level in sorted(rows, key=lambda row: -row[2]["ratio"]):
             length = sum(nets[net]["lengths"].values())
+            ports = [port_level(entry, kind, worst["level"]) for kind in STATIC_PORTS if kind in entry["kinds"]]
+            held = [f"{by_level[level]['ratio']:.3f}" if level in by_level else "-" for level in (0, 1)]
             handle.write("\t".join([
                 net, kind_of(entry), " / ".join(sorted(entry["trees"])), worst["driver"], worst["corner"],
                 f"{worst['peak']:.4f}", f"{worst['peak'] / worst['vdd']:.3f}", f"{worst['threshold']:.3f}",
                 f"{worst['ratio']:.3f}", f"{worst['total'] * 1e15:.2f}", f"{worst['coupling'] * 1e15:.2f}",
                 f"{worst['drive']:.0f}", f"{worst['wire']:.0f}", f"{length:.1f}",
-                format_layers(nets[net]["lengths"]), worst["source"]]) + "\n")
+                format_layers(nets[net]["lengths"]), worst["source"], level_text(worst["level"]),
+                "/".join(str(item) for item in ports if item is not None) or "-", *held,
+                entry["driver"][0] if entry["driver"] else "port"]) + "\n")
 
 
 def write_details(path, rows, nets, count):
@@ -1032,12 +1070,15 @@ def write_details(path, rows, nets, count):
     shown = [row for row in ordered if row[2]["ratio"] >= 1.0]
     shown += [row for row in ordered[:count] if row not in shown]
     lines = []
-    for rank, (net, entry, worst) in enumerate(shown, 1):
+    for rank, (net, entry, worst, by_level) in enumerate(shown, 1):
         length = sum(nets[net]["lengths"].values())
+        others = [f"held {level} {item['ratio']:.2f}" for level, item in sorted(by_level.items(), key=str)
+                  if item is not worst]
         lines += [f"{rank}. {net}",
                   f"   kind {kind_of(entry)}, tree {' / '.join(sorted(entry['trees']))}",
-                  f"   ratio {worst['ratio']:.2f} at {worst['corner']}: peak {worst['peak']:.3f} V "
-                  f"({worst['peak'] / worst['vdd']:.2f} of VDD) against {worst['threshold']:.3f} V ({worst['source']})",
+                  f"   ratio {worst['ratio']:.2f} at {worst['corner']}, held {level_text(worst['level'])}: peak "
+                  f"{worst['peak']:.3f} V ({worst['peak'] / worst['vdd']:.2f} of VDD) against {worst['threshold']:.3f} V "
+                  f"({worst['source']})" + (f"; {', '.join(others)}" if others else ""),
                   f"   length {length:.0f} um, layers {format_layers(nets[net]['lengths'])}"
                   + (f", rule {nets[net]['rule']}" if nets[net]["rule"] else ""),
                   f"   driver {worst['driver']} ({entry['driver'][0] if entry['driver'] else 'port'}), hold "
@@ -1053,6 +1094,18 @@ def write_details(path, rows, nets, count):
                          f"{sum(part[4] for part in rest):.3f} V")
     with open(path, "w", encoding="utf-8") as handle:
         handle.write("\n".join(lines) + "\n")
+
+
+def groups(rows):
+    """Rows of each kind and level, the level of test_mode and scan_en being their port's, each as
+    (net, entry, result at that level)."""
+    grouped = {}
+    for net, entry, _, by_level in rows:
+        for kind in entry["kinds"]:
+            for level, result in by_level.items():
+                key = port_level(entry, kind, level) if kind in STATIC_PORTS else level
+                grouped.setdefault((kind, key), []).append((net, entry, result))
+    return sorted(grouped.items(), key=lambda item: (KINDS.index(item[0][0]), str(item[0][1])))
 
 
 def write_report(arguments, rows, parsed, thresholds, failures, waived, waivers, bad_waivers, nets):
@@ -1077,14 +1130,18 @@ def write_report(arguments, rows, parsed, thresholds, failures, waived, waivers,
         "delay noise on the clock nets, noise that a buffer passes on, and distributed effects along the wire",
         "(a far node can see more than the lumped peak when the driver end is strong and the wire long; the",
         "wire's full resistance is added to R to cover that in part).",
-        "A net fails when its peak reaches the static threshold of any pin that it drives, at any corner.",
+        "test_mode and scan_en are held low in the functional mode and high in test (scan_en through every",
+        "shift), so each of their nets is judged at both levels, each with the drive and the pin thresholds",
+        "of that level. A reset net is judged at the level that it holds, and a clock net once.",
+        "A net fails when its peak reaches the static threshold of any pin that it drives, at any corner and",
+        f"level. The release target is {arguments.target:g} of the threshold.",
         "A DC threshold holds for a glitch of any width, so it is conservative against short glitches.",
         "",
         "Thresholds (V of deviation from the held level; SPICE decks in the build folder):",
         f"{'cell':<22}{'pin':<9}{'held':>5}" + "".join(f"{corner:>8}" for corner in arguments.corners) + "  test",
     ]
     kinds = sorted({(key[1], key[2], key[3]) for key in thresholds})
-    used = {(cell, pin, level) for _, entry, _ in rows for _, pin, cell in entry["loads"] for level in entry["levels"]}
+    used = {(cell, pin, level) for _, entry, _, _ in rows for _, pin, cell in entry["loads"] for level in entry["levels"]}
     for cell, pin, level in kinds:
         if (cell, pin, level) not in used:
             continue
@@ -1098,25 +1155,30 @@ def write_report(arguments, rows, parsed, thresholds, failures, waived, waivers,
                  "netlist in the kit and take the")
     lines.append("smallest characterized threshold of their corner and level.")
 
-    lines += ["", "Counts by kind (a net that is of two kinds counts in both):",
-              f"{'kind':<12}{'nets':>7}{'over':>7}{'worst ratio':>13}"]
-    for kind in KINDS:
-        members = [row for row in rows if kind in row[1]["kinds"]]
-        over = sum(1 for row in members if row[2]["ratio"] >= 1.0)
-        worst = max((row[2]["ratio"] for row in members), default=0.0)
-        lines.append(f"{kind:<12}{len(members):>7}{over:>7}{worst:>13.2f}")
+    grouped = groups(rows)
+    lines += ["", "Counts by kind and level (a net of two kinds counts in both). The level of test_mode and scan_en is",
+              "that of the port: a net behind an odd number of inverters is then held at the other level.",
+              f"{'kind':<12}{'level':>6}{'nets':>7}{'over':>7}{f'over {arguments.target:g}':>10}{'worst ratio':>13}  worst net"]
+    for (kind, level), members in grouped:
+        over = sum(1 for _, _, result in members if result["ratio"] >= 1.0)
+        over_target = sum(1 for _, _, result in members if result["ratio"] > arguments.target)
+        net, _, result = max(members, key=lambda member: member[2]["ratio"])
+        lines.append(f"{kind:<12}{level_text(level):>6}{len(members):>7}{over:>7}{over_target:>10}"
+                     f"{result['ratio']:>13.2f}  {net} ({result['driver']}, {result['corner']})")
 
-    for kind in KINDS:
-        members = sorted((row for row in rows if kind in row[1]["kinds"]), key=lambda row: -row[2]["ratio"])
-        shown = [row for row in members if row[2]["ratio"] >= 1.0]
-        shown += [row for row in members[:arguments.worst] if row not in shown]
-        lines += ["", f"Worst {kind} nets:",
-                  f"{'net':<40}{'corner':>7}{'peak V':>8}{'of VDD':>7}{'thr V':>7}{'ratio':>7}  driver, tree"]
-        for net, entry, worst in shown:
-            mark = " waived" if net in waived else (" OVER" if worst["ratio"] >= 1.0 else "")
-            lines.append(f"{net:<40}{worst['corner']:>7}{worst['peak']:8.3f}{worst['peak'] / worst['vdd']:7.2f}"
-                         f"{worst['threshold']:7.3f}{worst['ratio']:7.2f}  {worst['driver']}, "
-                         f"{' / '.join(sorted(entry['trees']))}{mark}")
+    for (kind, level), members in grouped:
+        members = sorted(members, key=lambda member: -member[2]["ratio"])
+        shown = [member for member in members if member[2]["ratio"] >= 1.0]
+        shown += [member for member in members[:arguments.worst] if member not in shown]
+        title = f"Worst {kind} nets" + ("" if level is None else f", {kind} {'high' if level else 'low'}"
+                                         if kind in STATIC_PORTS else f", held {level}")
+        lines += ["", f"{title}:",
+                  f"{'net':<40}{'corner':>7}{'held':>5}{'peak V':>8}{'of VDD':>7}{'thr V':>7}{'ratio':>7}  driver, tree"]
+        for net, entry, result in shown:
+            mark = " waived" if net in waived else (" OVER" if result["ratio"] >= 1.0 else "")
+            lines.append(f"{net:<40}{result['corner']:>7}{level_text(result['level']):>5}{result['peak']:8.3f}"
+                         f"{result['peak'] / result['vdd']:7.2f}{result['threshold']:7.3f}{result['ratio']:7.2f}  "
+                         f"{result['driver']}, {' / '.join(sorted(entry['trees']))}{mark}")
     if waived:
         lines += ["", "Waived flop scan-enable nets:"] + [f"{net}: {waivers[net]}" for net in waived]
     if failures:

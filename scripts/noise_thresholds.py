@@ -226,6 +226,9 @@ def clock_gate_cases(cell_name, cell, pin, level):
                  "note": "enabled, CLK high lowered to the level"}], output
     shared = {name: [(0.0, 0)] for name in enables if name != pin}
     shared[clock_pin] = [(0.0, 0), (8.0, 0), (8.1, 1), (11.0, 1), (11.1, 0)]
+    if level == 1:
+        return [{"shared": shared, "start": 1.0, "end": 20.0, "checks": [("max", 1)],
+                 "note": "CLK low, other enables off, pin lowered to the level, then a CLK pulse: is the pulse lost"}], output
     return [{"shared": shared, "start": 1.0, "end": 20.0, "checks": [("max", 0)],
              "note": "CLK low, enables off, pin at the level, then a CLK pulse: does the output pulse"}], output
 
