@@ -1,3 +1,14 @@
+# Run, commit and stage that a picture names
+
+# make signoff RUN_NAME=full-16 names its run. The commit is the checkout's, marked where tracked
+# files differ from it, and the stage is the name of the layout's folder (final, eco_1, eco) unless
+# LAYOUT_STAGE is given.
+RUN_NAME ?=
+RUN_COMMIT ?= $(shell if commit=$$(git rev-parse --short=7 HEAD 2> /dev/null); then \
+	git --no-optional-locks diff --quiet HEAD -- || commit="$$commit with local changes"; echo "$$commit"; fi)
+LAYOUT_STAGE ?=
+picture_source = --run '$(RUN_NAME)' --commit '$(RUN_COMMIT)' $(if $(LAYOUT_STAGE),--stage $(LAYOUT_STAGE))
+
 # Clock tree picture
 
 # clk's buffers, clock gates, test clock muxes and sinks on the die, coloured by insertion delay at
@@ -14,7 +25,7 @@ clock-tree-picture: scripts/clock_tree_points.tcl scripts/clock_tree_picture.py
 	@mkdir -p $(dir $(CLOCK_TREE_PICTURE))
 	@rm -f $(CLOCK_TREE_PICTURE) $(CLOCK_TREE_POINTS)
 	@$(call clock_tree_points,$(LAYOUT),$(CLOCK_TREE_POINTS))
-	@$(PYTHON_EXE) scripts/clock_tree_picture.py $(CLOCK_TREE_POINTS) $(CLOCK_TREE_PICTURE)
+	@$(PYTHON_EXE) scripts/clock_tree_picture.py $(CLOCK_TREE_POINTS) $(CLOCK_TREE_PICTURE) $(picture_source)
 
 # Inputs that must leave no picture: a session without its SPEF, which writes no file, and session
 # files that are empty, cut short or hold a garbled arrival

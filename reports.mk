@@ -164,7 +164,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 
 spare-picture: $(LAYOUT)/algieba.def
 	@mkdir -p $(REPORTS)
-	$(PYTHON_EXE) scripts/spare_picture.py $< $(REPORTS)/spares.png --tdm $(REPORTS)/spares_tdm.png
+	$(PYTHON_EXE) scripts/spare_picture.py $< $(REPORTS)/spares.png --tdm $(REPORTS)/spares_tdm.png $(picture_source)
 
 .PHONY: spare-picture
 
@@ -209,8 +209,9 @@ decap-capacitance-bad-input: scripts/decap_capacitance.py
 # Timing and power of each layout stage against the release goals and a sign-off run of the same
 # layout. The stage timing comes from the flow's own summaries; the power of each stage's database
 # is taken at the typical corner with that run's workload activity. The router's count of
-# crosstalk-prone nets per stage is written by crosstalk-warnings from the stage logs. The layout is
-# read as it stands and never rebuilt here, so build it and run the sign-off first.
+# crosstalk-prone nets per stage is written by crosstalk-warnings, and its count of clock trunk nets
+# whose rule it dropped by trunk-rule-drops, from the stage logs. The layout is read as it stands and
+# never rebuilt here, so build it and run the sign-off first.
 STAGE_FIGURES_DIR ?= $(REPORTS)/stage_figures
 STAGE_FIGURES_REPORT ?= $(REPORTS)/stage_figures.rpt
 STAGE_DATABASES := cts:$(BUILD)/cts.odb global_route:$(BUILD)/global_route.odb final:$(BUILD)/final/algieba.odb \
@@ -219,15 +220,16 @@ STAGE_DATABASES := cts:$(BUILD)/cts.odb global_route:$(BUILD)/global_route.odb f
 # $(call stage_power,STAGE,DB,ACTIVITY,OUT_DIR)
 stage_power = STAGE=$(1) DB=$(2) ACTIVITY=$(3) OUT=$(4)/$(1).tsv $(call layout_check,scripts/stage_power.tcl,$(4)/$(1).log)
 
-stage-figures: crosstalk-warnings scripts/stage_power.tcl scripts/stage_figures.py
+stage-figures: crosstalk-warnings trunk-rule-drops scripts/stage_power.tcl scripts/stage_figures.py
 	@mkdir -p $(STAGE_FIGURES_DIR)
 	@rm -f $(STAGE_FIGURES_REPORT) $(STAGE_FIGURES_DIR)/*.tsv
 	@$(foreach entry,$(STAGE_DATABASES),$(call stage_power,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(SIGNOFF_RUN)/activity/activity.tcl,$(STAGE_FIGURES_DIR)) &&) true
 	@python3 scripts/stage_figures.py --reports $(REPORTS) --power $(STAGE_FIGURES_DIR) \
-		--flagged $(CROSSTALK_WARNINGS) --config $(SIGNOFF_CONFIG) --signoff $(SIGNOFF_RUN) --out $(STAGE_FIGURES_REPORT)
+		--flagged $(CROSSTALK_WARNINGS) --trunk-drops $(TRUNK_RULE_DROPS) --config $(SIGNOFF_CONFIG) --signoff $(SIGNOFF_RUN) --out $(STAGE_FIGURES_REPORT)
 
 # Inputs that the report must refuse: a stage timing summary cut short, a sign-off run without the
-# power figure, a count file without the ECO stage, and a build folder without the ECO stage's log
+# power figure, a count file without the ECO stage, a build folder without the ECO's crosstalk check, and
+# a count of dropped trunk rules without the first ECO round
 STAGE_FIGURES_BAD = $(RESULTS)/bad/stage_figures
 
 stage-figures-bad-input: scripts/stage_figures.py
@@ -237,7 +239,7 @@ stage-figures-bad-input: scripts/stage_figures.py
 	@cp $(REPORTS)/*_timing.txt $(STAGE_FIGURES_BAD)/reports/
 	@head -n 2 $(REPORTS)/final_timing.txt > $(STAGE_FIGURES_BAD)/reports/final_timing.txt
 	@if python3 scripts/stage_figures.py --reports $(STAGE_FIGURES_BAD)/reports --power $(STAGE_FIGURES_DIR) \
-		--flagged $(CROSSTALK_WARNINGS) --config $(SIGNOFF_CONFIG) --signoff $(SIGNOFF_RUN) --out $(STAGE_FIGURES_BAD)/cut.rpt \
+		--flagged $(CROSSTALK_WARNINGS) --trunk-drops $(TRUNK_RULE_DROPS) --config $(SIGNOFF_CONFIG) --signoff $(SIGNOFF_RUN) --out $(STAGE_FIGURES_BAD)/cut.rpt \
 		> $(STAGE_FIGURES_BAD)/cut.log 2>&1; then echo "stage figures bad input cut: FAIL, accepted"; exit 1; fi
 	@grep -q "no line for shift_slow, shift_fast" $(STAGE_FIGURES_BAD)/cut.log && test ! -e $(STAGE_FIGURES_BAD)/cut.rpt \
 		|| { cat $(STAGE_FIGURES_BAD)/cut.log; echo "stage figures bad input cut: FAIL, refused for another reason"; exit 1; }
@@ -245,14 +247,14 @@ stage-figures-bad-input: scripts/stage_figures.py
 	@python3 -c "import json, sys; report = json.load(open('$(SIGNOFF_RUN)/report.json')); \
 		del report['figures']['power_mw']; json.dump(report, open('$(STAGE_FIGURES_BAD)/signoff/report.json', 'w'))"
 	@if python3 scripts/stage_figures.py --reports $(REPORTS) --power $(STAGE_FIGURES_DIR) \
-		--flagged $(CROSSTALK_WARNINGS) --config $(SIGNOFF_CONFIG) --signoff $(STAGE_FIGURES_BAD)/signoff --out $(STAGE_FIGURES_BAD)/no_power.rpt \
+		--flagged $(CROSSTALK_WARNINGS) --trunk-drops $(TRUNK_RULE_DROPS) --config $(SIGNOFF_CONFIG) --signoff $(STAGE_FIGURES_BAD)/signoff --out $(STAGE_FIGURES_BAD)/no_power.rpt \
 		> $(STAGE_FIGURES_BAD)/no_power.log 2>&1; then echo "stage figures bad input no_power: FAIL, accepted"; exit 1; fi
 	@grep -q "no figure power_mw" $(STAGE_FIGURES_BAD)/no_power.log && test ! -e $(STAGE_FIGURES_BAD)/no_power.rpt \
 		|| { cat $(STAGE_FIGURES_BAD)/no_power.log; echo "stage figures bad input no_power: FAIL, refused for another reason"; exit 1; }
 	@echo "stage figures bad input no_power: refused, $$(grep -o 'FAIL, .*' $(STAGE_FIGURES_BAD)/no_power.log | cut -c 7-)"
 	@grep -v '^eco ' $(CROSSTALK_WARNINGS) > $(STAGE_FIGURES_BAD)/no_eco_count.txt
 	@if python3 scripts/stage_figures.py --reports $(REPORTS) --power $(STAGE_FIGURES_DIR) \
-		--flagged $(STAGE_FIGURES_BAD)/no_eco_count.txt --config $(SIGNOFF_CONFIG) --signoff $(SIGNOFF_RUN) \
+		--flagged $(STAGE_FIGURES_BAD)/no_eco_count.txt --trunk-drops $(TRUNK_RULE_DROPS) --config $(SIGNOFF_CONFIG) --signoff $(SIGNOFF_RUN) \
 		--out $(STAGE_FIGURES_BAD)/no_eco_count.rpt > $(STAGE_FIGURES_BAD)/no_eco_count.log 2>&1; then \
 		echo "stage figures bad input no_eco_count: FAIL, accepted"; exit 1; fi
 	@grep -q "no line for eco" $(STAGE_FIGURES_BAD)/no_eco_count.log && test ! -e $(STAGE_FIGURES_BAD)/no_eco_count.rpt \
@@ -263,9 +265,17 @@ stage-figures-bad-input: scripts/stage_figures.py
 	@if $(MAKE) --no-print-directory crosstalk-warnings BUILD=$(STAGE_FIGURES_BAD)/no_eco_log LAYOUT=$(STAGE_FIGURES_BAD)/no_eco_log/eco \
 		CROSSTALK_WARNINGS=$(STAGE_FIGURES_BAD)/no_eco_log/counts.txt > $(STAGE_FIGURES_BAD)/no_eco_log.log 2>&1; then \
 		echo "stage figures bad input no_eco_log: FAIL, accepted"; exit 1; fi
-	@grep -q "no $(STAGE_FIGURES_BAD)/no_eco_log/eco.log" $(STAGE_FIGURES_BAD)/no_eco_log.log \
+	@grep -q "no $(STAGE_FIGURES_BAD)/no_eco_log/reports/eco_crosstalk.txt" $(STAGE_FIGURES_BAD)/no_eco_log.log \
 		&& test ! -e $(STAGE_FIGURES_BAD)/no_eco_log/counts.txt \
 		|| { cat $(STAGE_FIGURES_BAD)/no_eco_log.log; echo "stage figures bad input no_eco_log: FAIL, refused for another reason"; exit 1; }
 	@echo "stage figures bad input no_eco_log: refused, $$(grep -o 'FAIL, .*' $(STAGE_FIGURES_BAD)/no_eco_log.log | cut -c 7-)"
+	@grep -v '^eco_1 ' $(TRUNK_RULE_DROPS) > $(STAGE_FIGURES_BAD)/no_eco_1_drops.txt
+	@if python3 scripts/stage_figures.py --reports $(REPORTS) --power $(STAGE_FIGURES_DIR) \
+		--flagged $(CROSSTALK_WARNINGS) --trunk-drops $(STAGE_FIGURES_BAD)/no_eco_1_drops.txt --config $(SIGNOFF_CONFIG) \
+		--signoff $(SIGNOFF_RUN) --out $(STAGE_FIGURES_BAD)/no_eco_1_drops.rpt > $(STAGE_FIGURES_BAD)/no_eco_1_drops.log 2>&1; then \
+		echo "stage figures bad input no_eco_1_drops: FAIL, accepted"; exit 1; fi
+	@grep -q "no line for eco_1" $(STAGE_FIGURES_BAD)/no_eco_1_drops.log && test ! -e $(STAGE_FIGURES_BAD)/no_eco_1_drops.rpt \
+		|| { cat $(STAGE_FIGURES_BAD)/no_eco_1_drops.log; echo "stage figures bad input no_eco_1_drops: FAIL, refused for another reason"; exit 1; }
+	@echo "stage figures bad input no_eco_1_drops: refused, $$(grep -o 'FAIL, .*' $(STAGE_FIGURES_BAD)/no_eco_1_drops.log | cut -c 7-)"
 
 .PHONY: stage-figures stage-figures-bad-input

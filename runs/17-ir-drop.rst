@@ -17,16 +17,16 @@ Peak workload, typical corner (``full-6``), 42.53 mW at 1.20 V, 35.4 mA::
     VDD   clkbuf_2_0__f__00529_/VDD                Metal1    1068.44   1603.17    1.244  0.1037    1.6        1.555  0.1296    2.0
     VSS   clkbuf_4_1__f__00529_/VSS                Metal1     830.64   1236.45    1.019  0.0849    1.6        1.274  0.1061    2.0
 
-Peak workload, fast corner (``fast-1``), 53.78 mW at 1.32 V, 40.7 mA::
+Peak workload, fast corner (``fast-1``), 53.78 mW at 1.32 V, 40.7 mA. The report names the typical
+run by its build folder, and that run, ``full-6`` at commit 0cebe59, is named in its place below::
 
     Worst node per rail: lowest VDD, highest VSS
     rail  node                                     layer        x um      y um  drop mV       %  limit  at 1.25x mV       %  limit
     VDD   clkbuf_2_0__f__00529_/VDD                Metal1    1068.44   1603.17    1.383  0.1048    1.6        1.729  0.1310    2.0
     VSS   clkbuf_4_1__f__00529_/VSS                Metal1     830.64   1236.45    1.137  0.0861    1.6        1.421  0.1077    2.0
-    The fast_1p32V_m40C power, 53.78 mW, is 1.265 times the typ_1p20V_25C power of 42.53 mW 
-    (/var/cache/algieba/closure-build/signoff/algieba). 1.25 times the latter, 53.16 mW, falls 
-    short of it by 0.62 mW (1.1%).
-    In current (power over supply), which sets the drop, the corners draw 40.74 mA at 1.32 V and 
+    The fast_1p32V_m40C power, 53.78 mW, is 1.265 times the typ_1p20V_25C power of 42.53 mW
+    (run full-6). 1.25 times the latter, 53.16 mW, falls short of it by 0.62 mW (1.1%).
+    In current (power over supply), which sets the drop, the corners draw 40.74 mA at 1.32 V and
     35.44 mA at 1.20 V, 1.150 times, so 1.25 times the typical current covers it.
 
 Memory BIST pass 0 (``bist-3``), 18.96 mW at the typical corner::

@@ -265,12 +265,21 @@ def check_png(path, width, height):
         raise InputError(f"{path}: {size[0]} x {size[1]} pixels, not {width} x {height}")
 
 
-def layout_name(path):
-    relative = os.path.relpath(path)
-    return path if relative.startswith("..") else relative
+STAGE_NAMES = {"final": "final database", "eco_1": "first ECO round's database", "eco": "ECO database"}
 
 
-def draw(points, image, width):
+def source_label(run, commit, stage):
+    """The run, commit and stage that a picture names, such as 'run full-16, commit 1a2b3c4, ECO database'.
+    The stage is the name of the layout's folder."""
+    return ", ".join([f"run {run}" if run else "unnamed run", f"commit {commit}" if commit else "commit not known",
+                      STAGE_NAMES.get(stage, f"layout of folder {stage}")])
+
+
+def stage_of(path):
+    return os.path.basename(os.path.dirname(os.path.abspath(path)))
+
+
+def draw(points, image, width, source):
     cells, sinks = points["cells"], points["sinks"]
     left, bottom, right, top = points["die"]
     die_width = right - left
@@ -354,7 +363,7 @@ def draw(points, image, width):
     # Title, session and figures of the sinks
     arrivals = sorted(sink["arrival"] for sink in sinks.values())
     title_width = window.right - left - 10 * pixel
-    picture.text(labels, f"{points['clock']} tree of {layout_name(points['database'])}", left, top + 48 * pixel,
+    picture.text(labels, f"{points['clock']} tree, {source}", left, top + 48 * pixel,
                  TITLE_PIXELS * pixel, widest=title_width)
     session = (f"{points['corner']} corner, {points['mode']} mode, late arrival of the rising edge "
                f"without OCV derate")
@@ -396,12 +405,16 @@ def main():
     parser.add_argument("points", metavar="TSV", help="session file of scripts/clock_tree_points.tcl")
     parser.add_argument("image", metavar="PNG")
     parser.add_argument("--width", type=int, default=1000, help="width in pixels")
+    parser.add_argument("--run", help="name of the run that built the layout")
+    parser.add_argument("--commit", help="commit of the sources that built it")
+    parser.add_argument("--stage", help="the layout's stage, by default the name of the database's folder")
     args = parser.parse_args()
 
     try:
         points = read_points(args.points)
+        source = source_label(args.run, args.commit, args.stage or stage_of(points["database"]))
         os.makedirs(os.path.dirname(os.path.abspath(args.image)), exist_ok=True)
-        scale, counts, height = draw(points, args.image, args.width)
+        scale, counts, height = draw(points, args.image, args.width, source)
     except InputError as error:
         print(f"clock tree picture: FAIL, {error}", file=sys.stderr)
         return 1

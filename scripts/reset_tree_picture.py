@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of one synchronized reset's buffer tree on the die, coloured by crosstalk estimate, drawn with KLayout."""
+"""Picture of a synchronized reset's buffer tree, or of an input port's tree from its pad, on the die, coloured by
+crosstalk estimate, drawn with KLayout."""
 
 import argparse
 import math
@@ -10,11 +11,12 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-from clock_tree_picture import Picture, check_png, circle, layout_name, square, triangle
+from clock_tree_picture import Picture, check_png, circle, diamond, source_label, square, stage_of, star, triangle
 from noise_report import CheckError, merge_libraries, unary_polarity
 
 ROOT = "u_core.u_clkrst.u_chip_reset_sync.u_bypass"
 BYPASS_NAME = re.compile(r"[./]u_bypass$")
+DELAY_NAME = re.compile(r"sg13g2_dlygate")
 LEF_NAMES = (
     "sg13g2_stdcell.lef",
     "sg13g2_io.lef",
@@ -43,6 +45,7 @@ WIRE_PIXELS = 2
 OVER_PIXELS = 4
 MARK_PIXELS = 9
 PIN_RADIUS = 1.3
+GATE_PIN_RADIUS = 3.0
 BUFFER_RADIUS = 3.0
 OTHER_RADIUS = 3.0
 ROOT_RADIUS = 6.0
@@ -133,7 +136,7 @@ def unescape(name):
 def read_def(path):
     if not os.path.isfile(path):
         raise InputError(f"{path}: no such file")
-    design = {"units": None, "die": None, "components": {}, "nets": {}}
+    design = {"units": None, "die": None, "components": {}, "nets": {}, "special": {}}
     section = None
     statement = []
     start = 0
@@ -152,7 +155,7 @@ def read_def(path):
                     if len(points) != 4:
                         raise InputError(f"{path}:{line_number}: the die is no rectangle")
                     design["die"] = points
-                elif words[0] in ("COMPONENTS", "NETS"):
+                elif words[0] in ("COMPONENTS", "SPECIALNETS", "NETS"):
                     section = words[0]
                 continue
             if words[0] == "END" and len(words) == 2 and words[1] == section:
@@ -164,7 +167,10 @@ def read_def(path):
                 start = line_number
                 if words[0] != "-":
                     raise InputError(f"{path}:{line_number}: unparsed {section} line: {line.strip()[:80]}")
-            statement.append(line)
+            # Of a special net only the connections are kept, since the supply nets' wires run to
+            # many thousand lines
+            if section != "SPECIALNETS" or not any("+" in part for part in statement):
+                statement.append(line)
             if words[-1] != ";":
                 continue
             text = " ".join(statement)
@@ -190,7 +196,10 @@ def read_def(path):
                         raise InputError(f"{path}:{start}: net {name}: unparsed connection")
                     pins.append((unescape(words[position + 1]), words[position + 2]))
                     position += 4
-                design["nets"][name] = {"pins": pins, "wiring": wiring, "line": start}
+                if section == "SPECIALNETS":
+                    design["special"][name] = {"pins": pins, "line": start}
+                else:
+                    design["nets"][name] = {"pins": pins, "wiring": wiring, "line": start}
     if section is not None:
         raise InputError(f"{path}: {section} has no END, the file is cut short")
     for key, what in (("units", "UNITS"), ("die", "DIEAREA")):
@@ -253,16 +262,24 @@ def wire_segments(net, name, path, units):
     return segments
 
 
-# Tree of the reset, forward from the bypass mux through buffers and inverters
+# Tree of a reset from its bypass mux, or of a port from its pad, forward through buffers and inverters
 
-def find_tree(design, library, root):
+def find_port_pad(design, port):
+    """The pad that the port's net enters, and its core-side pin. The net from a port to its pad can
+    be a special net."""
+    nets = {**design["special"], **design["nets"]}
+    net = next((name for name, item in nets.items() if ("PIN", port) in item["pins"]), None)
+    if net is None:
+        raise InputError(f"no port {port} in the DEF")
+    pads = [instance for instance, pin in nets[net]["pins"]
+            if pin == "pad" and instance != "PIN" and design["components"][instance]["master"].startswith("sg13g2_IOPad")]
+    if len(pads) != 1:
+        raise InputError(f"port {port} enters {len(pads)} pad cells, expected one")
+    return net, pads[0], "p2c"
+
+
+def find_tree(design, library, root, port=None):
     components = design["components"]
-    bypasses = sorted(name for name in components if BYPASS_NAME.search(name))
-    if root not in components:
-        raise InputError(f"no instance {root} in the DEF; its bypass muxes are {', '.join(bypasses) or 'none'}")
-    if root not in bypasses:
-        raise InputError(f"{root} is no reset synchronizer's bypass mux (name ending in u_bypass)")
-
     pin_net = {}
     for name, net in design["nets"].items():
         for instance, pin in net["pins"]:
@@ -276,10 +293,39 @@ def find_tree(design, library, root):
         return [(pin, pin_net[(instance, pin)]) for pin, item in cell["pins"].items()
                 if item["direction"] == "output" and (instance, pin) in pin_net]
 
-    outputs = output_nets(root)
-    if len(outputs) != 1:
-        raise InputError(f"{root}: {len(outputs)} connected outputs, expected one")
-    tree = {"root": root, "nets": {}, "cells": {}, "pins": [], "others": []}
+    # A reset tree ends at clear and preset pins, and scan_en's at the scan enable pins of flops and
+    # clock gates, which the kit names SCE on both
+    def end_pin(cell, pin):
+        if cell is None:
+            return None
+        if port is not None:
+            if pin != "SCE":
+                return None
+            if cell["icg"]:
+                return "gate"
+            return "flop" if cell["sequential"] else None
+        if cell["sequential"] and pin in [re.sub(r"[!()' ]", "", cell["sequential"].get(key) or "")
+                                          for key in ("clear", "preset")]:
+            return "flop"
+        return None
+
+    if port is not None:
+        port_net, root, pin = find_port_pad(design, port)
+        if (root, pin) not in pin_net:
+            raise InputError(f"{root}: its core-side pin {pin} is not connected")
+        outputs = [(pin, pin_net[(root, pin)])]
+    else:
+        port_net = None
+        bypasses = sorted(name for name in components if BYPASS_NAME.search(name))
+        if root not in components:
+            raise InputError(f"no instance {root} in the DEF; its bypass muxes are {', '.join(bypasses) or 'none'}")
+        if root not in bypasses:
+            raise InputError(f"{root} is no reset synchronizer's bypass mux (name ending in u_bypass)")
+        outputs = output_nets(root)
+        if len(outputs) != 1:
+            raise InputError(f"{root}: {len(outputs)} connected outputs, expected one")
+
+    tree = {"root": root, "port": port, "port_net": port_net, "nets": {}, "cells": {}, "pins": [], "others": []}
     pending = [(outputs[0][1], (root, outputs[0][0]))]
     while pending:
         name, driver = pending.pop(0)
@@ -292,25 +338,26 @@ def find_tree(design, library, root):
             if instance == "PIN":
                 tree["others"].append((name, "PIN", pin))
                 continue
-            cell = library["cells"].get(components[instance]["master"])
+            master = components[instance]["master"]
+            cell = library["cells"].get(master)
             polarity = unary_polarity(cell) if cell else None
             if polarity is not None and cell["pins"].get(pin, {}).get("direction") == "input":
-                tree["cells"][instance] = {"kind": "buffer" if polarity > 0 else "inverter", "net": name}
+                kind = "delay" if DELAY_NAME.match(master) else "buffer" if polarity > 0 else "inverter"
+                tree["cells"][instance] = {"kind": kind, "net": name}
                 for output, load_net in output_nets(instance):
                     pending.append((load_net, (instance, output)))
                 continue
-            reset_pins = [re.sub(r"[!()' ]", "", cell["sequential"].get(key) or "")
-                          for key in ("clear", "preset")] if cell and cell["sequential"] else []
-            if pin in reset_pins:
-                tree["pins"].append((name, instance, pin))
+            kind = end_pin(cell, pin)
+            if kind:
+                tree["pins"].append((name, instance, pin, kind))
             else:
                 tree["others"].append((name, instance, pin))
     if not tree["pins"]:
-        raise InputError(f"the tree of {root} reaches no reset pin")
+        raise InputError(f"the tree of {root} reaches no {'scan enable' if port else 'reset'} pin")
 
-    # A branch that reaches no reset pin feeds logic, and the noise report leaves it out, so it is cut
+    # A branch that reaches no end pin feeds logic, and the noise report leaves it out, so it is cut
     # at the cell that starts it, which is drawn as another load
-    reaching = {name for name, _, _ in tree["pins"]}
+    reaching = {item[0] for item in tree["pins"]}
     for name in reversed(list(tree["nets"])):
         if name in reaching:
             driver = tree["nets"][name]["driver"][0]
@@ -466,31 +513,38 @@ def draw(design, macros, tree, noise, marked, captions, image, width):
             for edge in edges[name]:
                 wires[ratio_bin(noise[name]["ratio"])].insert(edge)
 
-    # Reset pins, then the tree's cells and the bypass mux on top
+    # End pins, then the tree's cells and its root on top
     pins = picture.layer(0x202020, 0x202020)
-    for _, instance, pin in tree["pins"]:
+    pin_counts = {"flop": 0, "gate": 0}
+    for _, instance, pin, kind in tree["pins"]:
         component = design["components"][instance]
         centre = macros[component["master"]]["pins"].get(pin)
         if centre is None:
             raise InputError(f"{component['master']} has no pin {pin} in the LEF")
         point = placement(component, macros, units) * centre
-        pins.insert(circle(point.x, point.y, PIN_RADIUS * pixel, 8))
+        if kind == "gate":
+            pins.insert(diamond(point.x, point.y, GATE_PIN_RADIUS * pixel))
+        else:
+            pins.insert(circle(point.x, point.y, PIN_RADIUS * pixel, 8))
+        pin_counts[kind] += 1
     others = picture.layer(0xffffff, 0x202020, width=1)
     for _, instance, _ in tree["others"]:
         if instance != "PIN":
             centre = outline(design["components"][instance], macros, units).center()
             others.insert(square(centre.x, centre.y, OTHER_RADIUS * pixel))
     cells = picture.layer(0xffffff, 0x000000, width=1)
-    shapes = {"buffer": (circle, BUFFER_RADIUS), "inverter": (triangle, BUFFER_RADIUS * 1.3)}
-    kinds = {"buffer": 0, "inverter": 0}
+    shapes = {"buffer": (circle, BUFFER_RADIUS), "inverter": (triangle, BUFFER_RADIUS * 1.3),
+              "delay": (diamond, BUFFER_RADIUS)}
+    kinds = {"buffer": 0, "inverter": 0, "delay": 0}
     for instance, cell in tree["cells"].items():
         centre = outline(design["components"][instance], macros, units).center()
         shape, radius = shapes[cell["kind"]]
         cells.insert(shape(centre.x, centre.y, radius * pixel))
         kinds[cell["kind"]] += 1
     roots = picture.layer(0x000000, 0x000000)
+    root_shape = star if tree["port"] else square
     centre = outline(design["components"][tree["root"]], macros, units).center()
-    roots.insert(square(centre.x, centre.y, ROOT_RADIUS * pixel))
+    roots.insert(root_shape(centre.x, centre.y, ROOT_RADIUS * pixel * (1.5 if tree["port"] else 1.0)))
 
     # Nets over the threshold, wider, and the marked nets over a wide band, above the markers
     bands = picture.layer(MARK_COLOUR, MARK_COLOUR, width=MARK_PIXELS)
@@ -548,8 +602,14 @@ def draw(design, macros, tree, noise, marked, captions, image, width):
     # Legend of the markers
     y -= 16 * pixel
     legend = picture.layer(0xffffff, 0x000000, width=1)
-    entries = [("root", "bypass mux"), ("buffer", f"buffer ({kinds['buffer']})"),
-               ("inverter", f"inverter ({kinds['inverter']})"), ("pin", f"reset pin ({len(tree['pins'])})")]
+    entries = [("root", f"{tree['port']} pad" if tree["port"] else "bypass mux"),
+               ("buffer", f"buffer ({kinds['buffer']})"), ("inverter", f"inverter ({kinds['inverter']})")]
+    if kinds["delay"]:
+        entries.append(("delay", f"delay cell ({kinds['delay']})"))
+    if tree["port"]:
+        entries += [("pin", f"flop's SCE ({pin_counts['flop']})"), ("gate", f"clock gate's SCE ({pin_counts['gate']})")]
+    else:
+        entries.append(("pin", f"reset pin ({len(tree['pins'])})"))
     if tree["others"]:
         entries.append(("other", f"other load ({len(tree['others'])})"))
     entries.append(("marked", f"marked net ({len(marked)})"))
@@ -558,9 +618,11 @@ def draw(design, macros, tree, noise, marked, captions, image, width):
         x = panel + 13 * pixel
         middle = y + 7 * pixel
         if kind == "root":
-            roots.insert(square(x, middle, ROOT_RADIUS * pixel))
+            roots.insert(root_shape(x, middle, ROOT_RADIUS * pixel))
         elif kind == "pin":
             pins.insert(circle(x, middle, 2 * PIN_RADIUS * pixel, 8))
+        elif kind == "gate":
+            pins.insert(diamond(x, middle, 1.5 * GATE_PIN_RADIUS * pixel))
         elif kind == "other":
             others.insert(square(x, middle, OTHER_RADIUS * pixel))
         elif kind == "marked":
@@ -595,8 +657,13 @@ def main():
     parser.add_argument("noise", metavar="TSV", help="noise report's table of the same layout")
     parser.add_argument("image", metavar="PNG")
     parser.add_argument("--root", default=ROOT, help="bypass mux at the root of the tree")
+    parser.add_argument("--port", help="draw this input port's tree from its pad instead, such as scan_en")
     parser.add_argument("--before", metavar="TSV", help="noise report's table of an earlier run, whose nets "
                         "over the threshold are marked")
+    parser.add_argument("--before-name", help="the earlier run, such as 'run full-13, commit 10fbdb3'")
+    parser.add_argument("--run", help="name of the run that built the layout")
+    parser.add_argument("--commit", help="commit of the sources that built it")
+    parser.add_argument("--stage", help="the layout's stage, by default the name of the DEF's folder")
     parser.add_argument("--marked", metavar="FILE", help="further nets to mark, one a line")
     parser.add_argument("--width", type=int, default=1000, help="width in pixels")
     parser.add_argument("--lef-dir", default=os.path.join(
@@ -623,7 +690,8 @@ def main():
         unknown = sorted({item["master"] for item in design["components"].values()} - set(macros))
         if unknown:
             raise InputError(f"masters without a LEF macro: {' '.join(unknown[:10])}")
-        tree = find_tree(design, library, args.root)
+        tree = find_tree(design, library, args.root, args.port)
+        tree_name = f"{args.port}'s pad" if args.port else args.root
 
         # Every net of the tree must have its estimate, and every net that the table puts on this tree
         # must be found on it, so that a table of another layout is refused
@@ -631,11 +699,15 @@ def main():
         absent = [name for name in tree["nets"] if name not in noise]
         if absent:
             raise InputError(f"{args.noise}: no row for {len(absent)} of the {len(tree['nets'])} nets of the "
-                             f"tree of {args.root}: {' '.join(absent[:5])}")
-        stray = sorted(name for name, row in noise.items()
-                       if f"{args.root} (" in row["tree"] and name not in tree["nets"])
+                             f"tree of {tree_name}: {' '.join(absent[:5])}")
+        if args.port:
+            stray = sorted(net for net, row in noise.items() if args.port in row["tree"].split(" / ")
+                           and net not in tree["nets"] and net != tree["port_net"])
+        else:
+            stray = sorted(net for net, row in noise.items()
+                           if f"{args.root} (" in row["tree"] and net not in tree["nets"])
         if stray:
-            raise InputError(f"{args.noise}: {len(stray)} nets of the tree of {args.root} that the DEF does not "
+            raise InputError(f"{args.noise}: {len(stray)} nets of the tree of {tree_name} that the DEF does not "
                              f"put on it: {' '.join(stray[:5])}")
 
         worst = max(tree["nets"], key=lambda name: noise[name]["ratio"])
@@ -643,12 +715,23 @@ def main():
         kinds = [cell["kind"] for cell in tree["cells"].values()]
         others = len(tree["others"])
         loads = f", {others} other load{'' if others == 1 else 's'}" if others else ""
+        delays = f", {kinds.count('delay')} delay cells" if "delay" in kinds else ""
+        if args.port:
+            gates = sum(1 for item in tree["pins"] if item[3] == "gate")
+            title = f"Tree of {args.port} from its pad"
+            ends = f"{len(tree['pins']) - gates} flop and {gates} clock gate SCE pins"
+        else:
+            title = f"Reset tree of {args.root}"
+            ends = f"{len(tree['pins'])} reset pins"
+        counts = f"{len(tree['nets'])} nets, {kinds.count('buffer')} buffers, {kinds.count('inverter')} " \
+            f"inverters{delays}, {ends}{loads}."
+        if len(counts) + 28 <= CAPTION_CHARACTERS:
+            counts += " Wires as routed in the DEF."
         captions = [
-            f"Reset tree of {args.root}: "
+            f"{title}: "
             + (f"{len(over_now)} net{'' if len(over_now) == 1 else 's'} over the threshold" if over_now
                else "no net over the threshold"),
-            f"{len(tree['nets'])} nets, {kinds.count('buffer')} buffers, {kinds.count('inverter')} inverters, "
-            f"{len(tree['pins'])} reset pins{loads}. Wires as routed in the DEF.",
+            counts,
             f"Worst net of the tree: {worst} at {noise[worst]['ratio']:.2f} ({noise[worst]['peak']:.3f} V "
             f"against {noise[worst]['threshold']:.3f} V at the {noise[worst]['corner']} corner).",
         ]
@@ -657,7 +740,8 @@ def main():
 
         # Nets to mark, over the threshold in the earlier run or named in the file
         marked = []
-        sources = [f"Layout: {layout_name(args.def_path)}", f"Estimate: {layout_name(args.noise)}"]
+        source = source_label(args.run, args.commit, args.stage or stage_of(args.def_path))
+        sources = [f"Layout: {source}, with the noise estimate of that layout."]
         if args.before:
             before = read_tsv(args.before)
             over = sorted((name for name, row in before.items() if row["ratio"] >= 1.0),
@@ -671,21 +755,24 @@ def main():
                     text += f", not on it: {listed(elsewhere)}"
             else:
                 text = "Before run: no net over the threshold"
-                highest = max(before, key=lambda name: before[name]["ratio"])
-                resets = [name for name, row in before.items() if "reset" in row["kind"].split("+")]
+                highest = max(before, key=lambda net: before[net]["ratio"])
+                kind = args.port or "reset"
+                alike = [net for net, row in before.items() if kind in row["kind"].split(" (")[0].split("+")]
                 text += f", worst {highest} at {before[highest]['ratio']:.2f}"
-                if resets:
-                    highest_reset = max(resets, key=lambda name: before[name]["ratio"])
-                    if highest_reset != highest:
-                        text += f" and worst reset net {highest_reset} at {before[highest_reset]['ratio']:.2f}"
+                if alike:
+                    highest_alike = max(alike, key=lambda net: before[net]["ratio"])
+                    if highest_alike != highest:
+                        text += f" and worst {kind} net {highest_alike} at {before[highest_alike]['ratio']:.2f}"
             captions.append(text + ".")
-            same = os.path.realpath(args.before) == os.path.realpath(args.noise)
-            sources.append("Before run: " + ("the same table" if same else layout_name(args.before)))
+            if os.path.realpath(args.before) == os.path.realpath(args.noise):
+                sources.append("Before run: the same table.")
+            else:
+                sources.append(f"Before run: {args.before_name or 'not named'}.")
         if args.marked:
             names = read_names(args.marked)
             strangers = [name for name in names if name not in tree["nets"]]
             if strangers:
-                raise InputError(f"{args.marked}: {' '.join(strangers)} is no net of the tree of {args.root}")
+                raise InputError(f"{args.marked}: {' '.join(strangers)} is no net of the tree of {tree_name}")
             if names:
                 captions.append(f"Named in {os.path.basename(args.marked)} and marked: " + ", ".join(
                     f"{name} at {noise[name]['ratio']:.2f}" for name in names) + ".")
@@ -696,8 +783,8 @@ def main():
     except InputError as error:
         print(f"reset tree picture: FAIL, {error}", file=sys.stderr)
         return 1
-    print(f"{args.image}: {args.width} x {height} pixels, {args.root} with {len(tree['nets'])} nets, "
-          f"{len(tree['cells'])} buffers and inverters, {len(tree['pins'])} reset pins{loads}, "
+    print(f"{args.image}: {args.width} x {height} pixels, {tree_name} with {len(tree['nets'])} nets, "
+          f"{len(tree['cells'])} buffers, inverters and delay cells, {ends}{loads}, "
           f"worst {worst} at {noise[worst]['ratio']:.3f}, marked: {' '.join(marked) or 'none'}")
     return 0
 

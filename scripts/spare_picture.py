@@ -13,6 +13,8 @@ from collections import defaultdict
 import klayout.db as db
 import klayout.lay as lay
 
+from clock_tree_picture import source_label, stage_of
+
 LEF_NAMES = (
     "sg13g2_stdcell.lef",
     "sg13g2_io.lef",
@@ -207,11 +209,13 @@ LAYERS = [
     ("circles", 7, 0xe89020, 0xe89020, 1, 1),
     ("spares", 6, 0xff0000, 0xb00000, 0, 1),
     ("markers", 8, 0x000000, 0x000000, 1, 2),
+    ("caption", 11, 0xffffff, 0xffffff, 0, 0),
     ("labels", 9, 0x000000, 0x000000, 0, 0),
 ]
 TRANSMITTER_COLOUR = (0x1f5fd0, 0x0a2a70)
 MARKER_RADIUS_UM = 24.0
 LABEL_PIXELS = 12
+CAPTION_PIXELS = 28
 
 
 def build_layout(design, macros, units):
@@ -357,19 +361,30 @@ def set_transmitter_colour(view, fill, frame):
         iterator.next()
 
 
-def save_picture(view, top, layer, centres, units, window, path, size):
-    view.zoom_box(window)
-    place_labels(top, layer, centres, units, LABEL_PIXELS * window.height() / size)
+def save_picture(view, top, layer, centres, units, window, path, size, caption):
+    """The square window with a strip below it for the caption"""
+    pixel = window.height() / size
+    framed = db.DBox(window.left, window.bottom - CAPTION_PIXELS * pixel, window.right, window.top)
+    view.zoom_box(framed)
+    place_labels(top, layer, centres, units, LABEL_PIXELS * pixel)
+    strip = top.shapes(layer["caption"])
+    strip.clear()
+    strip.insert(db.DBox(framed.left, framed.bottom, framed.right, window.bottom).to_itype(1.0 / units))
+    font = db.TextGenerator.default_generator()
+    magnification = LABEL_PIXELS * pixel / (font.text("0", 1.0 / units, 1.0).bbox().height() / units)
+    glyphs = font.text(caption, 1.0 / units, magnification)
+    corner = db.Point(round((window.left + 8 * pixel) * units), round((framed.bottom + 9 * pixel) * units))
+    top.shapes(layer["labels"]).insert(glyphs.moved(corner - glyphs.bbox().p1))
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
-    view.save_image_with_options(path, size, size, 0, 2, 0, window, False)
+    view.save_image_with_options(path, size, size + CAPTION_PIXELS, 0, 2, 0, framed, False)
 
     with open(path, "rb") as image:
         header = image.read(24)
     if len(header) < 24 or header[:8] != b"\x89PNG\r\n\x1a\n" or header[12:16] != b"IHDR":
         raise InputError(f"{path}: not a PNG file")
     width, height = struct.unpack(">II", header[16:24])
-    if (width, height) != (size, size):
-        raise InputError(f"{path}: {width} x {height} pixels, not {size} x {size}")
+    if (width, height) != (size, size + CAPTION_PIXELS):
+        raise InputError(f"{path}: {width} x {height} pixels, not {size} x {size + CAPTION_PIXELS}")
 
 
 def square(box, margin_um):
@@ -386,7 +401,11 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef"))
     parser.add_argument("--size", type=int, default=1000, help="width and height in pixels")
+    parser.add_argument("--run", help="name of the run that built the layout")
+    parser.add_argument("--commit", help="commit of the sources that built it")
+    parser.add_argument("--stage", help="the layout's stage, by default the name of the DEF's folder")
     args = parser.parse_args()
+    source = source_label(args.run, args.commit, args.stage or stage_of(args.def_file))
     started = time.time()
 
     try:
@@ -400,7 +419,7 @@ def main():
 
         view = make_view(layout)
         window = square(top.dbbox(layer["die"]), 20)
-        save_picture(view, top, layer, centres, units, window, args.image, args.size)
+        save_picture(view, top, layer, centres, units, window, args.image, args.size, f"Spare cells, {source}")
         print(f"{args.image}: {len(centres)} spare clusters, {counts['spares']} spare cells, "
               f"{counts['cells']} standard cells, {counts['srams']} SRAMs, {counts['pads']} pad ring cells, "
               f"{counts['fill and decap']} fill and decap cells left out")
@@ -410,7 +429,8 @@ def main():
                 raise InputError("no cell of u_core.u_tdm.u_tx in the DEF")
             set_transmitter_colour(view, *TRANSMITTER_COLOUR)
             window = square(transmitter.bbox().to_dtype(layout.dbu), 80)
-            save_picture(view, top, layer, centres, units, window, args.tdm, args.size)
+            save_picture(view, top, layer, centres, units, window, args.tdm, args.size,
+                         f"Spare cells round the TDM transmitter, {source}")
             print(f"{args.tdm}: {counts['transmitter']} transmitter cells, window {window.width():.0f} um "
                   f"square at ({window.center().x:.0f}, {window.center().y:.0f})")
     except InputError as error:

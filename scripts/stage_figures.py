@@ -3,9 +3,10 @@
 
 Reads the stage timing summaries that the flow writes (one line per scene: setup WNS, TNS and hold
 WNS), the stage power files of scripts/stage_power.tcl, the router's count of crosstalk-prone nets
-per stage, the [[goal]] rows of the sign-off configuration and the figures of a sign-off run's
-report.json, and writes a table with each stage, the sign-off run, and the offset from each stage
-to sign-off. Any missing or unreadable input fails the report.
+per stage, its count of clock trunk nets whose rule it dropped per routing stage, the [[goal]] rows
+of the sign-off configuration and the figures of a sign-off run's report.json, and writes a table
+with each stage, the sign-off run, and the offset from each stage to sign-off. Any missing or
+unreadable input fails the report.
 """
 
 import argparse
@@ -23,6 +24,12 @@ STAGES = [
 
 # The final stage runs no repair, so the router gives it no count
 REPAIR_STAGES = ("cts", "global_route", "eco")
+
+# The stages in which the router routes. The final database keeps the detailed routes, and the
+# ECO database comes from two rounds.
+ROUTING_STAGES = ("global_route", "detail_route", "eco_1", "eco")
+ROUTES_OF = {"global_route": ("global_route",), "final": ("detail_route",), "eco": ("eco_1", "eco")}
+DROP_COUNT = re.compile(r"^(\d+)(\+?)$")
 SCENES = ("slow", "fast", "shift_slow", "shift_fast")
 LINE = re.compile(r"^(\S+)\s+setup WNS\s+(-?\d+\.\d+) TNS\s+(-?\d+\.\d+) hold WNS\s+(-?\d+\.\d+)$")
 COLUMNS = [
@@ -98,11 +105,33 @@ def flagged_nets(path):
     return counts
 
 
+def trunk_drops(path):
+    counts = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"{path}: {error.strerror}")
+    for line in lines:
+        fields = line.split()
+        match = DROP_COUNT.match(fields[1]) if len(fields) == 3 else None
+        if not match or fields[0] not in ROUTING_STAGES or (match.group(1) == "0") != (fields[2] == "-"):
+            fail(f"{path}: unparsed line {line!r}")
+        if fields[0] in counts:
+            fail(f"{path}: two lines for {fields[0]}")
+        counts[fields[0]] = (fields[1], None if fields[2] == "-" else fields[2])
+    missing = [stage for stage in ROUTING_STAGES if stage not in counts]
+    if missing:
+        fail(f"{path}: no line for {', '.join(missing)}")
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", required=True, help="folder of the stage timing summaries")
     parser.add_argument("--power", required=True, help="folder of the stage power files")
     parser.add_argument("--flagged", required=True, help="the router's crosstalk count per stage")
+    parser.add_argument("--trunk-drops", required=True, help="the router's count of clock trunk nets whose "
+                        "rule it dropped, per routing stage")
     parser.add_argument("--config", required=True, help="sign-off configuration with [[goal]] rows")
     parser.add_argument("--signoff", required=True, help="sign-off run folder with report.json")
     parser.add_argument("--out", required=True)
@@ -132,6 +161,7 @@ def main():
         signoff[figure] = float(figures[figure])
 
     flagged = flagged_nets(args.flagged)
+    drops = trunk_drops(args.trunk_drops)
     rows = []
     for stage, label, timing_file in STAGES:
         values = stage_timing(f"{args.reports}/{timing_file}")
@@ -143,7 +173,8 @@ def main():
             nets = "0"
         else:
             nets = f"{flagged[stage][0]} ({flagged[stage][1]:.2f})"
-        rows.append((label, values, nets, f"{found} with activity, {missing} without"))
+        dropped = " / ".join(drops[routing][0] for routing in ROUTES_OF.get(stage, ())) or "n/a"
+        rows.append((label, values, nets, dropped, f"{found} with activity, {missing} without"))
 
     def cell(figure, value):
         return f"{value:.3f}" if figure != "power_mw" else f"{value:.2f}"
@@ -160,18 +191,22 @@ def main():
         "Flagged nets: the router's own count of nets ahead of set or reset pins that switching",
         "neighbours could flip, with the worst share of the supply, from its last repair in the stage",
         "(a cross-check only; the final stage runs no repair).",
+        "Trunk drops: clock trunk nets whose rule the router dropped to ease congestion, which must be",
+        "none. The final database's routes are those of detailed routing, and the ECO's count is given",
+        "for each of its two rounds. A count ending in + is a lower bound, where the router stopped",
+        "printing the nets.",
         "",
         f"{'stage':<{width}}" + "".join(f"{name:>18}" for _, name in COLUMNS) + f"{'flagged nets':>15}"
-        + "  power activity",
+        + f"{'trunk drops':>13}" + "  power activity",
         f"{'goal':<{width}}" + "".join(f"{goals[f][0] + ' ' + cell(f, goals[f][1]):>18}" for f, _ in COLUMNS),
     ]
-    for label, values, nets, note in rows:
+    for label, values, nets, dropped, note in rows:
         out.append(f"{label:<{width}}" + "".join(f"{cell(f, values[f]):>18}" for f, _ in COLUMNS)
-                   + f"{nets:>15}  {note}")
+                   + f"{nets:>15}{dropped:>13}  {note}")
     out.append(f"{'sign-off':<{width}}" + "".join(f"{cell(f, signoff[f]):>18}" for f, _ in COLUMNS))
     out.append("")
     out.append("Offset, sign-off less the stage:")
-    for label, values, _, _ in rows:
+    for label, values, _, _, _ in rows:
         out.append(f"{label:<{width}}" + "".join(f"{signoff[f] - values[f]:>+18.3f}" for f, _ in COLUMNS))
     out.append("")
     met = []
@@ -183,6 +218,9 @@ def main():
                    f"{cell(figure, bound)}: {'met' if ok else 'missed'}")
     count, share = flagged["eco"]
     out.append(f"flagged nets at the ECO stage: {count}" + (f", worst {share:.2f} of the supply" if share else ""))
+    out.append("trunk rules dropped: " + ", ".join(
+        f"{stage} {drops[stage][0]}" + (f" (first {drops[stage][1]})" if drops[stage][1] else "")
+        for stage in ROUTING_STAGES))
     out.append(f"stage_figures: {len(rows)} stages, {sum(met)} of {len(met)} goals met at sign-off")
     open(args.out, "w").write("\n".join(out) + "\n")
     print(out[-1])
