@@ -55,7 +55,10 @@ include picture.mk
 include noise.mk
 include wirefit.mk
 include gpio.mk
+include area.mk
 include resetpicture.mk
+include treerule.mk
+include treedrivers.mk
 
 synth: $(BUILD)/synth/algieba.v
 floorplan: $(BUILD)/floorplan.odb
@@ -116,7 +119,8 @@ $(BUILD)/reports/timing.done: $(BUILD)/timing.hash
 
 # Clock tree to routed database
 
-LATE_STAGE := flow/corners.tcl flow/modes.tcl flow/clock_network.tcl flow/repair.tcl flow/regions.tcl flow/wire_rc.tcl $(CONSTRAINTS) \
+LATE_STAGE := flow/corners.tcl flow/modes.tcl flow/clock_network.tcl flow/repair.tcl flow/regions.tcl flow/wire_rc.tcl \
+	flow/root_delay.tcl flow/static_tree_sizes.tcl $(CONSTRAINTS) \
 	$(sort $(wildcard tools/hooks/*.tcl))
 
 $(BUILD)/cts.hash: $(BUILD)/detail_place.odb flow/cts.tcl $(LATE_STAGE)
@@ -155,7 +159,24 @@ $(BUILD)/noise/thresholds.tsv: $(BUILD)/final/algieba.def scripts/noise_report.p
 
 # The first round's reroute took up to 0.25 ns from the paths that it had repaired, so a second
 # round repairs the first one's extracted result.
-$(BUILD)/eco.hash: $(BUILD)/final/algieba.def $(BUILD)/noise/thresholds.tsv flow/clock_leaves.tcl flow/clock_leaves_apply.tcl \
+# The static tree drivers that the first round enlarges: those whose nets are over half their
+# threshold on the final database, and the router's named worst net
+$(BUILD)/tree_drivers.txt: $(BUILD)/final/algieba.def $(BUILD)/noise/thresholds.tsv scripts/noise_report.py \
+		scripts/tree_drivers.py flow/tree_crosstalk.tcl $(wildcard tools/hooks/tree_crosstalk.tcl)
+	python3 scripts/noise_report.py --def $(BUILD)/final/algieba.def --thresholds $(BUILD)/noise/thresholds.tsv \
+		--spef slow=$(BUILD)/final/slow.spef --spef fast=$(BUILD)/final/fast.spef --jobs $(THREADS) \
+		--report $(BUILD)/noise/final.rpt --tsv $(BUILD)/noise/final.tsv > /dev/null || test $$? -eq 1
+	rm -f $(BUILD)/tree_crosstalk.txt
+	for round in $$(seq 60); do \
+		$(call layout,flow/tree_crosstalk.tcl,$(BUILD)/tree_crosstalk.log) || exit 1; \
+		grep -q '^\(left\|not run\)' $(BUILD)/tree_crosstalk.txt && break; \
+	done; grep -q '^\(left\|not run\)' $(BUILD)/tree_crosstalk.txt
+	python3 scripts/tree_drivers.py $(BUILD)/noise/final.tsv --def $(BUILD)/final/algieba.def \
+		--thresholds $(BUILD)/noise/thresholds.tsv --spef slow=$(BUILD)/final/slow.spef \
+		--spef fast=$(BUILD)/final/fast.spef --router $(BUILD)/tree_crosstalk.txt --jobs $(THREADS) --out $@
+
+$(BUILD)/eco.hash: $(BUILD)/final/algieba.def $(BUILD)/noise/thresholds.tsv $(BUILD)/tree_drivers.txt \
+	flow/clock_leaves.tcl flow/clock_leaves_apply.tcl flow/tree_drivers_apply.tcl \
 	flow/eco.tcl flow/extract.tcl scripts/noise_report.py $(LATE_STAGE)
 $(BUILD)/eco/algieba.def: $(BUILD)/eco.hash
 	@mkdir -p $(BUILD)/eco_1 $(BUILD)/eco
@@ -164,6 +185,9 @@ $(BUILD)/eco/algieba.def: $(BUILD)/eco.hash
 	$(call extract,$(BUILD)/eco_1)
 	ECO_FROM=$(BUILD)/eco_1 ECO_TO=$(BUILD)/eco $(call layout,flow/eco.tcl,$(BUILD)/eco.log)
 	$(call extract,$(BUILD)/eco)
+	rm -f $(BUILD)/reports/eco_crosstalk.txt
+	CROSSTALK_FROM=$(BUILD)/eco CROSSTALK_ONCE=1 TREE_CROSSTALK=$(BUILD)/reports/eco_crosstalk.txt \
+		$(call layout,flow/tree_crosstalk.tcl,$(BUILD)/eco_crosstalk.log)
 	$(call routed_timing,$(BUILD)/eco,$(BUILD)/reports/eco_timing)
 	$(call picture,$@,layout,$(BUILD)/reports/layout.png)
 

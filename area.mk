@@ -78,11 +78,26 @@ area-release14: scripts/area_classes.tcl scripts/area_report.py \
 	$(call area_signoff,$(AREA_RELEASE14),$(AREA_RELEASE14_BUILD)/eco,$(AREA_DIR)/release14,placement$(,)parasitics)
 	@$(call area_table,$(AREA_RELEASE14_TITLE),$(AREA_RELEASE14_BUILD),$(AREA_DIR)/release14,$(AREA_RELEASE14_DATABASES),$(AREA_DIR)/release14/signoff/report.json,$(AREA_RELEASE14_RECORD),$(AREA_RELEASE14_SHA256))
 
-area-report: area-release13 area-release14
+# The layout in LAYOUT's build folder, against the sign-off run on it
+AREA_CURRENT_TITLE = This layout, commit $(shell git rev-parse --short HEAD)
+AREA_CURRENT_DATABASES = $(foreach stage,final eco_1 eco,--database $(stage)=$(AREA_DIR)/current/$(stage).tsv)
+
+area-current: scripts/area_classes.tcl scripts/area_report.py
+	@test -s $(BUILD)/eco/algieba.def -a -s $(SIGNOFF_RUN)/report.json || { echo "area report: FAIL, no ECO database or sign-off run in $(BUILD)"; exit 1; }
+	@rm -rf $(AREA_DIR)/current $(AREA_DIR)/current.rpt
+	@mkdir -p $(AREA_DIR)/current
+	@$(foreach stage,final eco_1 eco,$(call area_classes,$(BUILD)/$(stage)/algieba.def,$(AREA_DIR)/current/$(stage)) &&) true
+	@python3 scripts/area_report.py --title "$(AREA_CURRENT_TITLE)" --netlist $(BUILD)/synth/algieba.v \
+		--masters $(AREA_DIR)/current/masters.tsv $(AREA_CURRENT_DATABASES) --signoff $(SIGNOFF_RUN)/report.json \
+		--def $(BUILD)/eco/algieba.def --out $(AREA_DIR)/current.rpt
+
+area-report: area-release13 area-release14 area-current
 	@mkdir -p $(dir $(AREA_REPORT))
 	@cat $(AREA_DIR)/release13.rpt > $(AREA_REPORT)
 	@echo >> $(AREA_REPORT)
 	@cat $(AREA_DIR)/release14.rpt >> $(AREA_REPORT)
+	@echo >> $(AREA_REPORT)
+	@cat $(AREA_DIR)/current.rpt >> $(AREA_REPORT)
 	@cat $(AREA_REPORT)
 	@echo "area report: PASS, every cell in one class and each ECO total equal to its sign-off run's cell_area_um2"
 
@@ -125,4 +140,4 @@ area-report-bad-input: scripts/area_classes.tcl scripts/area_report.py
 	$(call area_refused,figure,is not the sign-off run)
 	@echo "area report bad input: PASS, the three bad inputs were refused"
 
-.PHONY: area-release13 area-release14 area-report area-report-bad-input
+.PHONY: area-release13 area-release14 area-current area-report area-report-bad-input

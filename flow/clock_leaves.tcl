@@ -4,6 +4,10 @@ source flow/corners.tcl
 source flow/clock_network.tcl
 read_db $build/final/algieba.odb
 source flow/modes.tcl
+
+# The trials of the moves below come from the router's hook
+source_hook trial
+if {![llength [info procs trial_begin]]} { error "clock leaves: no trial_begin and trial_undo (tools/hooks/trial.tcl)" }
 set block [ord::get_db_block]
 
 # clk's spread is judged in four scenes, func and shift at the slow and the fast corner, each with
@@ -301,11 +305,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # once, and otherwise the delay cell that leaves the best spread.
     set best ""
     foreach move [moves_for $first] {
-        begin_trial
+        trial_begin
         apply_move $move
         set after [spreads]
         set stands [acceptable $figures $after $scene $first]
-        end_trial -undo
+        trial_undo
         if {!$stands} {
             puts "Clock leaves: [describe $move] refused, it does not narrow the spread"
             continue

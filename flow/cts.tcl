@@ -4,6 +4,7 @@ source flow/corners.tcl
 source flow/clock_network.tcl
 source flow/repair.tcl
 source flow/regions.tcl
+source flow/root_delay.tcl
 read_db $build/detail_place.odb
 read_sdc -mode func constraints/func.sdc
 source $platform/setRC.tcl
@@ -102,10 +103,15 @@ proc flatten_buffers {net} {
 }
 
 proc port_trees {ports} {
-    global static_tree_options
+    global static_tree_options root_delay_ports
     set roots {}
     foreach port $ports {
-        foreach root [flatten_buffers [port_core_net $port]] {
+        set net [port_core_net $port]
+        set trees [flatten_buffers $net]
+        if {$port in $root_delay_ports} {
+            lset trees 0 [insert_root_delay $port]
+        }
+        foreach root $trees {
             lappend roots [$root getName]
         }
     }
@@ -150,25 +156,86 @@ puts "Reset trees: [llength $reset_nets] nets"
 clock_trees_in_regions -clk_nets $reset_nets {*}$static_tree_options
 lappend port_nets {*}[port_trees {scan_en rst_n}]
 
+# Static tree sizes
+
+# The tree builder drives every static net with a cell of size 8 or 16, since it knows nothing of
+# coupling. Each of its cells now takes the smallest size that the rule allows for its net's
+# length and load, with rows of their own for leaf nets. The rule comes from release 1.4's
+# extracted tree nets with margin, and the ECO's first round enlarges any net that still fails.
+source flow/static_tree_sizes.tcl
+set pin_capacitance [dict create]
+proc load_capacitance {net} {
+    global pin_capacitance
+    set total 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+        if {![dict exists $pin_capacitance $key]} {
+            set port [lindex [get_lib_pins */$key] 0]
+            if {$port eq ""} { error "no library pin $key" }
+            dict set pin_capacitance $key [expr {[get_property $port capacitance] * 1e3}]
+        }
+        set total [expr {$total + [dict get $pin_capacitance $key]}]
+    }
+    return $total
+}
+proc size_static_trees {roots} {
+    global static_tree_sizes static_leaf_sizes
+    set block [ord::get_db_block]
+    set sized [dict create]
+    set queue {}
+    foreach name $roots { lappend queue [$block findNet $name] }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> family]} continue
+            set output [[$inst findITerm [expr {$family eq "inv" ? "Y" : "X"}]] getNet]
+            lappend queue $output
+            set box [$output getTermBBox]
+            set length [expr {([$box dx] + [$box dy]) / double([$block getDbUnitsPerMicron])}]
+            set load [load_capacitance $output]
+            set leaf 1
+            foreach load_iterm [$output getITerms] {
+                if {[$load_iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_\d+$} [[[$load_iterm getInst] getMaster] getName]]} {
+                    set leaf 0
+                }
+            }
+            set size {}
+            foreach row [expr {$leaf ? [concat $static_leaf_sizes $static_tree_sizes] : $static_tree_sizes}] {
+                lassign $row most_length most_load row_size
+                if {$length <= $most_length && $load <= $most_load} { set size $row_size; break }
+            }
+            if {$size eq ""} { set size 16 }
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_${family}_$size]
+            dict incr sized sg13g2_${family}_$size
+        }
+    }
+    puts "Static tree sizes: [lsort -stride 2 $sized]"
+}
+size_static_trees [concat $reset_nets $port_nets]
 
 # Setup repair rebuffered the recovery paths through these trees, and the next stage's chain
 # removal and slew repair then left the core reset as a chain of over 40 buffers (7 ns). The
 # trees' cells and inner nets are kept as built, like a clock tree's, and only the leaf nets stay
 # open to repair.
+set tree_cells {^sg13g2_(buf|inv|dlygate4sd[123])_}
 set reset_cells 0
 set queue {}
 foreach name [concat $reset_nets $port_nets] { lappend queue [$block findNet $name] }
+foreach port $root_delay_ports { lappend queue [port_core_net $port] }
 while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
     set inner 1
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} { set inner 0 }
+        if {[$iterm isInputSignal] && ![regexp $tree_cells [[[$iterm getInst] getMaster] getName]]} { set inner 0 }
     }
     if {$inner} { $net setDoNotTouch 1 }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+        if {![$iterm isInputSignal] || ![regexp $tree_cells [[$inst getMaster] getName]]} continue
         $inst setDoNotTouch 1
         incr reset_cells
         foreach output [$inst getITerms] {
@@ -177,6 +244,27 @@ while {[llength $queue]} {
     }
 }
 puts "Reset and port trees: $reset_cells buffers and inverters kept as built"
+
+# The leaf nets of scan_en and rst_n are kept as well, since the root delay meets their hold. In a
+# trial layout, hold repair on the global routes still put delay cells ahead of about 1,100
+# scan-enable pins, and a path checked there met hold by 0.25 ns at the fast corner without its cell.
+set leaf_nets 0
+foreach port $root_delay_ports {
+    set queue [list [port_core_net $port]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {![$net isDoNotTouch]} { $net setDoNotTouch 1; incr leaf_nets }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![$inst isDoNotTouch] || ![regexp $tree_cells [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+}
+puts "Port trees: $leaf_nets leaf nets of [join $root_delay_ports { and }] kept as built"
 
 # Spare flops, left free for the tree builder, may not be touched from here on either
 set spare_flops 0
@@ -210,6 +298,15 @@ repair_design -case_ports
 source flow/modes.tcl
 source flow/wire_rc.tcl
 estimate_parasitics -placement
+
+# Root delay to its need
+
+# Each chain grows until the shift mode's hold from its pad meets the aim at both corners. The aim
+# covers the ECO's hold margin of 0.1 ns, the 0.05 ns that routing took from these leaves in
+# release 1.4, and the clock leaf balancing, which delays early clk sinks after this stage.
+foreach port $root_delay_ports {
+    grow_root_delay $port 0.3 1
+}
 
 # Repair at both corners
 

@@ -6,6 +6,7 @@ source flow/clock_network.tcl
 read_db $::env(ECO_FROM)/algieba.odb
 source flow/modes.tcl
 source flow/regions.tcl
+source flow/root_delay.tcl
 set eco_out $::env(ECO_TO)
 set round [file tail $eco_out]
 set block [ord::get_db_block]
@@ -34,9 +35,19 @@ foreach inst [$block getInsts] {
 # Hold keeps 0.1 ns in hand, since 0.05 ns gave 0.052 ns after rerouting.
 global_route -start_incremental
 
-# Clock leaf changes go in with the first round alone
+# Clock leaf changes and the enlarged tree drivers go in with the first round alone
 if {$round eq "eco_1"} {
     source flow/clock_leaves_apply.tcl
+    source flow/tree_drivers_apply.tcl
+}
+
+# Root delay
+
+# The hold of the scan_en and rst_n leaves is read here on the extracted database, after the clock
+# leaf balancing. Where it falls short of the repair's margin, the chain's cells are sized up, so
+# that repair puts no delay cell on a leaf.
+foreach port $root_delay_ports {
+    grow_root_delay $port 0.12 0
 }
 
 repair_design

@@ -17,9 +17,15 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal4
 # Crowding Metal2 slows detailed routing most, since every pin is reached through it. It is not
 # held back as far as the stock 0.65, because the central 800 um window of the core otherwise
 # stays near the 25% Metal2 density that the fill rules ask even after fill.
+# Metal3 carries the trunks' horizontal wires. Held back by half, it left the router short in the
+# channels between the X memories, where it took the trunk rule off the first net under clk's host
+# capture gate in one of three trial layouts. At 0.4 it kept the rule in all three, and
+# the gcell edges over capacity fell from 838 to 656.
 set_global_routing_layer_adjustment Metal2 0.55
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+source_hook global_route
 
 set congestion $build/reports/congestion.rpt
 if {[catch {global_route -congestion_report_file $congestion} message]} {

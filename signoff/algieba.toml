@@ -43,3 +43,8 @@ min = 0.08
 [[goal]]
 figure = "power_mw"
 max = 43.0
+
+# Release 1.3's standard-cell area, which release 1.4's crosstalk-safe trees had exceeded by 8.9 %
+[[goal]]
+figure = "cell_area_um2"
+max = 631400
