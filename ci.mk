@@ -23,7 +23,7 @@ SIGNOFF_CHECKS := equiv reset-xcheck scan-sim scan-report bist-fault test-mode-r
 	clock-branch-report clock-branch-report-bad-input clock-tree-picture clock-tree-picture-bad-input \
 	decap-capacitance spare-picture tx-underrun-bench tx-underrun-bench-bad-input race-tests race-mutants \
 	race-tests-verilator views views-check views-check-gds noise-report noise-report-bad-input reset-tree-picture \
-	reset-tree-picture-bad-input scan-en-tree-picture scan-en-tree-picture-bad-input trunk-rule-drops-bad-input \
+	reset-tree-picture-bad-input scan-en-tree-picture scan-en-tree-picture-bad-input trunk-rule-drops-bad-input layout-picture \
 	clock-leaves-bad-input wire-fit wire-fit-bad-input stage-figures stage-figures-bad-input \
 	gpio-netlist-check gpio-netlist-check-bad-input static-tree-rule static-tree-rule-bad-input tree-drivers-bad-input \
 	area-report area-report-bad-input

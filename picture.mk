@@ -64,3 +64,22 @@ clock-tree-picture-bad-input: scripts/clock_tree_points.tcl scripts/clock_tree_p
 	@echo "clock tree picture bad input: PASS, the four bad inputs left no picture"
 
 .PHONY: clock-tree-picture clock-tree-picture-bad-input
+
+# Layout picture with its caption
+
+# The layout as flow/picture.tcl draws it, with a strip below that names the run, the commit and
+# the stage of the layout, which that view cannot print.
+LAYOUT_PICTURE ?= $(REPORTS)/layout.png
+LAYOUT_PICTURE_STAGE = $(or $(LAYOUT_STAGE),$(notdir $(abspath $(LAYOUT))))
+
+layout-picture:
+	@test -s $(LAYOUT)/algieba.def || { echo "layout picture: FAIL, no $(LAYOUT)/algieba.def"; exit 1; }
+	@mkdir -p $(dir $(LAYOUT_PICTURE))
+	@rm -f $(LAYOUT_PICTURE)
+	$(call picture,$(LAYOUT)/algieba.def,layout,$(LAYOUT_PICTURE).new.png)
+	@magick $(LAYOUT_PICTURE).new.png -background white -gravity south -splice 0x22 -font DejaVu-Sans-Mono \
+		-pointsize 13 -annotate +0+3 "Layout: run $(or $(RUN_NAME),not named), commit $(RUN_COMMIT), $(LAYOUT_PICTURE_STAGE) database" \
+		$(LAYOUT_PICTURE) && rm $(LAYOUT_PICTURE).new.png
+	@echo "layout picture: $(LAYOUT_PICTURE)"
+
+.PHONY: layout-picture

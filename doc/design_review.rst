@@ -5,7 +5,8 @@ Each row is a fault in the plan that a failing case could show, the fix now in t
 specification, and the test or run that covers it. R1 to R16 come from the review of the plan
 before design work, S1 to S6 from failing cases found later against the specification, E1
 to E5 from the review of the release 1.2 plan, P1 to P5 from the review of the release 1.3
-plan, and Q1 to Q5 from the review of the release 1.4 plan.
+plan, Q1 to Q5 from the review of the release 1.4 plan, and V1 to V5 from the review of the
+release 1.5 plan.
 Bench runs are named by their plusargs (``test=...``), and flow runs by their stage. The status
 column says what has been run so far.
 
@@ -166,4 +167,30 @@ Q5   serious  The leaf balancing reads func alone, so shift's       the balancin
               mux-fed sinks could break the fast-corner skew        corners, delays the test clock muxes' clk     ``make clock-leaves-bad-input`` (no
               unseen, and its only move, a smaller leaf buffer,     legs, and asks the noise estimate before it   thresholds, a wrong cell)
               weakens the driver that holds a clock net             weakens a leaf
+==== ======== ===================================================== ============================================= ============================================== ==========
+
+Review of the release 1.5 plan
+------------------------------
+
+==== ======== ===================================================== ============================================= ============================================== ==========
+id   severity failing case                                          fix                                           covered by                                     status
+==== ======== ===================================================== ============================================= ============================================== ==========
+V1   serious  A root delay sized to the 0.08 ns goal falls below    the chain grows until shift hold from the pad ``grow_root_delay`` in the clock tree stage    see runs
+              the ECO's 0.1 ns hold margin once routed, so the ECO  is 0.3 ns, the tree walk passes through delay and in both ECO rounds (its log lines), and
+              puts delay cells back on the leaves; the walk that    cells, the chain is made after the old        the area report's hold rows on the release
+              keeps the trees stops at a delay cell, and the        buffers are flattened, and the leaf nets are  run (record 29)
+              flattening of the old buffers strips one              kept as built
+V2   serious  Trees built before routing cannot know their          a rule from release 1.4's extracted tree nets ``make static-tree-rule`` (regenerates the     see runs
+              coupling, and once kept as built the ECO cannot       builds them, and the first ECO round enlarges table from the rebuilt release 1.4), ``make
+              enlarge them                                          the listed drivers of nets that still fail    tree-drivers-bad-input`` and ``make
+                                                                                                                  noise-report`` on the release run
+V3   serious  Sizing by our estimate alone could bring back the     each tree net is judged by both; the router's ``make crosstalk-warnings`` (the ECO count     see runs
+              router's flags at the ECO, since the two models       named nets are enlarged one session at a time from a session of its own), record 29's
+              disagree                                                                                            attempts
+V4   serious  The estimate judged scan_en and test_mode held low    both levels, with the drive and thresholds of ``make noise-report`` and its fourth bad       see runs
+              only, so smaller cells there would go unjudged at the the level that each net holds; the rule takes input (no high-level SCE rows)
+              level held through every shift                        the worse
+V5   minor    Sign-off judges the ECO database and the ECO rounds   the area report has a column for each of the  ``make area-report`` (totals equal to the      see runs
+              add cells, so a report on the final database could    final, first-ECO and ECO databases, and holds sign-off placement runs' cell_area_um2) and
+              not total to ``cell_area_um2``                        the ECO total against a sign-off run          ``make area-report-bad-input``
 ==== ======== ===================================================== ============================================= ============================================== ==========

@@ -18,9 +18,11 @@ foreach {scene corner} {slow slow shift_slow slow fast fast shift_fast fast} {
 # finds before its repair, the count that it flags after the repair, and the one net that it names
 # with its share of the supply. Only a session's first check judges the nets: a second one in the
 # same session flagged none of the 39 nets that the first had flagged. So each session applies the
-# sizings found so far, asks once, and sizes up the named net's driver in its family, and make runs
-# it again until none is flagged or the named net can grow no more. Without the hook the file says
-# that the check was not run.
+# sizings found so far, asks once, and sizes up the named net's driver by one step and every driver
+# above it in the tree to 8 at least, and make runs it again until none is flagged or nothing on
+# that path can grow. Sizing the named driver alone had left 32 of 39 nets flagged after 16 steps,
+# since a glitch is judged where it arrives; along the path, 66 sizings left 5. Without the hook the
+# file says that the check was not run.
 source_hook tree_crosstalk
 
 set result_file [expr {[info exists ::env(TREE_CROSSTALK)] ? $::env(TREE_CROSSTALK) : "$build/tree_crosstalk.txt"}]
@@ -52,15 +54,20 @@ if {![llength [info procs router_crosstalk_check]]} {
         set clock_net_ids [dict create]
         foreach net [clock_nets] { dict set clock_net_ids [$net getId] 1 }
         set net [$block findNet $name]
-        set driver {}
-        if {$net ne "NULL" && ![dict exists $clock_net_ids [$net getId]]} {
+        set depth 0
+        while {$net ne "NULL" && ![dict exists $clock_net_ids [$net getId]] && $depth < 60} {
+            set driver {}
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
             }
-        }
-        if {$driver ne "" && [regexp {^sg13g2_(buf|inv)_(\d+)$} [[$driver getMaster] getName] -> family size] && $size < 16} {
-            set master sg13g2_${family}_[expr {$size * 2}]
-            lappend lines "resize [$driver getName] $master $name [lindex $worst 1]"
+            if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$driver getMaster] getName] -> family size]} break
+            set wanted [expr {$depth == 0 ? min(16, 2 * $size) : max(8, $size)}]
+            if {$wanted > $size} {
+                set master sg13g2_${family}_$wanted
+                lappend lines "resize [$driver getName] $master $name [lindex $worst 1]"
+            }
+            set net [[$driver findITerm A] getNet]
+            incr depth
         }
     }
     if {$master eq ""} {
