@@ -56,8 +56,8 @@ area_recorded = $$(git show $(1):runs/signoff.csv | awk -F, '$$1 == "algieba" &&
 area_table = python3 scripts/area_report.py --title "$(1)" --netlist $(2)/synth/algieba.v --masters $(3)/masters.tsv \
 	$(4) --signoff $(5) --recorded "$(call area_recorded,$(6))" --def $(2)/eco/algieba.def --release-sha256 $(7) --out $(3).rpt
 
-AREA_RELEASE13_TITLE = Release 1.3, commit $(GPIO_RELEASE), from $(AREA_RELEASE13_BUILD)
-AREA_RELEASE14_TITLE = Release 1.4, commit $(AREA_RELEASE14), from $(AREA_RELEASE14_BUILD)
+AREA_RELEASE13_TITLE = Release 1.3, commit $(GPIO_RELEASE), run full-13 rebuilt from its commit
+AREA_RELEASE14_TITLE = Release 1.4, commit $(AREA_RELEASE14), run full-15 rebuilt from its commit
 AREA_RELEASE13_DATABASES = --database final=$(AREA_DIR)/release13/final.tsv \
 	--database "eco_1=none:release 1.3 ran one ECO round" --database eco=$(AREA_DIR)/release13/eco.tsv
 AREA_RELEASE14_DATABASES = $(foreach stage,final eco_1 eco,--database $(stage)=$(AREA_DIR)/release14/$(stage).tsv)
@@ -79,7 +79,7 @@ area-release14: scripts/area_classes.tcl scripts/area_report.py \
 	@$(call area_table,$(AREA_RELEASE14_TITLE),$(AREA_RELEASE14_BUILD),$(AREA_DIR)/release14,$(AREA_RELEASE14_DATABASES),$(AREA_DIR)/release14/signoff/report.json,$(AREA_RELEASE14_RECORD),$(AREA_RELEASE14_SHA256))
 
 # The layout in LAYOUT's build folder, against the sign-off run on it
-AREA_CURRENT_TITLE = This layout, commit $(shell git rev-parse --short HEAD)
+AREA_CURRENT_TITLE = This layout, $(if $(RUN_NAME),run $(RUN_NAME)$(,) )commit $(RUN_COMMIT)
 AREA_CURRENT_DATABASES = $(foreach stage,final eco_1 eco,--database $(stage)=$(AREA_DIR)/current/$(stage).tsv)
 
 area-current: scripts/area_classes.tcl scripts/area_report.py

@@ -390,16 +390,20 @@ sign-off, from which the stages' repair margins are set. It is not among the che
 signoff``, since it reads the sign-off run's results.
 
 Each stage's row also gives the router's own count of nets ahead of set or reset pins that
-switching neighbours could flip, with the worst share of the supply, as its repair last reported
-it in the stage. ``make crosstalk-warnings`` (``tools/tools.mk``) reads the count from the logs of
-the clock tree, global route and ECO stages into ``build/algieba/reports/crosstalk_warnings.txt``,
-one line per stage (``eco 6 0.81`` on release 1.3's layout), and ``make stage-figures`` runs it
-first. The final stage runs no repair, so its row reads n/a. The count is a cross-check of our
-own noise estimate, since the router names only its worst net.
+switching neighbours could flip, with the worst share of the supply. ``make crosstalk-warnings``
+(``tools/tools.mk``) writes it into ``build/algieba/reports/crosstalk_warnings.txt``, one line per
+stage: for the clock tree and global route stages the largest count of the stage's repair calls,
+and for the ECO the count of a session of its own on the ECO database, since only the first check
+of a session judges the nets. The final stage runs no repair, so its row reads n/a. The rows also
+give the count of clock nets whose trunk rule the global router dropped in each routing stage,
+which ``make trunk-rule-drops`` writes into ``build/algieba/reports/trunk_rule_drops.txt``; the
+tools page gives how the nets are told apart. ``make stage-figures`` runs both first.
 
-``make stage-figures-bad-input`` must see four inputs refused: a stage summary cut short, a
-sign-off run without its power figure, a count file without the ECO stage's line, and a build
-folder without the ECO stage's log.
+``make stage-figures-bad-input`` must see five inputs refused: a stage summary cut short, a
+sign-off run without its power figure, a count file without the ECO stage's line, a build folder
+without the ECO's crosstalk session, and a count of dropped trunk rules without the first ECO
+round. ``make trunk-rule-drops-bad-input`` must see a copy of a log with a dropped rule on a clock
+net counted once and a signal net left out, an altered line refused, and a missing log refused.
 
 Worst paths
 -----------
@@ -884,3 +888,43 @@ release run. It is written to ``build/algieba/reports/area.rpt``.
 ``make area-report-bad-input`` must see three inputs refused: a build folder without its ECO
 DEF, a copy of release 1.4's ECO DEF with one cell that no step names and synthesis did not make
 and one tree builder's cell on no tree, and a sign-off figure 10 um2 off the total.
+
+Static tree size rule
+---------------------
+
+The clock tree stage sizes every buffer and inverter of the reset, scan_en, test_mode and rst_n
+trees by ``flow/static_tree_sizes.tcl``, from its output net's pin bounding box and pin load.
+``scripts/static_tree_rule.py`` generates that table from release 1.4's routed layout, its
+sign-off parasitics and its noise thresholds, with the noise estimate's own model and each
+candidate driver of the net's family in turn. Inner nets, which drive other tree cells, take the
+smallest size at which every net of a row stays under 0.3 of its threshold with its coupling
+scaled to the 95th percentile per um, and 8 at least over 200 um. Leaf nets take the smallest
+size, 2 at least, that keeps 97 % of a length class under 0.15 with its own coupling. Slew at the
+loads stays under 0.3 of the library's limit. ``make static-tree-rule`` rebuilds release 1.4 from
+c2cae2a (the rebuild that ``make area-report`` makes, with a sign-off run of its parasitics),
+regenerates the table and fails where it differs from the committed one. ``make
+static-tree-rule-bad-input`` must see a garbled SPEF line and a tree cell that the library lacks
+refused.
+
+Tree drivers for the first ECO round
+------------------------------------
+
+Before the ECO, ``$(BUILD)/tree_drivers.txt`` lists the tree drivers that its first round makes
+larger (``flow/tree_drivers_apply.tcl``). ``scripts/tree_drivers.py`` takes every tree net over
+0.5 of its threshold in the noise estimate of the final database, at the smallest larger size that
+brings it to 0.5, and the sizings that ``flow/tree_crosstalk.tcl`` found with the router's own
+crosstalk check: each session reads the final database, applies the sizings so far, asks the check
+once, and sizes up the driver of the net that it names by one step and every driver above it in
+the tree to 8 at least, until none is flagged or nothing on that path can grow. ``make
+tree-drivers-bad-input`` must see the apply step refuse an unknown instance, a master of another
+family and a clock buffer, and the list refuse a noise table without driver instances and a
+garbled router file.
+
+Layout and scan_en pictures
+---------------------------
+
+``make layout-picture`` draws the layout with ``flow/picture.tcl`` and adds a strip that names the
+run, the commit and the stage (ImageMagick), into ``build/algieba/reports/layout.png``. ``make
+scan-en-tree-picture`` draws scan_en's tree from its pad to the SCE pins of flops and clock gates,
+each net coloured by the noise estimate, like the reset tree picture, and its bad input must see
+a missing row, a stray net and an unrouted net leave no picture.
