@@ -180,7 +180,8 @@ $(BUILD)/eco.hash: $(BUILD)/final/algieba.def $(BUILD)/noise/thresholds.tsv $(BU
 	flow/eco.tcl flow/extract.tcl scripts/noise_report.py $(LATE_STAGE)
 $(BUILD)/eco/algieba.def: $(BUILD)/eco.hash
 	@mkdir -p $(BUILD)/eco_1 $(BUILD)/eco
-	$(call layout,flow/clock_leaves.tcl,$(BUILD)/clock_leaves.log)
+	LEAF_CLOCK=spi_sclk $(call layout,flow/clock_leaves.tcl,$(BUILD)/clock_leaves_spi_sclk.log)
+	LEAF_EARLIER=$(BUILD)/clock_leaves_spi_sclk.txt $(call layout,flow/clock_leaves.tcl,$(BUILD)/clock_leaves.log)
 	ECO_FROM=$(BUILD)/final ECO_TO=$(BUILD)/eco_1 $(call layout,flow/eco.tcl,$(BUILD)/eco_1.log)
 	$(call extract,$(BUILD)/eco_1)
 	ECO_FROM=$(BUILD)/eco_1 ECO_TO=$(BUILD)/eco $(call layout,flow/eco.tcl,$(BUILD)/eco.log)

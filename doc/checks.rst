@@ -819,6 +819,12 @@ delay cell goes ahead of the leaf otherwise. Each move is timed and kept only if
 spread. The list it writes is applied by ``flow/clock_leaves_apply.tcl`` in the ECO's first
 round, which checks every line against the database.
 
+A session of its own balances spi_sclk first (``LEAF_CLOCK=spi_sclk``), in func at both corners
+with bounds of 0.047 ns, 10 ps under its target. Every one of its sinks lies behind the SPI clock
+multiplexer, so it uses no multiplexer leg, and where no move on the earliest sink stands it tries
+a buffer above the latest sink one size larger, from the leaf up. clk's session applies that list
+first (``LEAF_EARLIER``), and its own list holds both.
+
 ``make clock-leaves-bad-input`` runs both on links to the final database in a scratch folder. The
 balancing must stop when the noise thresholds are missing, and the apply step must refuse a
 resize line whose cell is not the one in the database.

@@ -26,11 +26,37 @@ foreach mode {func shift} {
 }
 
 # The ECO's repairs and rerouting moved the fast spread by 1 ps in release 1.3, so the bounds keep
-# 10 ps under the fast target (0.15 ns) and 25 ps under the slow one (0.35 ns), where delays are
-# about 2.3 times as long.
-set clock clk
-set bounds {slow 0.325 fast 0.140}
+# 10 ps under clk's fast target (0.15 ns) and 25 ps under the slow one (0.35 ns), where delays are
+# about 2.3 times as long. LEAF_CLOCK=spi_sclk balances spi_sclk instead, in func alone, where it
+# is a clock of its own, 10 ps under its target of 0.057 ns. That session runs first, and clk's
+# session applies its list (LEAF_EARLIER) before it starts, so that clk's shift scenes, where clk
+# reaches the same registers through the SPI clock mux, see its moves.
+set clock [expr {[info exists ::env(LEAF_CLOCK)] ? $::env(LEAF_CLOCK) : "clk"}]
+switch -- $clock {
+    clk {
+        set bounds {slow 0.325 fast 0.140}
+        set fewest_sinks 3000
+        set leaf_list $build/clock_leaves.txt
+    }
+    spi_sclk {
+        set bounds {slow 0.047 fast 0.047}
+        set fewest_sinks 250
+        set leaf_list $build/clock_leaves_spi_sclk.txt
+        set scene_corners {slow slow fast fast}
+    }
+    default { error "clock leaves: no bounds for $clock" }
+}
 set rounds 48
+
+# The earlier session's moves, applied before the sinks and the network are read
+set earlier_changes {}
+if {[info exists ::env(LEAF_EARLIER)]} {
+    set leaf_changes_file $::env(LEAF_EARLIER)
+    source flow/clock_leaves_apply.tcl
+    foreach change $leaf_changes {
+        if {$change ne ""} { lappend earlier_changes $change }
+    }
+}
 set delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 
 # Sinks of clk
@@ -54,7 +80,7 @@ foreach net [clock_nets [list $clock]] {
         }
     }
 }
-if {[llength $sinks] < 3000} { error "clock leaves: only [llength $sinks] sinks of $clock found" }
+if {[llength $sinks] < $fewest_sinks} { error "clock leaves: only [llength $sinks] sinks of $clock found" }
 
 # Arrival of clk's rising edge at each sink, by scene. A path's tag names its scene and clock, as in
 # "0 shift_fast ^max clk ^ (clock prop)".
@@ -92,10 +118,10 @@ proc spreads {} {
         set max -1e9
         dict for {pin arrival} [dict get $found $scene] {
             if {$arrival < $min} { set min $arrival; set first $pin }
-            if {$arrival > $max} { set max $arrival }
+            if {$arrival > $max} { set max $arrival; set last $pin }
         }
         dict set figures $scene [list [dict size [dict get $found $scene]] $min $max $first \
-            [expr {$max - $min - [dict get $bounds $corner]}]]
+            [expr {$max - $min - [dict get $bounds $corner]}] $last]
     }
     return $figures
 }
@@ -127,6 +153,19 @@ proc acceptable {before after scene pin} {
     set tolerance 0.0005
     set found [arrivals_of $pin]
     if {![dict exists $found $scene] || [dict get $found $scene] <= [lindex [dict get $before $scene] 1]} { return 0 }
+    dict for {name figure} $after {
+        set was [lindex [dict get $before $name] 4]
+        set now [lindex $figure 4]
+        if {$was <= 0 ? $now > 0 : $now > $was + $tolerance} { return 0 }
+    }
+    return 1
+}
+
+# A larger leaf stands if it makes the latest sink of the worst scene earlier, on the same terms
+proc acceptable_earlier {before after scene pin} {
+    set tolerance 0.0005
+    set found [arrivals_of $pin]
+    if {![dict exists $found $scene] || [dict get $found $scene] >= [lindex [dict get $before $scene] 2]} { return 0 }
     dict for {name figure} $after {
         set was [lindex [dict get $before $name] 4]
         set now [lindex $figure 4]
@@ -240,9 +279,10 @@ proc noise_allows {net cell} {
 # keeps its net under the threshold, and else a delay cell ahead of that buffer, which leaves the
 # buffer's drive as it is.
 proc moves_for {pin} {
-    global block delay_cells delay_count
+    global block delay_cells delay_count clock
     set moves {}
-    set target [mux_leg $pin]
+    # Every sink of spi_sclk lies behind the SPI clock mux, whose leg would delay them all
+    set target [expr {$clock eq "clk" ? [mux_leg $pin] : ""}]
     if {$target eq ""} {
         set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
         if {$driver eq ""} { return {} }
@@ -264,6 +304,24 @@ proc moves_for {pin} {
     while {[$block findInst clkdelay_$number] ne "NULL" || [$block findNet clkdelay_$number] ne "NULL"} { incr number }
     foreach cell $delay_cells {
         lappend moves [list delay $target $cell clkdelay_$number]
+    }
+    return $moves
+}
+
+# Where no move on the earliest sink stands, a buffer above the latest sink one size larger, from
+# its leaf up. This is tried for spi_sclk alone, whose delay cells are coarse against its bound: a
+# buf_1 ahead of a leaf took its registers from the earliest to past the latest.
+proc speed_moves_for {pin} {
+    set moves {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {[set driver [driver_of $net]] ne ""} {
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {![string match clkbuf_* [$cell getName]] || ![regexp {^sg13g2_buf_(\d+)$} $master -> size]} break
+        if {$size < 16} { lappend moves [list resize [$cell getName] $master sg13g2_buf_[expr {$size * 2}]] }
+        set input [clock_input $cell]
+        if {$input eq ""} break
+        set net [$input getNet]
     }
     return $moves
 }
@@ -290,8 +348,12 @@ proc better {score than} {
 set start [clock seconds]
 set delay_count 0
 set changes {}
+foreach change $earlier_changes {
+    lappend changes $change
+    if {[regexp {^delay \S+ \S+ clkdelay_(\d+)$} $change -> number] && $number > $delay_count} { set delay_count $number }
+}
 set figures [spreads]
-set history [list [list 0 $figures]]
+set history [list [list [llength $changes] $figures]]
 puts "Clock leaves: [llength $sinks] sinks of $clock, before the moves:"
 report_spreads $figures
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -319,6 +381,24 @@ for {set round 1} {$round <= $rounds} {incr round} {
             set best_score [score $after]
         }
         if {[lindex $move 0] eq "resize"} break
+    }
+    if {$best eq "" && $clock eq "spi_sclk"} {
+        set last [lindex [dict get $figures $scene] 5]
+        foreach move [speed_moves_for $last] {
+            trial_begin
+            apply_move $move
+            set after [spreads]
+            set stands [acceptable_earlier $figures $after $scene $last]
+            trial_undo
+            if {!$stands} {
+                puts "Clock leaves: [describe $move] refused, it does not narrow the spread"
+                continue
+            }
+            set best $move
+            set early [get_full_name $last]
+            set early_at $max
+            break
+        }
     }
     if {$best eq ""} {
         puts "Clock leaves: no move stands for the earliest sink $early in $scene"
@@ -354,7 +434,7 @@ if {$count < [llength $changes]} {
 puts "Clock leaves: after the moves:"
 report_spreads $figures
 
-set out [open $build/clock_leaves.txt w]
+set out [open $leaf_list w]
 foreach change $changes { puts $out [join $change " "] }
 close $out
 set resized [llength [lsearch -all -index 0 $changes resize]]

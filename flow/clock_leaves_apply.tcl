@@ -1,6 +1,7 @@
 # Clock leaf changes chosen by flow/clock_leaves.tcl on this database, each checked against it
 
-set leaves [open $build/clock_leaves.txt]
+if {![info exists leaf_changes_file]} { set leaf_changes_file $build/clock_leaves.txt }
+set leaves [open $leaf_changes_file]
 set leaf_changes [split [string trim [read $leaves]] "\n"]
 close $leaves
 

@@ -39,6 +39,7 @@ proc name_class {inst} {
     if {[regexp {^remap[0-9]+$} $tail]} { return "setup remap" }
     if {[regexp {^(fanout|load_slew|max_cap)[0-9]+$} $tail]} { return electrical }
     if {[regexp {^clkdelay_[0-9]+$} $tail]} { return "leaf balancing" }
+    if {[regexp {^(scan_en|rst_n)_root_delay_[0-9]+$} $tail]} { return "root delay" }
     if {[string match clkbuf_* $tail] || [string match *_inverter $tail]} { return tree }
     return synthesized
 }

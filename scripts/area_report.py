@@ -34,6 +34,7 @@ FIXED_ROWS = [
     ("tree scan_en", "Tree: scan_en"),
     ("tree test_mode", "Tree: test_mode"),
     ("tree rst_n", "Tree: rst_n"),
+    ("root delay", "Root delay: scan_en and rst_n"),
     ("leaf balancing", "Clock leaf balancing: delay cells"),
     ("spare", "Spares"),
     ("tie", "Ties"),
