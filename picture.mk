@@ -1,11 +1,12 @@
 # Run, commit and stage that a picture names
 
 # make signoff RUN_NAME=full-16 names its run. The commit is the checkout's, marked where tracked
-# files differ from it, and the stage is the name of the layout's folder (final, eco_1, eco) unless
-# LAYOUT_STAGE is given.
+# files differ from it (but for runs/signoff.csv, which the sign-off run's --record writes), and the
+# stage is the name of the layout's folder (final, eco_1, eco) unless LAYOUT_STAGE is given.
 RUN_NAME ?=
 RUN_COMMIT ?= $(shell if commit=$$(git rev-parse --short=7 HEAD 2> /dev/null); then \
-	git --no-optional-locks diff --quiet HEAD -- || commit="$$commit with local changes"; echo "$$commit"; fi)
+	git --no-optional-locks diff --quiet HEAD -- . ':!runs/signoff.csv' || commit="$$commit with local changes"; \
+	echo "$$commit"; fi)
 LAYOUT_STAGE ?=
 picture_source = --run '$(RUN_NAME)' --commit '$(RUN_COMMIT)' $(if $(LAYOUT_STAGE),--stage $(LAYOUT_STAGE))
 

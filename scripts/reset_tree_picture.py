@@ -732,8 +732,8 @@ def main():
             + (f"{len(over_now)} net{'' if len(over_now) == 1 else 's'} over the threshold" if over_now
                else "no net over the threshold"),
             counts,
-            f"Worst net of the tree: {worst} at {noise[worst]['ratio']:.2f} ({noise[worst]['peak']:.3f} V "
-            f"against {noise[worst]['threshold']:.3f} V at the {noise[worst]['corner']} corner).",
+            f"Worst net: {worst} at {noise[worst]['ratio']:.2f} ({noise[worst]['peak']:.3f} V "
+            f"against {noise[worst]['threshold']:.3f} V, {noise[worst]['corner']} corner).",
         ]
         if over_now:
             captions.append(f"Over the threshold: {listed(over_now)}.")
@@ -741,7 +741,7 @@ def main():
         # Nets to mark, over the threshold in the earlier run or named in the file
         marked = []
         source = source_label(args.run, args.commit, args.stage or stage_of(args.def_path))
-        sources = [f"Layout: {source}, with the noise estimate of that layout."]
+        sources = [f"Layout: {source}, with its noise estimate."]
         if args.before:
             before = read_tsv(args.before)
             over = sorted((name for name, row in before.items() if row["ratio"] >= 1.0),
