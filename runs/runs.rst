@@ -62,6 +62,11 @@ run  commit   stage reached          WNS ns     TNS ns     hold ns    overflow  
 49   c2cae2a  power and IR, slow-6   n/a        n/a        n/a        n/a        n/a       n/a        28-release-1.4
 50   c2cae2a  power and IR, fast-7   n/a        n/a        n/a        n/a        n/a       n/a        28-release-1.4
 51   c2cae2a  power and IR, bist-9   n/a        n/a        n/a        n/a        n/a       n/a        28-release-1.4
+52   ba17c54  whole sign-off         +0.823     0.000      +0.102     0          0         627,015    29-release-1.5
+53   ef6302e  whole sign-off full-16 +0.823     0.000      +0.102     0          0         626,980    29-release-1.5
+54   ef6302e  power and IR, slow-7   n/a        n/a        n/a        n/a        n/a       n/a        29-release-1.5
+55   ef6302e  power and IR, fast-8   n/a        n/a        n/a        n/a        n/a       n/a        29-release-1.5
+56   ef6302e  power and IR, bist-10  n/a        n/a        n/a        n/a        n/a       n/a        29-release-1.5
 ==== ======== ====================== ========== ========== ========== ========== ========= ========== ======================================
 
 The placed hold figures are before the clock tree and mean little. Run 5's
@@ -169,3 +174,13 @@ a fresh clone of commit c2cae2a, and ``runs/signoff.csv`` holds its figures. Run
 slow-corner, fast-corner and BIST cases on the same layout, run in a second clone of that commit
 on a copy of its build folder, beside run 48's own checks.
 
+Run 52 is the first whole sign-off run of release 1.5's sources, ``make signoff`` with
+``--record`` in a fresh clone of commit ba17c54 with an empty build folder. It ended SIGNOFF OPEN
+on the pending pad capacitance row alone. Its clock tree report showed spi_sclk's skew at
+0.066 ns against 0.057 ns, which led to the spi_sclk session of the clock leaf balancing, and its
+area report refused the root delay cells, which no class named yet; a kill aimed at a trial's
+processes also stopped the rebuild of release 1.4 inside its folder, so its ``static-tree-rule``
+and ``area-report`` failed. Run 53 is the release run of release 1.5, the same in a fresh clone
+of commit ef6302e, and ``runs/signoff.csv`` holds its figures. Runs 54 to 56 are its slow-corner,
+fast-corner and BIST cases on the same layout, in a second clone of that commit on a copy of its
+build folder, beside run 53's own checks.
