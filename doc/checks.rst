@@ -790,6 +790,13 @@ scan_en     low    3,023   0     0.30         net25743 (dlygate4sd1_1)
 scan_en     high   3,023   0     0.31         net25743 (dlygate4sd1_1)
 ==========  =====  ======  ====  ===========  =====================================
 
+On release 1.5's layout (run full-16, 3,644 nets) none is over 0.5 either. The worst are reset
+0.30 (``net11871``, a buf_1 that repair put on a core reset leaf), clock 0.13, test_mode 0.06 and
+scan_en 0.10, the last two held high. The walk back from a reset pin passes buffers and inverters
+only, so a net that reaches a reset pin through a logic gate is not judged: in full-16 the
+router's last flagged net, rst_n's complement leaf into the a21oi that resets the core reset
+synchronizer, is such a net.
+
 The static trees (the reset trees and those of test_mode, scan_en and rst_n) are kept as built
 from the clock tree stage on, so repair cannot make their drivers stronger. ``scripts/tree_drivers.py``
 reads the noise TSV of the final database, estimated on its own slow and fast parasitics, and
