@@ -7,11 +7,11 @@ and VSS) and the pad ring from its own I/O supply (IOVDD and IOVSS). This page g
 and board owners what they need to bond, supply, clock and test the part. Register and protocol
 details are in the Interface document.
 
-Figures below name the run that measured them, from the run table (Runs). ``full-15`` is the
-release run of release 1.4, which built the layout from the sources and ran the whole sign-off on
-it. ``slow-6``, ``fast-7`` and ``bist-9`` are the power and IR runs on that layout at the slow
-corner, at the fast corner and at memory BIST activity. Release 1.4 is a new layout of release
-1.3's sources, so none of release 1.3's layout figures carries over.
+Figures below name the run that measured them, from the run table (Runs). ``full-16`` is the
+release run of release 1.5, which built the layout from the sources and ran the whole sign-off on
+it. ``slow-7``, ``fast-8`` and ``bist-10`` are the power and IR runs on that layout at the slow
+corner, at the fast corner and at memory BIST activity. Release 1.5 is a new layout of release
+1.4's RTL and constraints, so none of release 1.4's layout figures carries over.
 
 Pads
 ----
@@ -77,19 +77,19 @@ the cells and the SRAMs' supply pins.
 ==================  ========  ========  ==========  ============  ======================  =====================
 Activity, corner    Run       Power     Leakage     VDD current   IR drop per rail        Supply EM, worst ratio
 ==================  ========  ========  ==========  ============  ======================  =====================
-Peak workload,      full-15   41.97 mW  0.061 mW    34.1 mA       VDD 0.130%, VSS 0.090%  0.57 (Metal1),
-typical                                             at 1.20 V                             pad connections 0.24
-Peak workload,      fast-7    53.28 mW  0.208 mW    39.5 mA       VDD 0.133%, VSS 0.091%  0.67 (Metal1),
-fast                                                at 1.32 V                             pad connections 0.27
-Peak workload,      slow-6    34.71 mW  0.069 mW    31.4 mA       VDD 0.133%, VSS 0.092%  0.53 (Metal1),
-slow, 125 C                                         at 1.08 V                             pad connections 0.22
-Memory BIST         bist-9    18.97 mW  0.061 mW    15.8 mA       VDD 0.052%, VSS 0.058%  0.38 (Metal1)
+Peak workload,      full-16   41.81 mW  0.063 mW    34.0 mA       VDD 0.091%, VSS 0.102%  0.55 (Metal1),
+typical                                             at 1.20 V                             pad connections 0.38
+Peak workload,      fast-8    53.10 mW  0.218 mW    39.3 mA       VDD 0.093%, VSS 0.101%  0.64 (Metal1),
+fast                                                at 1.32 V                             pad connections 0.44
+Peak workload,      slow-7    34.57 mW  0.062 mW    31.3 mA       VDD 0.094%, VSS 0.106%  0.51 (Metal1),
+slow, 125 C                                         at 1.08 V                             pad connections 0.35
+Memory BIST         bist-10   18.92 mW  0.063 mW    15.7 mA       VDD 0.051%, VSS 0.064%  0.36 (Metal1)
 pass 0, typical                                     at 1.20 V
 ==================  ========  ========  ==========  ============  ======================  =====================
 
-Every power run counts the 65,427 decap cells, which have no switching power but leak through
-their gate oxide: 0.049 mW at the typical corner and at BIST, 0.181 mW at the fast corner
-(1.32 V, -40 C) and 0.012 mW at the slow corner (1.08 V, 125 C), summed from each run's
+Every power run counts the 70,400 decap cells, which have no switching power but leak through
+their gate oxide: 0.052 mW at the typical corner and at BIST, 0.195 mW at the fast corner
+(1.32 V, -40 C) and 0.013 mW at the slow corner (1.08 V, 125 C), summed from each run's
 per-instance power. Their leakage follows the supply far more than the temperature, so it is
 largest at the fast corner. The 1,040 spare cells hold still and draw leakage alone.
 
@@ -97,35 +97,35 @@ The peak workload is a dual-channel 256-tap FIR with TDM streaming, which keeps 
 load units and program fetch busy in every cycle. The BIST case is pass 0, in which program SRAM
 0 and data banks X0 and Y0 run March C- together. The specification's limit on IR drop is 2% per
 rail at 1.25 times the peak workload's power, and the locked limit 1.6% at that power. At
-1.25 times the typical corner's power the worse rail drops 0.162% (VDD). The fast corner draws
-1.270 times the typical power but only 1.158 times the current, which sets the drop, so the
+1.25 times the typical corner's power the worse rail drops 0.127% (VSS). The fast corner draws
+1.270 times the typical power but only 1.156 times the current, which sets the drop, so the
 1.25 times case covers it. The worst nodes, and the place of the worst EM ratio of every layer,
 via class and pad connection, are in the IR and supply EM reports of the release record. The
-worst EM ratio of the peak cases lies on a short piece of Metal1 at (2001.0, 846.7) um, where the
+worst EM ratio of the peak cases lies on a short piece of Metal1 at (2002.9, 846.7) um, where the
 strap from the east VDD pad 33 meets the core's edge. The EM ratio is the current over 35% of the
 technology LEF's DC limit, so any ratio below 1 passes.
 
-Leakage is small in this kit. At the slow corner and 125 C it is 0.069 mW, of which the standard
-cells take 0.055 mW (the decap cells 0.012 mW of it) and the SRAMs 0.013 mW, and the pads 0.3 uA
+Leakage is small in this kit. At the slow corner and 125 C it is 0.062 mW, of which the standard
+cells take 0.049 mW (the decap cells 0.013 mW of it) and the SRAMs 0.013 mW, and the pads 0.3 uA
 on the core side. The largest core current at 125 C is estimated by ``make leakage-125c`` as the
-fast run's 39.49 mA at 1.32 V plus the 125 C leakage taken to 1.32 V. The standard cells'
-leakage grows 2.174 times in power from their 1.08 V to their 1.35 V view at 125 C, which is
-1.739 times in current, or 1.635 times at 1.32 V on a logarithmic scale. The SRAMs have no 1.35 V
-view and are taken to grow alike. This gives 0.104 mA of leakage and 39.59 mA in all, 0.26% over
+fast run's 39.35 mA at 1.32 V plus the 125 C leakage taken to 1.32 V. The standard cells'
+leakage grows 2.304 times in power from their 1.08 V to their 1.35 V view at 125 C, which is
+1.843 times in current, or 1.722 times at 1.32 V on a logarithmic scale. The SRAMs have no 1.35 V
+view and are taken to grow alike. This gives 0.099 mA of leakage and 39.44 mA in all, 0.25% over
 the fast run.
 
 The kit has no fast-process view at 125 C, so this estimate leaves out the higher leakage of fast
-silicon when hot. The leakage would have to grow to 9.87 mA, 95 times the estimate, before it
-used up the 1.25 times of the IR target, and to 19.7 mA, 190 times, before the worst supply EM
-ratio of the fast run reached 1. The IR limit itself would be reached only at about 437 mA. The
+silicon when hot. The leakage would have to grow to 9.84 mA, 100 times the estimate, before it
+used up the 1.25 times of the IR target, and to 22.0 mA, 223 times, before the worst supply EM
+ratio of the fast run reached 1. The IR limit itself would be reached only at about 582 mA. The
 EM figure assumes that leakage spreads over the grid like the workload's current.
 
-The supply EM check of ``full-15`` splits the current among the pads. Each VDD pad carries 4.99
-to 6.39 mA and each VSS pad 4.05 to 6.34 mA, 34.1 mA on each rail. The IR and EM solves leave out
+The supply EM check of ``full-16`` splits the current among the pads. Each VDD pad carries 4.97
+to 6.34 mA and each VSS pad 4.03 to 6.31 mA, 34.0 mA on each rail. The IR and EM solves leave out
 the pads' own power on the core supply. The IR report bounds it from the pad cells' Liberty in
-the power run: at most 0.128 mW (0.106 mA) at the peak workload in ``full-15``, from the internal
+the power run: at most 0.127 mW (0.106 mA) at the peak workload in ``full-16``, from the internal
 power and leakage of the pads on both supplies and the switching of the input pads' core-side
-nets, which leaves the 1.25 times drop at 0.163% (VDD). The rest of the pads' power is the board
+nets, which leaves the 1.25 times drop at 0.127% (VSS). The rest of the pads' power is the board
 loads' switching on IOVDD.
 
 IOVDD current was not measured by any run. It depends on how often the board's loads are
@@ -166,24 +166,25 @@ constraints, so its rows equal the functional ones.
 Clock      Mode   Corner  Sinks  Insertion, ns    Skew    Levels, cells    Clock gates
                                  min to max       ns      buffers          and muxes
 =========  =====  ======  =====  ===============  ======  ===============  ===========
-clk        func   slow    3,545  2.301 to 2.632   0.331   12, 1,123        94, 0
-clk        func   fast    3,545  0.948 to 1.147   0.199   12, 1,123        94, 0
-tdm_bclk   func   slow    485    1.716 to 1.800   0.084   10, 171          13, 1
-tdm_bclk   func   fast    485    0.728 to 0.771   0.043   10, 171          13, 1
-spi_sclk   func   slow    301    1.347 to 1.399   0.052   7, 56            0, 1
-spi_sclk   func   fast    301    0.563 to 0.607   0.044   7, 56            0, 1
-clk        shift  slow    4,331  2.301 to 2.632   0.331   12, 1,348        107, 2
-clk        shift  fast    4,331  0.948 to 1.147   0.199   12, 1,348        107, 2
+clk        func   slow    3,545  2.250 to 2.464   0.214   12, 1,108        94, 0
+clk        func   fast    3,545  0.924 to 1.061   0.137   12, 1,108        94, 0
+tdm_bclk   func   slow    485    1.717 to 1.796   0.079   10, 171          13, 1
+tdm_bclk   func   fast    485    0.722 to 0.763   0.041   10, 171          13, 1
+spi_sclk   func   slow    301    1.338 to 1.398   0.060   7, 56            0, 1
+spi_sclk   func   fast    301    0.560 to 0.612   0.052   7, 56            0, 1
+clk        shift  slow    4,331  2.250 to 2.464   0.214   12, 1,333        107, 2
+clk        shift  fast    4,331  0.924 to 1.061   0.137   12, 1,333        107, 2
 =========  =====  ======  =====  ===============  ======  ===============  ===========
 
 Levels count the cells from the pad cell to the deepest sink, and the trees have no inverters.
 The 104 spare flops have their clocks tied low and are in no tree. At the typical corner and the
-peak workload the clock networks, pad cells included, take 4.64 mW, 11.1% of the power (clk
-4.56 mW, tdm_bclk 0.07 mW, and spi_sclk only leakage, since the workload keeps SPI idle). The
-figures are from ``make clock-tree-report`` on release 1.4's layout and the power of
-``full-15``. clk's skew at the fast corner, 0.199 ns, is over the project's own target of
-0.15 ns (release 1.3: 0.143 ns at the fast corner and 0.251 ns at the slow one); the skew that
-timing sees is part of every path's slack, and timing is closed at every corner.
+peak workload the clock networks, pad cells included, take 4.58 mW, 11.0% of the power (clk
+4.51 mW, tdm_bclk 0.07 mW, and spi_sclk only leakage, since the workload keeps SPI idle). The
+figures are from ``make clock-tree-report`` on release 1.5's layout and the power of
+``full-16``. clk's skew, 0.214 ns at the slow corner and 0.137 ns at the fast one, is within the
+project's own targets of 0.35 and 0.15 ns (release 1.4: 0.331 and 0.199 ns). spi_sclk's skew at
+the slow corner, 0.060 ns, is over its own target of 0.057 ns. The skew that timing sees is part
+of every path's slack, and timing is closed at every corner.
 
 Resets
 ------
@@ -235,10 +236,10 @@ core_run, rst_n                         and every path from or to these pads is 
 
 Every output drives a 10 pF board load. Inputs are timed with the board's edge at the pad at 1.1
 to 2.0 ns (10 to 90%), which is what a 3.3 V driver of 50 to 90 ohms gives into 10 pF. A slower
-board edge is outside what was timed. ``full-15`` met every port budget with this edge.
+board edge is outside what was timed. ``full-16`` met every port budget with this edge.
 
 Note that the gpio pads (sg13g2_IOPadInOut16mA) and ``spi_miso`` (sg13g2_IOPadTriOut16mA) see the
-board's 10 pF plus their own pad capacitance and wiring, 10.29 pF in ``full-15``, while the
+board's 10 pF plus their own pad capacitance and wiring, 10.29 pF in ``full-16``, while the
 Liberty delay tables of these cells end at 10 pF. Timing at these 13 pads therefore rests on
 delays extrapolated about 3% past the kit's characterized load. The sign-off capacitance check
 reports them as over their limit, and that check stays open. Board loads above 10 pF at these
@@ -258,11 +259,12 @@ chain. A fix that uses one can add it to a chain in the same metal change.
 **Entering and leaving test mode.** Change ``test_mode`` only while ``rst_n`` is low, and keep
 ``rst_n`` low for at least 40 ns on each side of the change, with ``scan_en`` low and
 ``spi_cs_n`` high. clk, tdm_bclk and spi_sclk may run or be stopped meanwhile. The 40 ns cover
-the 20 ns bound on ``rst_n`` and the 10.11 ns that ``test_mode``, which no mode times, takes to
-reach its last reset pin at the slow corner on release 1.4's layout, or 10.62 ns with
-the 5% derate (``make test-mode-path``, an unconstrained path report from ``test_mode``). The
-same report gave 12.27 ns on release 1.3's layout, before test_mode had a tree of strong cells,
-and 10.97 ns on release 1.0.1's. A board that ties ``test_mode`` low meets the rule. If ``test_mode`` changes while ``rst_n`` is high, test mode releases the
+the 20 ns bound on ``rst_n`` and the 9.938 ns that ``test_mode``, which no mode times, takes to
+reach its last reset pin at the slow corner on release 1.5's layout, or 10.435 ns with the 5%
+derate (``make test-mode-path``, an unconstrained path report from ``test_mode``). The same
+report gave 10.11 ns on release 1.4's layout, 12.27 ns on release 1.3's, before test_mode had a
+tree of strong cells, and 10.97 ns on release 1.0.1's. A board that ties ``test_mode`` low meets
+the rule. If ``test_mode`` changes while ``rst_n`` is high, test mode releases the
 core and TDM resets that CONTROL holds, the core starts on whatever the program memory holds,
 and a clock multiplexer can cut a clock pulse short. ``make test-mode-reset`` simulates 28
 changes made by the rule on the final netlist and finds all 4,311 flops, and the 104 spare flops,
@@ -279,17 +281,19 @@ Chain  Scan in       Scan out      Flops
 5      gpio[5]       gpio[11]      719
 =====  ============  ============  ======
 
-The lengths are from the scan report on release 1.4's layout (4,311 flops, 0.14% apart,
-and the 104 spare flops outside the chains), which ``make signoff`` ran with ``full-15``. Shift runs at 25 MHz on clk, so a full load takes 719 clocks, 28.76 us.
+The lengths are from the scan report on release 1.5's layout (4,311 flops, 0.14% apart, and the
+104 spare flops outside the chains), which ``make signoff`` ran with ``full-16``. Shift runs at
+25 MHz on clk, so a full load takes 719 clocks, 28.76 us.
 The tester drives every input and strobes every output against the rising edge of clk with a
 budget of 16 ns (0.4 of the 40 ns shift period) each way. The scan shift simulation passed all
-six chains on the ECO netlist with ``full-15``.
+six chains on the ECO netlist with ``full-16``.
 
 In test mode the scan-out pins gpio[11:6] are driven by the last flop of each chain, whatever
 ``scan_en`` holds, so with ``scan_en`` low and clk running they follow those flops' functional
-values. The chains are stitched by placement, and their ends change with each layout: in release
-1.3 chain 4 ended at the host interface's interrupt flop, so gpio[10] followed spi_irq while the
-core ran in test mode. Such a pin changes only at clk's rising edges.
+values. The chains are stitched by placement, and their ends can change with each layout: in
+release 1.5, as in releases 1.3 and 1.4, chain 4 ends at the host interface's interrupt flop, so
+gpio[10] follows spi_irq while the core runs in test mode. Such a pin changes only at clk's rising
+edges.
 
 **Memory BIST.** BIST runs March C- on all ten SRAMs at the clk frequency, with ``test_mode`` low.
 It is started and read over SPI, and takes about 15,400 clk cycles (130 us at 118 MHz). The
@@ -309,7 +313,7 @@ described in the Interface document (Host registers and Memory BIST).
 6. Clear IRQ_STATUS.BIST_DONE by writing 1 to bit 2. Frame: ``01 03 00 00 00 04``.
 
 Bytes are sent most significant bit first, and register data most significant byte first. Memory
-BIST passed on the final netlist of ``full-15`` from three random start states and from all ones.
+BIST passed on the final netlist of ``full-16`` from three random start states and from all ones.
 The same netlist with bit 17 of Y bank 2 held at 0 read BIST_PASS 0x2FF, which marks Y2
 alone as failed (``make bist-fault``).
 
@@ -347,12 +351,11 @@ SDC, per mode          ``func.sdc``, ``shift.sdc``,        the sign-off run's ti
 Note two limits of these views:
 
 * The timing model keeps no exception through a pad, so it times the GPIO inputs as if
-  synchronous to clk and shows hold misses at them (-1.9 ns at the slow corner) that flat
-  timing never checks, and it adds clock latency to the GPIO, ``spi_irq`` and ``core_run``
-  outputs that the constraints remove. Treat ``gpio[11:0]``, ``rst_n``, ``spi_irq`` and
-  ``core_run`` as asynchronous, as the board timing above does, and read the model only at the
-  TDM and SPI ports. The check compares those ports exactly, and holds the GPIO paths only to
-  being no looser than flat timing.
+  synchronous to clk, with hold checks at them that flat timing never makes, and it adds clock
+  latency to the GPIO, ``spi_irq`` and ``core_run`` outputs that the constraints remove. Treat
+  ``gpio[11:0]``, ``rst_n``, ``spi_irq`` and ``core_run`` as asynchronous, as the board timing
+  above does, and read the model only at the TDM and SPI ports. The check compares those ports
+  exactly, and holds the GPIO paths only to being no looser than flat timing.
 * Each SDC view begins with ``set_units -time ns -capacitance fF -resistance kOhm``, because
   the sign-off run writes its loads in fF (``set_load 10000`` for the board's 10 pF) while the
   kit's Liberty counts in pF. OpenSTA and OpenROAD only compare ``set_units`` with the units in
@@ -369,8 +372,8 @@ characterized at every corner used. Some figures still rest on the SRAMs' models
 estimates:
 
 * SRAM power comes from the internal energy per access in the kit's Liberty files, not from a
-  simulation of the array. It is 25.73 of the 41.97 mW in ``full-15``, 33.65 of the 53.28 mW in
-  ``fast-7``, 21.30 of the 34.71 mW in ``slow-6`` and 12.32 of the 18.97 mW in ``bist-9``, so
+  simulation of the array. It is 25.73 of the 41.81 mW in ``full-16``, 33.65 of the 53.10 mW in
+  ``fast-8``, 21.30 of the 34.57 mW in ``slow-7`` and 12.32 of the 18.92 mW in ``bist-10``, so
   these totals and the currents above are estimates.
 * The SRAMs are abstracts (LEF) in the supply grid. The IR and EM checks end at their supply
   pins, and the drop and current density inside the arrays are not included.
@@ -390,5 +393,9 @@ estimates:
   the slow corner). It is a lumped bound with every neighbour switching at once at its driver's
   edge, and it leaves out timing windows, the neighbours' real activity, delay noise, noise that
   a buffer passes on, distributed effects along a wire and couplings under 0.1 fF that the
-  extraction grounds. On release 1.4's layout no covered net reaches its threshold; the worst is
-  a scan_en net behind a hold delay cell at 0.34 of it (record 28).
+  extraction grounds. scan_en and test_mode are judged both held low and held high. On release
+  1.5's layout no covered net reaches half its threshold. The worst is a reset tree leaf driven
+  by a single-strength buffer that repair added, at 0.30 of it, and the worst clock, test_mode
+  and scan_en nets are at 0.13, 0.06 and 0.10 (record 29). The estimate walks back from reset
+  pins through buffers and inverters only, so a net that reaches one through a logic gate is not
+  judged, and the router's own check still flags 5 nets at the ECO, the worst such a net.
