@@ -109,4 +109,4 @@ name = ["u_pad_tdm_dout_0.u_cell/pad", "u_pad_tdm_dout_1.u_cell/pad", "u_pad_tdm
         "u_pad_gpio_0.u_cell/pad", "u_pad_gpio_1.u_cell/pad", "u_pad_gpio_2.u_cell/pad", "u_pad_gpio_3.u_cell/pad",
         "u_pad_gpio_4.u_cell/pad", "u_pad_gpio_5.u_cell/pad", "u_pad_gpio_6.u_cell/pad", "u_pad_gpio_7.u_cell/pad",
         "u_pad_gpio_8.u_cell/pad", "u_pad_gpio_9.u_cell/pad", "u_pad_gpio_10.u_cell/pad", "u_pad_gpio_11.u_cell/pad"]
-reason = "the board's 10 pF is above the output pads' Liberty capacitance limit of 1.2 pF, while their delay tables reach 10 to 30 pF"
+reason = "the board's 10 pF is above the output pads' Liberty capacitance limit (2.1 to 2.2 pF at the slow corner, 4.2 pF at the typical one and 6.5 pF at the fast one), while their delay tables reach 10 to 30 pF"
