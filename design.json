@@ -33,6 +33,7 @@
     "rtl/pad_vdd.sv",
     "rtl/pad_vss.sv",
     "rtl/regfile.sv",
+    "rtl/reset_request_sync.sv",
     "rtl/reset_sync.sv",
     "rtl/round_saturate.sv",
     "rtl/sequencer.sv",

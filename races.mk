@@ -15,7 +15,7 @@ RACE_SOURCES_host_regs = $(addprefix $(RACE_ROOT)/rtl/,dsp_pkg.sv sync_2ff.sv)
 
 RACES_tdm := tdm_flag_clear
 RACE_MODULE_tdm := $(RACE_ROOT)/rtl/tdm.sv
-RACE_SOURCES_tdm = $(addprefix $(RACE_ROOT)/rtl/,dsp_pkg.sv sync_2ff.sv reset_sync.sv clock_gate.sv async_fifo.sv \
+RACE_SOURCES_tdm = $(addprefix $(RACE_ROOT)/rtl/,dsp_pkg.sv sync_2ff.sv reset_sync.sv reset_request_sync.sv clock_gate.sv async_fifo.sv \
 	tdm_frame.sv tdm_rx.sv tdm_tx.sv) $(KIT_CELL_MODELS)
 
 RACE_INPUTS := $(foreach bench,$(RACE_BENCHES),$(RACE_ROOT)/tests/races/$(bench)_races_tb.sv $(RACE_MODULE_$(bench))) \
@@ -87,12 +87,12 @@ MUTANT_EDIT_mbox_out_take_clears := s/mbox_out_full <= 1.b1;/mbox_out_full <= !m
 # The clearing OUT wins over the status event
 MUTANT_RACE_tdm_clear_wins := tdm_flag_clear
 MUTANT_BENCH_tdm_clear_wins := tdm
-MUTANT_EDIT_tdm_clear_wins := s/status_flags <= (status_flags & ~flag_clear) | flag_set;/status_flags <= (status_flags | flag_set) \& ~flag_clear;/
+MUTANT_EDIT_tdm_clear_wins := s/flags       <= (flags & ~flag_clear) | flag_set;/flags       <= (flags | flag_set) \& ~flag_clear;/
 
 # No TDM_ERROR for an event on a flag that is set, cleared or not
 MUTANT_RACE_tdm_error_dropped := tdm_flag_clear
 MUTANT_BENCH_tdm_error_dropped := tdm
-MUTANT_EDIT_tdm_error_dropped := s/error_event  <= |(flag_set & ~(status_flags & ~flag_clear));/error_event  <= |(flag_set \& ~status_flags);/
+MUTANT_EDIT_tdm_error_dropped := s/error_event <= |(flag_set & ~(flags & ~flag_clear));/error_event <= |(flag_set \& ~flags);/
 
 # $(call race_mutant,NAME,ORIGINAL,COPY): the copy must differ from the original in exactly one line
 define race_mutant

@@ -32,9 +32,10 @@ set_false_path -hold -to $async_outputs
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks tdm_bclk] -to [get_clocks clk]
 # The FIFO reads across the crossing only after synchronization, so no hold check applies.
 set_false_path -hold -from [get_clocks tdm_bclk] -to [get_clocks clk]
-# Outgoing samples and the read pointer cross from clk to tdm_bclk, bounded alike.
+# Outgoing samples, the pointers and the TDM reset request cross from clk to tdm_bclk, bounded alike.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks tdm_bclk]
-# Synchronized on the TDM side, so no hold check applies.
+# The pointers and the reset request enter two-flop synchronizers in tdm_bclk, and the samples are
+# read only after the write pointer has passed its synchronizer, so no hold check applies.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tdm_bclk]
 
 # SPI commands cross to clk by a toggle handshake; the command word is stable when the toggle arrives.

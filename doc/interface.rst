@@ -48,16 +48,30 @@ core reset in mid-program discards all bundles in flight. TDM keeps running
 through a core reset, so words that the core does not write in time are
 handled by the late-word rule below.
 
-Setting TDM_RESET clears both FIFOs at once. Each serializer finishes the slot
-that it is sending and sends zeros from the next slot on, so no word is cut
-short. Clearing TDM_RESET releases the FIFO write and read sides in order,
-once tdm_bclk runs. Receive then starts at the next frame sync. Transmit
-starts with slot 0 of the next frame, or of the frame after it when the
-release falls in the last eight bit clocks of a frame, because the words of
-slot 0 are fetched there. While the core side of the FIFOs is in reset, the
-receive FIFO reads as empty, pushes are dropped without a flag and TX_CHAN
-reads 0. Frame syncs are still counted, so the frame event keeps coming
-through a TDM reset.
+TDM_RESET reaches the bit clock side through a two-flop synchronizer in
+tdm_bclk, so it takes effect just after the second tdm_bclk edge after the
+write, and tdm_bclk must run for it to act. It then clears the bit clock
+side of both FIFOs, and the core side follows two clk edges after its
+synchronizer has seen that. From the write on, the core already sees the
+receive FIFO empty, TX_CHAN and TDM_STATUS as 0, and its pushes dropped
+without a flag. Each serializer finishes the slot that it is sending, or
+whose words it has fetched, when the reset takes effect, and sends zeros from
+the next slot on, so no word is cut short. Clearing TDM_RESET releases the
+FIFO read and write sides in order: the bit clock side at the second
+tdm_bclk edge after the write, and the core side three bit clock edges plus
+four clk edges after the write. Receive then starts at the next frame sync.
+Transmit starts with slot 0 of the next frame, or of the frame after it when
+the release falls in the last eight bit clocks of a frame, because the words
+of slot 0 are fetched there. Until the core side is released, the receive
+FIFO reads as empty, pushes are dropped without a flag and TX_CHAN reads 0.
+Frame syncs are still counted, so the frame event keeps coming through a TDM
+reset.
+
+Stop tdm_bclk only while TDM_RESET is set, and at least 32 bit clocks after
+it takes effect, so that the serializers have finished their slot. tdm_dout
+then stays zero while TDM_RESET is set. After tdm_bclk restarts, the output is
+free until the end of the first frame that a frame sync starts, and follows
+the rules from the next frame on.
 
 After rst_n rises, the SPI interface ignores the rest of any frame in
 progress. It answers only a frame whose spi_cs_n falls after spi_cs_n has been
@@ -216,23 +230,51 @@ to 8) of the window is taken at the n-th edge of the window, the edge that
 launches bit 23+n of slot s-1 (bit 32s-9+n of the frame). The first action
 therefore falls on the first of that slot's eight zero bits, and the last on
 the edge before the one that launches bit 0 of slot s. For slot 0 the window
-is the last eight edges of the frame before. The expected channel of lane L is
-e = 4s + L, and each action judges the word at the head of the FIFO:
+is the last eight edges of the frame before.
 
-========================================== ==========================================================
-head                                       action
-========================================== ==========================================================
-channel e                                  popped and sent on lane L, next lane
-late: (e - channel) mod 32 in 1 to 16      popped and dropped, TX_LATE, same lane
-early: (channel - e) mod 32 in 1 to 15     kept, TX_UNDERRUN, next lane
-FIFO empty                                 nothing popped, TX_UNDERRUN, same lane
-========================================== ==========================================================
+When the FIFO counts a word (see below), the transmitter fixes the window that
+the word is for. If slot n is being sent at the count, the word is for the
+window of its own slot among slots n+1 to n+4, the window in progress or next
+to start and the three after it. A word for one of slots n-3 to n is late
+from the count on, since its window has passed. Each action judges the word
+at the head of the FIFO against its window and against the lane L that the
+action fills, whose expected channel is e = 4s + L:
+
+============================================== ======================================================
+head                                           action
+============================================== ======================================================
+for this window, channel e                     popped and sent on lane L, next lane
+late: for an earlier window, or for this       popped and dropped, TX_LATE, same lane
+window and a channel below e
+early: for a later window, or for this window  kept, TX_UNDERRUN, next lane
+and a channel above e
+FIFO empty                                     nothing popped, TX_UNDERRUN, same lane
+============================================== ======================================================
+
+A word that waits in the FIFO keeps its window, so it can only become late,
+never early again. Every word leaves the FIFO, sent or dropped, by the end of
+the fourth window after the one in progress or next to start at its count,
+at most 160 bit clocks after the count.
 
 Once lane 3 has moved on, the rest of the window takes no action. A lane that
 gets no word in its window sends zero for the whole slot. Words that the core
-pushes in channel order, at least four bit clocks before a slot's window
-starts, are sent in their own slots and never meet the empty row of the table.
-Late words never push later channels out of their slots.
+pushes in channel order and on time are sent in their own slots and never
+meet the empty row of the table. On time means that the word of slot s is
+pushed no earlier than the end of the window of slot s-4, at least four bit
+clocks before the window of slot s starts, and while fewer than eight earlier
+words pushed in order and on time wait in the FIFO. Late words never push
+later channels out of their slots.
+
+After a core reset, a pause of the program or an underrun, the FIFO can hold
+words that were pushed late or out of order, and pushes can find it full.
+None of those words stays longer than stated above. Once the core pushes in
+channel order and on time again, every slot whose window starts 288 bit
+clocks or more after the last push that was not in order and on time carries
+its own word, so the stream is whole again within two frames. The 288 bit
+clocks cover the pushes in between that find the FIFO full of such words. For example, a
+program that forwards the words left in the receive FIFO after a pause has
+those whose slots have passed dropped with TX_LATE and the others sent once,
+in their slots.
 
 An action that finds the FIFO empty keeps its lane, so the lane waits until a
 word is counted. Every waiting action raises TX_UNDERRUN, eight times in a

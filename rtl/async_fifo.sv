@@ -25,6 +25,12 @@ module async_fifo #(
     output logic [WIDTH-1:0] read_data,
     output logic             empty,
 
+    // Read side's view of the storage: every word, the read pointer, and the
+    // write pointer as it has crossed, which bounds the counted words
+    output logic [7:0][WIDTH-1:0] words,
+    output logic [3:0]       read_pointer,
+    output logic [3:0]       counted_pointer,
+
     // Words held, as seen from the side chosen by COUNT_ON_READ
     output logic [3:0]       count
 );
@@ -93,6 +99,7 @@ module async_fifo #(
         end
 
         assign entry[index] = word;
+        assign words[index] = word;
     end
 
     // Read pointer
@@ -118,6 +125,9 @@ module async_fifo #(
         .async_in (write_gray),
         .sync_out (write_gray_synced)
     );
+
+    assign read_pointer    = read_binary;
+    assign counted_pointer = gray_to_binary(write_gray_synced);
 
     // Fill level
     if (COUNT_ON_READ) begin : g_read_count

@@ -2,9 +2,11 @@
 //
 // The receiver and transmitter run on the bit clock, and samples cross to the
 // core clock through two asynchronous FIFOs. Frame syncs and the errors seen on
-// the bit clock side cross as toggles. A TDM reset clears both FIFO sides at once
-// and releases the bit clock side first, then the core side, so the core never
-// pushes into a FIFO whose other side is still in reset.
+// the bit clock side cross as toggles. A TDM reset enters the bit clock side
+// through a synchronizer, so that side enters and leaves reset at its own edges,
+// and the core side follows it both ways. Neither side then sees the other's
+// pointers jump, and the core never pushes into a FIFO whose other side is in
+// reset.
 module tdm (
     input  logic        clk,
     input  logic        rst_n,
@@ -37,8 +39,8 @@ module tdm (
     import dsp_pkg::IO_TX_CHAN;
     import dsp_pkg::IO_TDM_STATUS;
 
-    logic        bclk_reset_in_n;
     logic        bclk_fifo_rst_n;
+    logic        core_hold;
     logic        bclk_ready;
     logic        bclk_released;
     logic        clk_reset_in_n;
@@ -63,6 +65,10 @@ module tdm (
     logic [3:0]  tx_count;
     logic        tx_pop;
     logic [28:0] tx_head;
+    logic [7:0][28:0] tx_words;
+    logic [7:0][4:0]  tx_channels;
+    logic [3:0]  tx_read_pointer;
+    logic [3:0]  tx_counted_pointer;
     logic        tx_empty;
     logic        tx_underrun;
     logic        tx_late;
@@ -75,14 +81,16 @@ module tdm (
     logic [4:0]  tx_channel;
     logic [3:0]  flag_set;
     logic [3:0]  flag_clear;
+    logic [3:0]  flags;
 
-    // TDM reset: asserted on both sides at once, released on the bit clock
-    // side first and on the core side once that release has crossed back.
-    assign bclk_reset_in_n = bclk_rst_n && (test_mode || !tdm_reset);
-
-    reset_sync u_bclk_reset (
+    // TDM reset. Asserting it at once would clear active and the read pointer
+    // between the captures of one bit clock edge, so the request is sampled
+    // in tdm_bclk and both its edges take effect there. The core side enters
+    // and leaves reset once the bit clock side's state has crossed back.
+    reset_request_sync u_bclk_reset (
         .clk       (bclk),
-        .rst_in_n  (bclk_reset_in_n),
+        .rst_n     (bclk_rst_n),
+        .request_n (!tdm_reset),
         .test_mode (test_mode),
         .rst_out_n (bclk_fifo_rst_n)
     );
@@ -102,7 +110,7 @@ module tdm (
         .sync_out (bclk_released)
     );
 
-    assign clk_reset_in_n = rst_n && (test_mode || (!tdm_reset && bclk_released));
+    assign clk_reset_in_n = rst_n && (test_mode || bclk_released);
 
     reset_sync u_clk_reset (
         .clk       (clk),
@@ -110,6 +118,9 @@ module tdm (
         .test_mode (test_mode),
         .rst_out_n (clk_fifo_rst_n)
     );
+
+    // Until the core side is in reset, the core sees it as if it were
+    assign core_hold = tdm_reset;
 
     // Bit clock side
     tdm_frame u_frame (
@@ -144,6 +155,9 @@ module tdm (
         .bit_count  (bit_count),
         .empty      (tx_empty),
         .head       (tx_head),
+        .channels   (tx_channels),
+        .read_pointer    (tx_read_pointer),
+        .counted_pointer (tx_counted_pointer),
         .pop        (tx_pop),
         .dout       (dout),
         .underrun   (tx_underrun),
@@ -166,6 +180,9 @@ module tdm (
         .pop         (rx_pop),
         .read_data   (rx_head),
         .empty       (rx_empty),
+        .words       (),
+        .read_pointer    (),
+        .counted_pointer (),
         .count       (rx_count)
     );
 
@@ -185,8 +202,15 @@ module tdm (
         .pop         (tx_pop),
         .read_data   (tx_head),
         .empty       (tx_empty),
+        .words       (tx_words),
+        .read_pointer    (tx_read_pointer),
+        .counted_pointer (tx_counted_pointer),
         .count       (tx_count)
     );
+
+    for (genvar index = 0; index < 8; index++) begin : g_tx_channel
+        assign tx_channels[index] = tx_words[index][4:0];
+    end
 
     // Frame syncs and bit clock errors cross as toggles. They run on chip
     // reset alone, because a toggle cleared by a TDM reset would look like
@@ -220,11 +244,13 @@ module tdm (
     assign frame_event = event_pulse[0];
 
     // Core I/O registers
-    assign rx_pop  = io_read && io_addr == IO_RX_DATA;
-    assign tx_push = io_write && io_addr == IO_TX_DATA;
+    assign rx_pop  = io_read && io_addr == IO_RX_DATA && !core_hold;
+    assign tx_push = io_write && io_addr == IO_TX_DATA && !core_hold;
 
     always_ff @(posedge clk or negedge clk_fifo_rst_n) begin
         if (!clk_fifo_rst_n) begin
+            tx_channel <= 5'd0;
+        end else if (core_hold) begin
             tx_channel <= 5'd0;
         end else if (io_write && io_addr == IO_TX_CHAN) begin
             tx_channel <= io_wdata[4:0];
@@ -235,27 +261,29 @@ module tdm (
 
     always_comb begin
         case (io_addr)
-            IO_RX_DATA:    io_rdata = rx_empty ? 24'd0 : rx_head[28:5];
-            IO_RX_CHAN:    io_rdata = rx_empty ? 24'h000020 : {19'd0, rx_head[4:0]};
-            IO_TX_CHAN:    io_rdata = {19'd0, tx_channel};
-            IO_TDM_STATUS: io_rdata = {12'd0, status_flags, tx_count, rx_count};
+            IO_RX_DATA:    io_rdata = (rx_empty || core_hold) ? 24'd0 : rx_head[28:5];
+            IO_RX_CHAN:    io_rdata = (rx_empty || core_hold) ? 24'h000020 : {19'd0, rx_head[4:0]};
+            IO_TX_CHAN:    io_rdata = core_hold ? 24'd0 : {19'd0, tx_channel};
+            IO_TDM_STATUS: io_rdata = core_hold ? 24'd0 : {12'd0, flags, tx_count, rx_count};
             default:       io_rdata = 24'd0;
         endcase
     end
 
     // Sticky status flags: RX_OVERFLOW, TX_UNDERRUN, TX_LATE, TX_OVERFLOW.
     // An event in the cycle of a clearing write leaves its flag set.
-    assign flag_set   = {tx_push && tx_full, event_pulse[3:1]};
-    assign flag_clear = (io_write && io_addr == IO_TDM_STATUS) ? io_wdata[11:8] : 4'd0;
+    assign flag_set   = core_hold ? 4'd0 : {tx_push && tx_full, event_pulse[3:1]};
+    assign flag_clear = core_hold ? 4'hF : (io_write && io_addr == IO_TDM_STATUS) ? io_wdata[11:8] : 4'd0;
 
     always_ff @(posedge clk or negedge clk_fifo_rst_n) begin
         if (!clk_fifo_rst_n) begin
-            status_flags <= 4'd0;
-            error_event  <= 1'b0;
+            flags       <= 4'd0;
+            error_event <= 1'b0;
         end else begin
-            status_flags <= (status_flags & ~flag_clear) | flag_set;
-            error_event  <= |(flag_set & ~(status_flags & ~flag_clear));
+            flags       <= (flags & ~flag_clear) | flag_set;
+            error_event <= |(flag_set & ~(flags & ~flag_clear));
         end
     end
+
+    assign status_flags = core_hold ? 4'd0 : flags;
 
 endmodule

@@ -52,8 +52,8 @@ reason = "spi_cs_n is sampled in clk to drop held read data at the end of a fram
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_spi.request_toggle", "u_core.u_tdm.event_toggle", "u_core.u_tdm.u_rx_fifo.read_gray", "u_core.u_tdm.u_rx_fifo.write_gray", "u_core.u_tdm.u_tx_fifo.read_gray", "u_core.u_tdm.u_tx_fifo.write_gray"]
-reason = "SPI request toggle, TDM frame event toggle and Gray-coded FIFO pointers, each through two flops"
+from = ["u_core.u_spi.request_toggle", "u_core.u_tdm.event_toggle", "u_core.u_tdm.u_rx_fifo.read_gray", "u_core.u_tdm.u_rx_fifo.write_gray", "u_core.u_tdm.u_tx_fifo.read_gray", "u_core.u_tdm.u_tx_fifo.write_gray", "u_core.u_host.tdm_reset", "u_core.u_tdm.bclk_ready"]
+reason = "SPI request toggle, TDM frame event toggle, Gray-coded FIFO pointers, the TDM reset request into tdm_bclk and the bit clock side's reset state back into clk, each through two flops"
 
 [[crossing]]
 scheme = "other"
@@ -64,9 +64,9 @@ reason = "spi_sclk runs only during frames, so no synchronizer can release the S
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_host.tdm_reset", "u_core.u_tdm.bclk_ready"]
+from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "chip reset, TDM reset and the TDM release handshake assert asynchronously and are released through reset synchronizers"
+reason = "chip reset asserts asynchronously and is released through reset synchronizers"
 
 [[crossing]]
 scheme = "other"
