@@ -232,3 +232,48 @@ tx-underrun-bench-bad-input: $(RTL_FILES) $(BENCH_FILES) $(TX_HOLD) $(TX_RULE_FA
 	@echo "tx_underrun bench bad input: PASS, release 1.1's rule fails the held run"
 
 .PHONY: tx-underrun-bench tx-underrun-bench-bad-input
+
+# TDM_RESET into the transmitter on the RTL. tests/tdm_reset_edge.sv, bound into the bench, errors when
+# the transmitter's bit clock reset or the transmit FIFO's read-side reset changes in a time step with
+# no tdm_bclk rising edge while rst_n is high. It reaches into the design, which the sign-off bench may
+# not, so it runs here on test=resets. The run must pass and see some changes, and a copy of the RTL
+# that asserts TDM_RESET at once must fail it.
+
+RESET_EDGE_DIR := $(RESULTS)/tdm_reset_edge
+RESET_EDGE_CHECK := tests/tdm_reset_edge.sv
+RESET_EDGE_FAULT := tests/faults/tdm_reset_async.patch
+
+# $(call reset_edge_bench,NAME,RTL_ROOT): NAME.log, which ends with the simulator's exit status
+define reset_edge_bench
+	@printf '%s\n' $(addprefix $(2),$(RTL_FILES)) $(KIT_CELL_MODELS) $(MACRO_MODELS) \
+		$(filter-out rtl/%,$(BENCH_FILES)) $(RESET_EDGE_CHECK) > $(RESET_EDGE_DIR)/$(1).f
+	@$(call simulate,$(RESET_EDGE_DIR)/$(1).f,algieba_tb,1,+test=resets) > $(RESET_EDGE_DIR)/$(1).log 2>&1; \
+		echo "simulator exit status $$?" >> $(RESET_EDGE_DIR)/$(1).log
+	@grep -E "^BENCH|^tdm_reset_edge: [0-9]+ changes|^simulator exit status" $(RESET_EDGE_DIR)/$(1).log | sed 's/^/$(1): /'
+	@echo "$(1): $$(grep -c 'tdm_reset_edge: .* went' $(RESET_EDGE_DIR)/$(1).log) changes off a tdm_bclk edge"
+
+endef
+
+tdm-reset-edge: $(RTL_FILES) $(BENCH_FILES) $(RESET_EDGE_CHECK)
+	@mkdir -p $(RESET_EDGE_DIR)
+	$(call reset_edge_bench,plain,)
+	@grep -q "^BENCH PASS" $(RESET_EDGE_DIR)/plain.log && grep -q "^simulator exit status 0$$" $(RESET_EDGE_DIR)/plain.log \
+		&& grep -q "^tdm_reset_edge: [1-9][0-9]* changes" $(RESET_EDGE_DIR)/plain.log \
+		&& ! grep -q "tdm_reset_edge: .* went" $(RESET_EDGE_DIR)/plain.log \
+		|| { echo "tdm reset edge: FAIL"; exit 1; }
+	@echo "tdm reset edge: PASS, the transmitter's bit clock reset changes at tdm_bclk edges only"
+
+# The same run on a copy of the RTL in which TDM_RESET asserts the bit clock side at once, which must fail
+tdm-reset-edge-bad-input: $(RTL_FILES) $(BENCH_FILES) $(RESET_EDGE_CHECK) $(RESET_EDGE_FAULT)
+	@rm -rf $(RESET_EDGE_DIR)/async
+	@mkdir -p $(RESET_EDGE_DIR)/async
+	@cp -r rtl $(RESET_EDGE_DIR)/async/
+	@patch -s -p1 -d $(RESET_EDGE_DIR)/async --no-backup-if-mismatch < $(RESET_EDGE_FAULT)
+	$(call reset_edge_bench,async,$(RESET_EDGE_DIR)/async/)
+	@grep -q "^tdm_reset_edge: [0-9][0-9]* changes" $(RESET_EDGE_DIR)/async.log \
+		|| { tail -n 5 $(RESET_EDGE_DIR)/async.log; echo "tdm reset edge bad input: FAIL, the check did not run"; exit 1; }
+	@grep -q "tdm_reset_edge: .* went" $(RESET_EDGE_DIR)/async.log \
+		|| { echo "tdm reset edge bad input: FAIL, the asynchronous TDM reset passed"; exit 1; }
+	@echo "tdm reset edge bad input: PASS, the asynchronous TDM reset fails the check"
+
+.PHONY: tdm-reset-edge tdm-reset-edge-bad-input

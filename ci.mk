@@ -26,7 +26,7 @@ SIGNOFF_CHECKS := equiv reset-xcheck scan-sim scan-report bist-fault test-mode-r
 	reset-tree-picture-bad-input scan-en-tree-picture scan-en-tree-picture-bad-input trunk-rule-drops-bad-input layout-picture \
 	clock-leaves-bad-input wire-fit wire-fit-bad-input stage-figures stage-figures-bad-input \
 	gpio-netlist-check gpio-netlist-check-bad-input static-tree-rule static-tree-rule-bad-input tree-drivers-bad-input \
-	area-report area-report-bad-input
+	area-report area-report-bad-input tdm-reset-edge tdm-reset-edge-bad-input
 
 # $(call verdict,RUN): fails unless the run in folder RUN signed off
 verdict = python3 -c "import json, sys; sys.exit(json.load(open('$(1)/report.json'))['verdict'] != 'PASS')"
@@ -41,7 +41,7 @@ signoff: $(BUILD)/eco/algieba.gds
 	$(call verdict,$(SIGNOFF_OUT)/algieba)
 
 # Each step prints its verdict; the last line counts them for the CI log
-CI_STEPS := signoff-function tx-underrun-bench tx-underrun-bench-bad-input race-tests race-mutants race-tests-verilator place equiv reset-xcheck scan-sim scan-report signoff-early check-floorplan check-spares-placed check-spares-bad-input
+CI_STEPS := signoff-function tx-underrun-bench tx-underrun-bench-bad-input tdm-reset-edge tdm-reset-edge-bad-input race-tests race-mutants race-tests-verilator place equiv reset-xcheck scan-sim scan-report signoff-early check-floorplan check-spares-placed check-spares-bad-input
 
 ci:
 	@passed=0; failed=0; \

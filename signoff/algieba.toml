@@ -21,6 +21,18 @@ fails = "bench"
 patch = "tests/faults/gpio_test_undriven.patch"
 fails = "bench"
 
+# Release 1.5's transmit rule, which judged a waiting word by its channel alone, so that a paused or
+# restarted forwarding program could lock the stream
+[[fault]]
+patch = "tests/faults/tx_window_release15.patch"
+fails = "bench"
+
+# Release 1.5's TDM reset, asserted into the bit clock side at once, which test=resets sees as a
+# fetched slot cut to zero
+[[fault]]
+patch = "tests/faults/tdm_reset_async.patch"
+fails = "bench"
+
 
 # Release 1.3's setup and hold margins. Shift's worst path runs from spi_cs_n to spi_miso through
 # the pads and the tester's budgets, so its bound stands apart from the core modes'.

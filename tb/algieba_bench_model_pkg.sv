@@ -79,11 +79,14 @@ package algieba_bench_model_pkg;
     // Transmit FIFO and fetch windows of the TDM port, one action per bit clock.
     // Times are bit clock edges. A push made between edges p and p+1 is given
     // as p: its word is in the FIFO location from edge p+1, but the FIFO counts
-    // it only from edge p+3, once the write pointer has crossed. An action that
-    // finds the FIFO empty keeps its lane. With stale_word_rule set, the model
-    // follows release 1.1 instead, which compared the location at the read
-    // pointer (the word accepted eight pushes earlier, or zero after a reset)
-    // and waited only while that word was late.
+    // it only from edge p+3, once the write pointer has crossed. At the count
+    // the word gets the window of its own slot among the four after the slot
+    // being sent, or it is late, and each action judges the head by that window
+    // and its lane. An action that finds the FIFO empty keeps its lane. With
+    // stale_word_rule set, the model follows release 1.1 instead, which judged
+    // the head by its channel alone, compared the location at the read pointer
+    // (the word accepted eight pushes earlier, or zero after a reset) when the
+    // FIFO was empty, and waited only while that word was late.
     class tdm_transmit_model;
 
         typedef struct {
@@ -98,6 +101,7 @@ package algieba_bench_model_pkg;
         int          accepted;
         int          popped;
         int          counted_from[$];
+        int          word_window[$];
         push_t       waiting[$];
 
         bit underrun;
@@ -116,6 +120,7 @@ package algieba_bench_model_pkg;
             accepted = 0;
             popped = 0;
             counted_from.delete();
+            word_window.delete();
             clear_flags();
         endfunction
 
@@ -145,9 +150,20 @@ package algieba_bench_model_pkg;
                 end else begin
                     storage[accepted % 8] = entry.word;
                     counted_from.push_back(entry.edge_before + 3 + entry.extra_edges);
+                    word_window.push_back(window_at_count(entry.word, counted_from[accepted]));
                     accepted++;
                 end
             end
+        endfunction
+
+        // Slot whose window a word is for, when it is counted at the given edge.
+        // Slots are numbered on through the frames from edge 0.
+        static function int window_at_count(logic [28:0] word, int count_edge);
+            int sending;
+            int ahead;
+            sending = (count_edge >= 0) ? count_edge / 32 : -((31 - count_edge) / 32);
+            ahead = (int'(word[28:26]) - (sending + 1) % 8 + 8) % 8;
+            return sending + 1 + ((ahead < 4) ? ahead : ahead - 8);
         endfunction
 
         // Fetch window of a slot, eight actions from its first edge
@@ -159,6 +175,7 @@ package algieba_bench_model_pkg;
             for (int now = first_edge; now < first_edge + 8 && lane < 4; now++) begin
                 logic [28:0] head;
                 int behind;
+                int ahead;
                 land(now);
                 head = storage[popped % 8];
                 behind = (4 * (slot % 8) + lane - int'(head[28:24]) + 32) % 32;
@@ -166,11 +183,22 @@ package algieba_bench_model_pkg;
                     underrun = 1;
                     if (stale_word_rule && (behind == 0 || behind > 16))
                         lane++;
-                end else if (behind == 0) begin
+                    continue;
+                end
+
+                // Head against this window and lane: 0 sent, below 0 late, above 0 early
+                if (stale_word_rule)
+                    ahead = (behind == 0) ? 0 : (behind <= 16) ? -1 : 1;
+                else if (word_window[popped] != slot)
+                    ahead = word_window[popped] - slot;
+                else
+                    ahead = int'(head[25:24]) - lane;
+
+                if (ahead == 0) begin
                     words[lane] = head[23:0];
                     popped++;
                     lane++;
-                end else if (behind <= 16) begin
+                end else if (ahead < 0) begin
                     late = 1;
                     popped++;
                 end else begin

@@ -1,5 +1,6 @@
 `timescale 1ns/1ps
-// TDM receive order of all 32 channels, transmit with late, early and missing words, and overflows
+// TDM receive order of all 32 channels, transmit with late, early and missing words, overflows, and
+// a forwarding program that pauses at phases spread over a frame
 module test_tdm;
 
     import dsp_pkg::*;
@@ -237,6 +238,228 @@ module test_tdm;
         #(30us);
         algieba_tb.expect_reg(H_TDM_STATUS, 32'h100, 32'h100, "RX_OVERFLOW with a halted core");
         algieba_tb.expect_reg(H_IRQ_STATUS, IRQ_TDM_ERROR, IRQ_TDM_ERROR, "TDM_ERROR interrupt");
+        algieba_tb.write_control(CTL_CORE_RESET | CTL_TDM_RESET);
+        algieba_tb.u_tdm_in.mode = 0;
+
+        pause_cases();
+    endtask
+
+    // Forwarding program in the shape of the peak workload. It spends 140
+    // cycles on a 256-tap FIR output, then sends each word of the receive
+    // FIFO out eight channels on (two slots later), one word in 18 cycles.
+    // Once the FIFO is empty, it takes a pause of MBOX_IN cycles if the host
+    // has written one, and goes back to the FIR. test_resets runs it too.
+    localparam int FIR_X = 'h300;
+    localparam int FIR_Y = 'h300;
+    localparam int FIR_OUT_Y = 'h3F0;
+    localparam int FIR_CYCLES = 140;
+    localparam int FORWARD_CYCLES = 18;
+    localparam int IDLE_CYCLES = 6;
+
+    function automatic bundle_list forwarding_program();
+        bundle_list listing;
+        int fir;
+        int forward;
+        int empty_jump;
+        int idle;
+
+        listing = new();
+        listing.constants('{13}, '{24'h00001F});
+        void'(listing.put(.lsu0(seta(0, FIR_X)), .lsu1(seta(0, FIR_Y))));
+        void'(listing.put(.lsu0(setl(0, 256)), .lsu1(setl(0, 256))));
+        void'(listing.put(.lsu1(seta(1, FIR_OUT_Y))));
+        void'(listing.put(.lsu1(setl(1, 16)), .alu(io_out(13, IO_MBOX_OUT))));
+
+        // FIR output, both MACs and both loads in a one-bundle loop
+        fir = listing.put(.lsu0(ld(0, PM_INC, 0)), .lsu1(ld(0, PM_DEC, 2)), .seq(loop(listing.here() + 3, 128)));
+        void'(listing.put(.lsu0(ld(0, PM_INC, 0)), .lsu1(ld(0, PM_DEC, 2))));
+        void'(listing.put(.lsu0(ld(0, PM_INC, 0)), .lsu1(ld(0, PM_DEC, 2)), .mac0(mpy(0, 0, 2)), .mac1(mpy(0, 1, 3))));
+        void'(listing.put(.lsu0(ld(0, PM_INC, 0)), .lsu1(ld(0, PM_DEC, 2)), .mac0(mac(0, 0, 2)), .mac1(mac(0, 1, 3))));
+        void'(listing.put(.mac0(mac(0, 0, 2)), .mac1(mac(0, 1, 3))));
+        void'(listing.put(.mac0(mac(0, 0, 2)), .mac1(mac(0, 1, 3))));
+        listing.nops(1);
+        void'(listing.put(.mac0(rds(0, 8))));
+        listing.nops(1);
+        void'(listing.put(.lsu1(st(1, PM_INC, 8))));
+        listing.nops(FIR_CYCLES - 128 - 9);
+
+        // One word from the receive FIFO to the transmit FIFO, channel + 8 mod 32
+        forward = listing.put(.alu(io_in(4, IO_RX_CHAN)));
+        listing.nops(1);
+        void'(listing.put(.alu(alu_aux(ALU_SHRL, 5, 4, 5))));
+        listing.nops(1);
+        empty_jump = listing.put();
+        void'(listing.put(.alu(addi(4, 4, 8))));
+        listing.nops(1);
+        void'(listing.put(.alu(alu(ALU_AND, 4, 4, 13))));
+        void'(listing.put(.alu(io_in(6, IO_RX_DATA))));
+        void'(listing.put(.alu(io_out(4, IO_TX_CHAN))));
+        listing.nops(1);
+        void'(listing.put(.alu(io_out(6, IO_TX_DATA))));
+        listing.nops(FORWARD_CYCLES - 15);
+        void'(listing.put(.seq(jmp(COND_ALWAYS, forward))));
+        listing.nops(2);
+
+        // Receive FIFO empty: the host's pause if there is one, then the FIR
+        idle = listing.put();
+        listing.set_seq(empty_jump, jmp(COND_NE, idle));
+        listing.nops(2);
+        void'(listing.put(.seq(jmp(COND_ALWAYS, fir))));
+        listing.nops(2);
+        listing.set_seq(idle, jmp(COND_MBOX, listing.here()));
+        void'(listing.put(.alu(io_in(7, IO_MBOX_IN))));
+        listing.nops(1);
+        void'(listing.put(.alu(io_out(7, IO_LOOP_COUNT))));
+        listing.nops(1);
+        void'(listing.put(.seq(loop_by_register(listing.here() + 3))));
+        listing.nops(3);
+        void'(listing.put(.seq(jmp(COND_ALWAYS, fir))));
+        listing.nops(2);
+        return listing;
+    endfunction
+
+    // Bit positions count on through the frames from frame 0 of the source
+    function automatic int position();
+        return algieba_tb.u_tdm_in.sampled_frame * 256 + algieba_tb.u_tdm_in.sampled_bit;
+    endfunction
+
+    task automatic wait_position(int target);
+        do
+            @(negedge algieba_tb.tdm_bclk);
+        while (position() < target);
+    endtask
+
+    // A register write started at the falling edge after edge p takes effect
+    // in bit p+24, about two thirds of a bit clock after its edge: 1.93 us of
+    // SPI frame to the last data bit and a few clk cycles to cross.
+    localparam int WRITE_BITS = 24;
+
+    task automatic write_in_bit(input logic [7:0] address, input logic [31:0] value, input int target);
+        wait_position(target - WRITE_BITS);
+        if (address == H_CONTROL)
+            algieba_tb.write_control(value);
+        else
+            algieba_tb.reg_write(address, value);
+    endtask
+
+    // Output slots whose windows start at positions from to to-1 against the
+    // input: channel c carries channel c-8 of the same frame, or of the frame
+    // before for c below 8. Returns the number of mismatches.
+    function automatic int check_forwarded(int from, int to, string what);
+        int mismatches;
+        mismatches = 0;
+        for (int slot = (from + 8 + 31) / 32; 32 * slot - 8 < to; slot++)
+            for (int lane = 0; lane < 4; lane++) begin
+                int frame;
+                int channel;
+                int source_frame;
+                logic [23:0] got;
+                logic [23:0] expected;
+                frame = slot / 8;
+                channel = 4 * (slot % 8) + lane;
+                source_frame = (channel < 8) ? frame - 1 : frame;
+                got = algieba_tb.u_tdm_out.word(frame, channel);
+                expected = algieba_tb.u_tdm_in.word(source_frame, (channel + 24) % 32);
+                algieba_tb.checks++;
+                if (got !== expected || algieba_tb.u_tdm_out.tail(frame, channel)) begin
+                    mismatches++;
+                    if (mismatches <= 4)
+                        algieba_tb.fail($sformatf("%s: frame %0d channel %0d sends %06h, channel %0d of frame %0d was %06h",
+                                                  what, frame, channel, got, (channel + 24) % 32, source_frame,
+                                                  expected));
+                end
+            end
+        if (mismatches > 4)
+            algieba_tb.fail($sformatf("%s: %0d more slot words wrong", what, mismatches - 4));
+        return mismatches;
+    endfunction
+
+    // Pauses at phases spread over a frame: the bit of the frame in which the
+    // host's MBOX_IN write takes effect, and the pause in cycles. Most are
+    // about 1,500 cycles, which leaves the words held in the receive FIFO
+    // about four slots late when they are forwarded. Release 1.5's channel
+    // rule could then keep one of them at the head as early and lock the
+    // stream, as it did for 1,466 cycles from bit 237.
+    localparam int PAUSES = 10;
+    localparam int PAUSE_BIT[PAUSES] = '{110, 249, 178, 237, 25, 146, 80, 37, 213, 60};
+    localparam int PAUSE_CYCLES[PAUSES] = '{1480, 1550, 1480, 1466, 1480, 1500, 1450, 1450, 2800, 1100};
+
+    // Every slot must carry its own word from 288 bit clocks after the last
+    // push that was not in order and on time. We bound that push from the
+    // program, whose cycles from the write to its last late or out-of-order
+    // push the caller gives. Later pushes are in order and at least one bit
+    // clock ahead of their deadline, and the 288 bit clocks cover those that
+    // find the transmit FIFO full of late words.
+    function automatic int settled_bits(int cycles);
+        return int'($ceil(cycles * algieba_tb.clk_period_ns / algieba_tb.bclk_period_ns)) + 288;
+    endfunction
+
+    function automatic int slot_cycles();
+        return int'($ceil(32 * algieba_tb.bclk_period_ns / algieba_tb.clk_period_ns));
+    endfunction
+
+    // Once the program runs again after a stop, it forwards the 8 words held
+    // in the receive FIFO. The first words after those that the FIFO dropped
+    // arrive within a slot of its first pop, and can wait for a FIR output.
+    function automatic int catch_up_cycles();
+        return 8 * FORWARD_CYCLES + slot_cycles() + FIR_CYCLES + IDLE_CYCLES + 7 + 4 * FORWARD_CYCLES;
+    endfunction
+
+    // The pause starts at the next check of an empty receive FIFO, at most a
+    // FIR output and one slot of words after the write, and a FIR output
+    // follows it.
+    function automatic int pause_settled_bits(int pause_cycles);
+        return settled_bits((FIR_CYCLES + 4 * FORWARD_CYCLES + 7 + IDLE_CYCLES) + (pause_cycles + 10) + FIR_CYCLES
+                            + catch_up_cycles());
+    endfunction
+
+    task automatic pause_cases();
+        bundle_list listing;
+        int first_frame;
+        int landing;
+        int exact_from;
+        int failed;
+
+        listing = forwarding_program();
+        algieba_tb.u_tdm_in.mode = 1;
+        algieba_tb.stop_core();
+        algieba_tb.boot(listing);
+
+        // Core and TDM out of reset in the first half of a frame
+        algieba_tb.wait_tdm_bit(40);
+        first_frame = algieba_tb.u_tdm_in.sampled_frame + 1;
+        algieba_tb.write_control(32'h0);
+        wait_position((first_frame + 2) * 256 + 40);
+        void'(check_forwarded(first_frame * 256 + 56, (first_frame + 2) * 256, "forwarding before any pause"));
+        landing = (first_frame + 3) * 256 + PAUSE_BIT[0];
+
+        for (int index = 0; index < PAUSES; index++) begin
+            string what;
+            what = $sformatf("pause of %0d cycles from bit %0d", PAUSE_CYCLES[index], PAUSE_BIT[index]);
+            write_in_bit(H_MBOX_IN, PAUSE_CYCLES[index], landing);
+            exact_from = landing + 1 + pause_settled_bits(PAUSE_CYCLES[index]);
+            wait_position(exact_from);
+            algieba_tb.expect_reg(H_STATUS, 32'h1 << ST_MBOX_IN_FULL, 32'h0, {what, ": MBOX_IN taken"});
+
+            // At least a frame of windows from the settled time, up to two slots
+            // before the next write, whose words must be out before it starts
+            landing = (exact_from + 320) / 256 * 256 + PAUSE_BIT[(index + 1) % PAUSES];
+            if (landing < exact_from + 320)
+                landing += 256;
+            wait_position(landing - WRITE_BITS - 1);
+            failed = check_forwarded(exact_from, landing - 64, what);
+            $display("test_tdm %s: %0d wrong slot words in the windows from bit %0d to %0d", what, failed,
+                     exact_from, landing - 64);
+
+            // A stream that stays wrong is restarted, so that each pause is judged alone
+            if (failed > 0) begin
+                algieba_tb.write_control(CTL_TDM_RESET);
+                algieba_tb.wait_tdm_bit(40);
+                algieba_tb.write_control(32'h0);
+                landing = (algieba_tb.u_tdm_in.sampled_frame + 3) * 256 + PAUSE_BIT[(index + 1) % PAUSES];
+            end
+        end
+
         algieba_tb.write_control(CTL_CORE_RESET | CTL_TDM_RESET);
         algieba_tb.u_tdm_in.mode = 0;
     endtask
