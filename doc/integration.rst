@@ -141,7 +141,10 @@ The three clocks are asynchronous to each other, and each has its own pad and tr
 ============  =====  ==========================  ==================================================
 Clock         Pad    Frequency                   Notes
 ============  =====  ==========================  ==================================================
-clk           49     118 MHz (8.474 ns) at most  25 MHz (40 ns) during scan shift. Memory BIST
+clk           49     118 MHz (8.474 ns) at most  At least twice tdm_bclk (24.6 MHz) while TDM is
+                                                 out of reset, because TDM events cross to clk as
+                                                 toggles that can change at every bit clock.
+                                                 25 MHz (40 ns) during scan shift. Memory BIST
                                                  runs at the clk frequency
 tdm_bclk      21     12.288 MHz (81.38 ns)       256 bit clocks a frame, 48 kHz frames
 spi_sclk      7      25 MHz (40 ns) at most      SPI mode 0, runs only during a frame, and at
@@ -233,6 +236,10 @@ gpio[11:0], spi_irq,        none        asynchronous. GPIO inputs pass two-flop 
 core_run, rst_n                         and every path from or to these pads is bounded at 25 ns
                                         (20 ns for rst_n)
 ==========================  ==========  ==============================================================
+
+Between frames ``spi_cs_n`` stays high for at least one spi_sclk period. It falls at least one
+spi_sclk period less 16 ns before the first rising edge of a frame (24 ns at 25 MHz), as the
+budget above gives, and rises at least half a period after the last.
 
 Every output drives a 10 pF board load. Inputs are timed with the board's edge at the pad at 1.1
 to 2.0 ns (10 to 90%), which is what a 3.3 V driver of 50 to 90 ohms gives into 10 pF. A slower

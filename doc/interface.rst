@@ -24,7 +24,10 @@ spi_irq         out    async        interrupt, active high
 gpio[11:0]      inout  async        general-purpose pins; scan in on [5:0] and out on [11:6] in test mode
 test_mode       in     static       test mode, changed only while rst_n is low
 scan_en         in     clk          scan shift enable, used in test mode only
-core_run        out    async        high while CONTROL.CORE_RESET is clear and the core is not halted
+core_run        out    async        high while CONTROL.CORE_RESET is clear and the core
+                                    is not halted. It is registered in clk, so it follows
+                                    CORE_RESET and the halted state one cycle later (low
+                                    from cycle t+4 when a halt point issues in cycle t)
 =============== ====== ============ =====================================================
 
 Resets
@@ -47,6 +50,9 @@ Memories, host registers, GPIO and TDM keep running through a core reset. A
 core reset in mid-program discards all bundles in flight. TDM keeps running
 through a core reset, so words that the core does not write in time are
 handled by the late-word rule below.
+
+core_run rises one clk cycle after CORE_RESET clears, and cycle 0 (the first
+fetch, CYCLES = 0) begins two cycles after core_run rises.
 
 TDM_RESET reaches the bit clock side through a two-flop synchronizer in
 tdm_bclk, so it takes effect just after the second tdm_bclk edge after the
@@ -86,7 +92,8 @@ rising edge. Bytes are sent most significant bit first. A frame starts when
 spi_cs_n falls and ends when it rises. spi_miso drives 0 while the frame is
 in its command, address and dummy bytes. Its level is guaranteed from the
 third rising edge of spi_sclk in a frame, because the pad's turn-on after
-spi_cs_n falls is allowed two spi_sclk cycles.
+spi_cs_n falls is allowed two spi_sclk cycles. spi_miso is free in the data
+bytes of a write frame and for the rest of a frame with an unknown command.
 
 ========= ========== ============================================ ==============================
 command   name       bytes after the command                      data group
@@ -97,13 +104,15 @@ command   name       bytes after the command                      data group
 0x04      MEM_READ   address (2), dummy (1), then data groups     16 bytes (program) or 6 (X, Y)
 ========= ========== ============================================ ==============================
 
-Every further data group in a frame moves to the next address. A memory
-address has the space in bits [15:14] (0 program, 1 X, 2 Y) and the word in
-bits [9:0] (a bundle for the program space, which wraps at 512, and a pair for
-X and Y). Space 3 holds no memory: a write to it is ignored, a read returns
-zeros, and both set SPI_ERROR. Its data group is 6 bytes. A program word is
-sent as bundle bits 127 down to 0, a data word as bits 47 down to 0. Other
-command codes are ignored for the rest of the frame and set SPI_ERROR.
+Every further data group in a frame moves to the next address, and a register
+burst wraps from 0xFF to 0x00. A memory address has the space in bits [15:14]
+(0 program, 1 X, 2 Y) and the word in bits [9:0] (a bundle for the program
+space, which wraps at 512, and a pair for X and Y, which wraps at 1024). Bits
+[13:10] of a memory address are ignored. Space 3 holds no memory: a write to
+it is ignored, a read returns zeros, and both set SPI_ERROR. Its data group is
+6 bytes. A program word is sent as bundle bits 127 down to 0, a data word as
+bits 47 down to 0. Other command codes are ignored for the rest of the frame
+and set SPI_ERROR.
 
 A write takes effect within 16 clk cycles after the last bit of its data
 group. A read is requested once the address is complete, and the read for each
@@ -117,7 +126,7 @@ aborted after its address cannot shift a later read.
 Memory accesses over SPI are allowed only while the core is in reset or
 halted and memory BIST is not running. Otherwise a write is dropped, a read
 returns zeros, and SPI_ERROR is set. A frame cut short by spi_cs_n rising
-writes no partial data group.
+writes no partial data group and does not set SPI_ERROR.
 
 Host registers
 --------------
@@ -131,8 +140,9 @@ address name           access fields
 0x00    CHIP_ID        R      0x414C4731
 0x01    CONTROL        RW     0 CORE_RESET (1 after chip reset), 1 HALT_REQ, 2 TDM_RESET (1 after
                               chip reset), 3 BIST_START (write 1 to start, reads 0)
-0x02    STATUS         R      0 CORE_RUN, 1 HALTED, 2 BIST_BUSY, 3 BIST_DONE, 4 MBOX_IN_FULL,
-                              5 MBOX_OUT_FULL, [17:8] BIST_PASS for program 0, 1, X 0 to 3 and Y 0 to 3
+0x02    STATUS         R      0 CORE_RUN, 1 HALTED (0 while the core is in reset), 2 BIST_BUSY,
+                              3 BIST_DONE, 4 MBOX_IN_FULL, 5 MBOX_OUT_FULL, [17:8] BIST_PASS for
+                              program 0, 1, X 0 to 3 and Y 0 to 3
 0x03    IRQ_STATUS     R/W1C  0 MBOX_OUT, 1 HALTED, 2 BIST_DONE, 3 TDM_ERROR, 4 SPI_ERROR
 0x04    IRQ_ENABLE     RW     same bits as IRQ_STATUS
 0x05    MBOX_IN        RW     [23:0] word for the core; a write sets MBOX_IN_FULL
@@ -142,7 +152,8 @@ address name           access fields
 0x09    GPIO_IN        R      [11:0] synchronized pin levels
 0x0A    PC             R      [8:0] fetch address; while the core is halted, the address that it
                               fetches first on resume
-0x0B    TDM_STATUS     R      [11:8] of the core's TDM_STATUS register
+0x0B    TDM_STATUS     R      8 RX_OVERFLOW, 9 TX_UNDERRUN, 10 TX_LATE, 11 TX_OVERFLOW, as in the
+                              core's TDM_STATUS register
 ======= ============== ====== ===================================================================
 
 spi_irq is high while an IRQ_STATUS bit is set whose IRQ_ENABLE bit is set. An
@@ -402,7 +413,8 @@ core and host write GPIO_OUT in one cycle            core's value
 IRQ event and clearing write in one cycle            bit stays set
 HALT and a host write clearing HALT_REQ in one cycle HALT_REQ stays set
 host writes MBOX_IN as the core reads it             core gets the old word, MBOX_IN_FULL stays set
-core writes MBOX_OUT as the host's read takes it     host gets the old word, MBOX_OUT_FULL stays set
+core writes MBOX_OUT from read request to take       host gets the old word, MBOX_OUT_FULL stays set
+                                                     (the cycles of the request and the take included)
 TDM status event and clearing OUT in one cycle       flag stays set, and TDM_ERROR is raised again
 receive FIFO full                                    new word dropped, RX_OVERFLOW
 transmit FIFO full                                   pushed word dropped, TX_OVERFLOW

@@ -304,7 +304,7 @@ to e c times. Bundles a+1 and a+2 are delay slots and execute once, before
 the body. The body needs at least one bundle (e >= a+3). A count of zero
 skips the body: fetching continues at e+1 after the delay slots. The loop
 stack has four levels of start, end and a 16-bit count. A fifth DO
-overwrites the oldest level.
+overwrites the oldest level, and a DO with a count of zero takes no level.
 
 The loop-end compare runs in IF on every active level. When the fetch
 address equals the end address of the innermost level and its remaining

@@ -223,10 +223,10 @@ times, for example so that the clearing write wins over HALT or the core's
 read of MBOX_IN returns the new word, and each mutant made its race fail.
 CI runs all three. The benches stand in for the SPI slave and the core's read
 multiplexer, so those paths and other bit clock phases are not exercised
-there. The interface document gives no outcome for a core write of MBOX_OUT
-one cycle before the host's take. The RTL keeps MBOX_OUT_FULL set there, and
-the bench checks only that the host gets the old word and a later read the
-new one.
+there. For a core write of MBOX_OUT one cycle before the host's take, which
+the interface document covers with the rest of the span from the host's read
+request to its take, the bench checks only that the host gets the old word and
+a later read the new one.
 
 A change of ``test_mode`` is allowed only while ``rst_n`` is low (interface
 document, Test mode). ``make test-mode-reset`` simulates 28 such changes on

@@ -188,8 +188,8 @@ Also listed:
 - The testbench's weak points listed in the verification document: the spi_miso turn-on
   multicycle rests on the SPI host's assertion, the rst_n release is tested at the bench's
   timing only, the race benches stand in for the SPI slave and the core's read multiplexer,
-  the interface document gives no outcome for a core write of MBOX_OUT one cycle before the
-  host's take (the RTL keeps MBOX_OUT_FULL set), the test-mode simulation has zero delay
+  the race bench checks a core write of MBOX_OUT one cycle before the host's take only for the
+  words read and the flag after it, the test-mode simulation has zero delay
   and keeps spi_cs_n high (a fall of spi_cs_n in reset gives a zero-width clear pulse on 155 SPI
   frame flops, which changes no Q), and the gpio test's test-mode check assumes that the chain
   ends change only at clk edges and settle within 1.06 ns, which the zero-delay gate-level runs
