@@ -245,6 +245,35 @@ while {[llength $queue]} {
 }
 puts "Reset and port trees: $reset_cells buffers and inverters kept as built"
 
+# Reset synchronizer inputs
+
+# A glitch on the net into a reset synchronizer resets its whole domain. Repair had left the core
+# reset's input on an a21oi_1 and a buf_2, which the router's crosstalk check named at 0.95 of the
+# supply. The gate that forms each such input takes size 2 at least, any buffer after it size 4,
+# and both are kept. Inputs that come straight from a tree stop at its kept cell.
+set input_cells {}
+foreach inst [$block getInsts] {
+    if {![regexp {[./]u_bypass$} [$inst getName]]} continue
+    set net [[$inst findITerm A1] getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL" || [$driver isDoNotTouch]} break
+        if {![regexp {^(sg13g2_[a-z0-9]+?)_(\d+)$} [[$driver getMaster] getName] -> family size]} break
+        set buffer [regexp {^sg13g2_(buf|inv)$} $family]
+        set wanted [expr {$buffer ? 4 : 2}]
+        set master [[ord::get_db] findMaster ${family}_$wanted]
+        if {$size < $wanted && $master ne "NULL"} { $driver swapMaster $master }
+        $driver setDoNotTouch 1
+        lappend input_cells "[$driver getName] [[$driver getMaster] getName]"
+        if {!$buffer} break
+        set net [[$driver findITerm A] getNet]
+    }
+}
+puts "Reset synchronizer inputs: [join $input_cells {, }]"
+
 # The leaf nets of scan_en and rst_n are kept as well, since the root delay meets their hold. In a
 # trial layout, hold repair on the global routes still put delay cells ahead of about 1,100
 # scan-enable pins, and a path checked there met hold by 0.25 ns at the fast corner without its cell.
