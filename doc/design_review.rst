@@ -40,8 +40,9 @@ R10  minor    A one-bundle DO body runs once and leaves a stale     DO has two d
               stack entry                                           every active level is compared
 R11  minor    A gated idle ALU replays its last write over a        valid and write-enable flops are never gated  bench ``test=bypass``                          see verification
               load to the same register
-R12  minor    TDM reset after the first bit of 0xFFFFFF sends       serializers finish the slot, then send zeros   bench ``test=resets`` (TDM reset in mid-slot)  see verification
-              0x800000, a full-scale step
+R12  minor    TDM reset after the first bit of 0xFFFFFF sends       serializers finish the slot, then send zeros; bench ``test=resets`` (TDM reset in mid-slot,  see verification
+              0x800000, a full-scale step; a reset asserted between TDM_RESET enters tdm_bclk through a two-flop  and at eight phases against a fetch); ``make
+              the captures of one tdm_bclk edge cuts a fetched word synchronizer and acts at the second edge      tdm-reset-edge`` and its bad input
 R13  minor    An aborted SPI read leaves stale data that a later    a new request replaces held data, spi_cs_n     bench ``test=spi`` (aborted read, then read)   see verification
               read returns                                          high drops it
 R14  minor    SRAM supply vias sized for EM only drop 2.8 mV in a   at least 200 Via4 and 56 TopVia1 cuts per net  IR report and the EM script per macro          see runs
@@ -77,9 +78,12 @@ S3   serious  rst_n released while spi_cs_n is low starts decoding  after rst_n 
               in mid-frame, and a false memory write can land       spi_cs_n has been high                         long SPI write)
 S4   serious  Capture between the merged TDM, SPI and clk domains   the shift mode times test_mode = 1 with        timing in the ``shift`` mode; scan simulation  see runs
               is timed in no mode, so hold can fail by about 0.6 ns scan_en free and no asynchronous groups        with a capture cycle
-S5   minor    No rule for late TDM words: channels can slip a slot  each slot sends only its own channels, late    bench ``test=tdm``, ``test=tx_underrun``       see verification
-              for good, or the head blocks and the FIFO overflows   words are dropped, missing ones sent as zero,  (words pushed inside a fetch window) and
-                                                                    with sticky flags                              ``test=resets`` (core reset in mid-frame)
+S5   serious  No rule for late TDM words: channels can slip a slot  each slot sends only its own channels, late   bench ``test=tdm`` (pauses of a forwarding     see verification
+              for good, or the head blocks and the FIFO overflows;  words are dropped, missing ones sent as zero, program at ten phases), ``test=tx_underrun``
+              judged by channel alone, a waiting word looks early   with sticky flags; each word's window is      (words pushed inside a fetch window) and
+              again and a paused or restarted forwarding program    fixed when it is counted                      ``test=resets`` (core resets at ten phases);
+              locks the stream                                                                                    release 1.5's rule is a fault of the sign-off
+                                                                                                                  configuration
 S6   serious  The transmitter decides on the stale word at an empty an action that finds the FIFO empty pops      bench ``test=tx_underrun`` of release 1.2;     see runs
               FIFO's read side, so a word pushed late for the       nothing, raises TX_UNDERRUN and keeps its      in the sources since, with release 1.1's rule
               waiting lane or the next lane is dropped as late, and lane, whatever the stale word holds (release   as a sign-off fault and the held edge in

@@ -91,7 +91,11 @@ test=resets      Boot write and register read as the first frame after rst_n. rs
                  pulsed in a long memory write with spi_cs_n held low while TDM streams,  S3, S5
                  spi_cs_n raised inside a data group, core reset in mid-program with TDM
                  running (late words), TDM reset in mid-slot of a full-scale word, each
-                 followed by an access right after the release.
+                 followed by an access right after the release. A forwarding program
+                 reset and released at ten phases of a frame, every slot exact from 288
+                 bit clocks after its last late push, and TDM_RESET written at eight
+                 phases against a slot's fetch (the slot fetched by the second tdm_bclk
+                 edge whole, zeros after it).
 test=spi         A register burst as the first frame after rst_n, register and memory     R3, R13
                  bursts, read-only and unused registers, program addresses wrapping at
                  512, refused memory access while the core runs, an unknown command and
@@ -101,7 +105,10 @@ test=spi         A register burst as the first frame after rst_n, register and m
 test=tdm         All 32 receive channels in order, transmit words checked against the     S5
                  transmit rule with in-order, missing, late and early words and a
                  transmit FIFO overflow, flags read and cleared by the core just after
-                 a frame sync, TX_CHAN, and a receive overflow behind a halted core.
+                 a frame sync, TX_CHAN, and a receive overflow behind a halted core. A
+                 forwarding program of the peak workload's shape paused at ten phases
+                 of a frame (1,466 cycles from bit 237 among them), every slot exact
+                 from 288 bit clocks after its last late push.
 test=tx_underrun Release 1.1: fetch windows that find the transmit FIFO empty, driven by  S5
                  a straight-line program timed from a frame sync: words for the waiting
                  lane pushed inside the window (lane 0, and lane 2 after lanes 0 and 1
@@ -354,6 +361,31 @@ Known weak points of the testbench, found while writing and running it:
   not reach inside the design, so the sign-off runs and every netlist run
   leave that case out. With release 1.1's lane step the held run fails with
   31 errors (``make tx-underrun-bench-bad-input``).
+* The transmit rule of releases 1.2 to 1.5 judged a waiting word by its
+  channel alone, so after a pause or a core reset of a forwarding program
+  the FIFO could fill with words that looked early again, and the stream
+  stayed broken. The pause cases of ``test=tdm`` and the core reset cases of
+  ``test=resets`` hold every slot to its own word from the interface
+  document's 288 bit clocks after the bench's upper bound on the program's
+  last late push, and that rule is now a fault of the sign-off configuration
+  (``tests/faults/tx_window_release15.patch``). Release 1.5's RTL fails
+  ``test=tdm`` with 5 errors and ``test=resets`` with 30. Whether a pause
+  locks the old rule depends on where the program stands in the frame, so
+  the pause list was chosen by trial on that RTL (3 of the 10 pauses lock it),
+  and an edit earlier in ``test=tdm`` can lose those cases; the fault check
+  would then show it. With this program only the releases at bits 7 and 103
+  lock the old rule, not those at 71 and 135.
+* A TDM_RESET that asserts at once can clear the transmitter between the
+  captures of one tdm_bclk edge, which a zero-delay simulation never shows.
+  ``test=resets`` checks the timing that the synchronizer gives at the ports
+  (the slot fetched by the second edge is sent whole), and release 1.5's
+  asynchronous assertion is a fault that it catches. ``make tdm-reset-edge``
+  binds ``tests/tdm_reset_edge.sv`` into ``test=resets`` and checks that the
+  transmitter's bit clock reset and the transmit FIFO's read-side reset
+  change only in a time step with a rising tdm_bclk edge (44 changes). On a
+  copy with release 1.5's assertion (``make tdm-reset-edge-bad-input``) 22
+  changes fall between edges. Like the held synchronizer stage, the check
+  reaches inside the design, so only that target runs it.
 * In the test-mode simulation, a fall of ``spi_cs_n`` while ``rst_n`` is low
   gave a zero-width pulse on the clear pins of 155 SPI frame flops, from
   ``spi_armed`` and ``!spi_cs_n``, because the set-dominant arming flag is
