@@ -246,6 +246,10 @@ proc apply_move {move} {
 # here do not change, so the same question always gets the same answer.
 set noise_script [expr {[info exists ::env(NOISE_SCRIPT)] ? $::env(NOISE_SCRIPT) : "scripts/noise_report.py"}]
 set noise_thresholds [expr {[info exists ::env(NOISE_THRESHOLDS)] ? $::env(NOISE_THRESHOLDS) : "$build/noise/thresholds.tsv"}]
+# Checked before any move, since a layout that needs no downsizing never asks the estimate
+if {![file readable $noise_thresholds] || [file size $noise_thresholds] == 0} {
+    error "clock leaves: no noise thresholds in $noise_thresholds"
+}
 set noise_command [list python3 $noise_script --def $build/final/algieba.def --thresholds $noise_thresholds \
     --spef slow=$build/final/slow.spef --spef fast=$build/final/fast.spef]
 set noise_answers [dict create]
