@@ -7,11 +7,13 @@ and VSS) and the pad ring from its own I/O supply (IOVDD and IOVSS). This page g
 and board owners what they need to bond, supply, clock and test the part. Register and protocol
 details are in the Interface document.
 
-Figures below name the run that measured them, from the run table (Runs). ``full-16`` is the
-release run of release 1.5, which built the layout from the sources and ran the whole sign-off on
-it. ``slow-7``, ``fast-8`` and ``bist-10`` are the power and IR runs on that layout at the slow
-corner, at the fast corner and at memory BIST activity. Release 1.5 is a new layout of release
-1.4's RTL and constraints, so none of release 1.4's layout figures carries over.
+Figures below name the run that measured them, from the run table (Runs). ``full-17`` is the
+whole sign-off run of release 1.6's sources, which built the layout from them, and ``full-18``,
+the release run, built the same layout byte for byte. ``slow-8``, ``fast-9`` and ``bist-11`` are
+the power and IR runs on that layout at the slow corner, at the fast corner and at memory BIST
+activity. Release 1.6 is a new layout, with new RTL in the TDM transmitter, a synchronizer on the
+TDM reset and a core one placement site wider (1,623.36 x 1,621.62 um, the die unchanged), so
+none of release 1.5's layout figures carries over.
 
 Pads
 ----
@@ -53,80 +55,79 @@ Item                   Value
 =====================  ===========================================================
 Die                    2,384 x 2,384 um
 Bond pads              bondpad_70x70, 70 x 70 um, outer edge 70 um inside the die edge
-Least bond pad pitch   99 um, between pads 49 and 50
+Least bond pad pitch   100 um, between pads 49 and 50
 Seal ring              the kit's seal ring cell, drawn to the die outline
 Fill                   Activ, GatPoly and Metal1 to Metal5, from 5 um inside the outline
 =====================  ===========================================================
 
 Pad 49 (clk) is centred on the clock channel between the two program SRAMs instead of on the
-even pitch of the north edge, so its neighbours stand 109 um (pad 48) and 99 um (pad 50) from it.
-Elsewhere the bond pads stand 119 to 139 um apart on the north edge and 124 to 125 um on the
+even pitch of the north edge, so its neighbours stand 109 um (pad 48) and 100 um (pad 50) from
+it. Elsewhere the bond pads stand 118 to 139 um apart on the north edge and 124 to 125 um on the
 others.
 
 Power
 -----
 
 IOVDD is 3.3 V, and the pads are timed at 3.0 V at the slow corner. Core currents below are the
-power of the core grid's solve (the sign-off power without the pads) divided by the corner's
-supply. The sign-off power check runs at the typical corner (1.2 V, 25 C). Separate runs of the
-same layout give the fast corner (1.32 V, -40 C), which draws the most current, the slow corner
-(1.08 V, 125 C), where leakage is largest, and memory BIST. VSS returns the same current. The
-static IR drop and the supply EM check cover the core grid from the twelve core supply pads to
-the cells and the SRAMs' supply pins.
+sign-off power without the pads divided by the corner's supply. The sign-off power check runs at the
+typical corner (1.2 V, 25 C). Separate runs of the same layout give the fast corner (1.32 V, -40 C),
+which draws the most current, the slow corner (1.08 V, 125 C), where leakage is largest, and memory
+BIST. VSS returns the same current. The static IR drop and the supply EM check cover the core grid
+from the twelve core supply pads to the cells and the SRAMs' supply pins.
 
 ==================  ========  ========  ==========  ============  ======================  =====================
 Activity, corner    Run       Power     Leakage     VDD current   IR drop per rail        Supply EM, worst ratio
 ==================  ========  ========  ==========  ============  ======================  =====================
-Peak workload,      full-16   41.81 mW  0.063 mW    34.0 mA       VDD 0.091%, VSS 0.102%  0.55 (Metal1),
-typical                                             at 1.20 V                             pad connections 0.38
-Peak workload,      fast-8    53.10 mW  0.218 mW    39.3 mA       VDD 0.093%, VSS 0.101%  0.64 (Metal1),
-fast                                                at 1.32 V                             pad connections 0.44
-Peak workload,      slow-7    34.57 mW  0.062 mW    31.3 mA       VDD 0.094%, VSS 0.106%  0.51 (Metal1),
-slow, 125 C                                         at 1.08 V                             pad connections 0.35
-Memory BIST         bist-10   18.92 mW  0.063 mW    15.7 mA       VDD 0.051%, VSS 0.064%  0.36 (Metal1)
+Peak workload,      full-17   41.69 mW  0.063 mW    33.9 mA       VDD 0.113%, VSS 0.074%  0.50 (Metal1),
+typical                                             at 1.20 V                             pad connections 0.30
+Peak workload,      fast-9    52.94 mW  0.217 mW    39.2 mA       VDD 0.114%, VSS 0.077%  0.58 (Metal1),
+fast                                                at 1.32 V                             pad connections 0.35
+Peak workload,      slow-8    34.46 mW  0.062 mW    31.2 mA       VDD 0.116%, VSS 0.076%  0.46 (Metal1),
+slow, 125 C                                         at 1.08 V                             pad connections 0.28
+Memory BIST         bist-11   18.87 mW  0.063 mW    15.7 mA       VDD 0.089%, VSS 0.044%  0.31 (Metal1)
 pass 0, typical                                     at 1.20 V
 ==================  ========  ========  ==========  ============  ======================  =====================
 
-Every power run counts the 70,400 decap cells, which have no switching power but leak through
+Every power run counts the 70,458 decap cells, which have no switching power but leak through
 their gate oxide: 0.052 mW at the typical corner and at BIST, 0.195 mW at the fast corner
 (1.32 V, -40 C) and 0.013 mW at the slow corner (1.08 V, 125 C), summed from each run's
 per-instance power. Their leakage follows the supply far more than the temperature, so it is
-largest at the fast corner. The 1,040 spare cells hold still and draw leakage alone.
+largest at the fast corner. The 1,020 spare cells hold still and draw leakage alone.
 
-The peak workload is a dual-channel 256-tap FIR with TDM streaming, which keeps both MACs, both
-load units and program fetch busy in every cycle. The BIST case is pass 0, in which program SRAM
-0 and data banks X0 and Y0 run March C- together. The specification's limit on IR drop is 2% per
-rail at 1.25 times the peak workload's power, and the locked limit 1.6% at that power. At
-1.25 times the typical corner's power the worse rail drops 0.127% (VSS). The fast corner draws
-1.270 times the typical power but only 1.156 times the current, which sets the drop, so the
-1.25 times case covers it. The worst nodes, and the place of the worst EM ratio of every layer,
-via class and pad connection, are in the IR and supply EM reports of the release record. The
-worst EM ratio of the peak cases lies on a short piece of Metal1 at (2002.9, 846.7) um, where the
-strap from the east VDD pad 33 meets the core's edge. The EM ratio is the current over 35% of the
+The peak workload is a dual-channel 256-tap FIR with TDM streaming, which keeps both MACs, both load
+units and program fetch busy in every cycle. The BIST case is pass 0, in which program SRAM 0 and
+data banks X0 and Y0 run March C- together. The specification's limit on IR drop is 2% per rail at
+1.25 times the peak workload's power, and the locked limit 1.6% at that power. At 1.25 times the
+typical corner's power the worse rail drops 0.141% (VDD). The fast corner draws 1.270 times the
+typical power but only 1.155 times the current, which sets the drop, so the 1.25 times case covers
+it. The worst nodes, and the place of the worst EM ratio of every layer, via class and pad
+connection, are in the IR and supply EM reports of the release record. The worst EM ratio of the
+peak cases lies on a short piece of Metal1 at (1996.0, 891.4) um, 7.5 um inside the core's east
+edge, where the strap from the east VDD pad 33 comes in. The EM ratio is the current over 35% of the
 technology LEF's DC limit, so any ratio below 1 passes.
 
 Leakage is small in this kit. At the slow corner and 125 C it is 0.062 mW, of which the standard
 cells take 0.049 mW (the decap cells 0.013 mW of it) and the SRAMs 0.013 mW, and the pads 0.3 uA
 on the core side. The largest core current at 125 C is estimated by ``make leakage-125c`` as the
-fast run's 39.35 mA at 1.32 V plus the 125 C leakage taken to 1.32 V. The standard cells'
-leakage grows 2.304 times in power from their 1.08 V to their 1.35 V view at 125 C, which is
-1.843 times in current, or 1.722 times at 1.32 V on a logarithmic scale. The SRAMs have no 1.35 V
-view and are taken to grow alike. This gives 0.099 mA of leakage and 39.44 mA in all, 0.25% over
+fast run's 39.23 mA at 1.32 V plus the 125 C leakage taken to 1.32 V. The standard cells'
+leakage grows 2.309 times in power from their 1.08 V to their 1.35 V view at 125 C, which is
+1.847 times in current, or 1.725 times at 1.32 V on a logarithmic scale. The SRAMs have no 1.35 V
+view and are taken to grow alike. This gives 0.098 mA of leakage and 39.33 mA in all, 0.25% over
 the fast run.
 
 The kit has no fast-process view at 125 C, so this estimate leaves out the higher leakage of fast
-silicon when hot. The leakage would have to grow to 9.84 mA, 100 times the estimate, before it
-used up the 1.25 times of the IR target, and to 22.0 mA, 223 times, before the worst supply EM
-ratio of the fast run reached 1. The IR limit itself would be reached only at about 582 mA. The
+silicon when hot. The leakage would have to grow to 9.81 mA, 100 times the estimate, before it
+used up the 1.25 times of the IR target, and to 28.4 mA, 289 times, before the worst supply EM
+ratio of the fast run reached 1. The IR limit itself would be reached only at about 510 mA. The
 EM figure assumes that leakage spreads over the grid like the workload's current.
 
-The supply EM check of ``full-16`` splits the current among the pads. Each VDD pad carries 4.97
-to 6.34 mA and each VSS pad 4.03 to 6.31 mA, 34.0 mA on each rail. The IR and EM solves leave out
-the pads' own power on the core supply. The IR report bounds it from the pad cells' Liberty in
-the power run: at most 0.127 mW (0.106 mA) at the peak workload in ``full-16``, from the internal
-power and leakage of the pads on both supplies and the switching of the input pads' core-side
-nets, which leaves the 1.25 times drop at 0.127% (VSS). The rest of the pads' power is the board
-loads' switching on IOVDD.
+The supply EM check of ``full-17`` splits the current among the pads. Each VDD pad carries 4.978 to
+6.295 mA and each VSS pad 4.026 to 6.241 mA, 33.9 mA on each rail. The IR and EM solves leave out
+the decap cells' leakage (above) and the pads' own power on the core supply. The IR report bounds
+the latter from the pad cells' Liberty in the power run: at most 0.128 mW (0.106 mA) at the peak
+workload in ``full-17``, from the internal power and leakage of the pads on both supplies and the
+switching of the input pads' core-side nets, which leaves the 1.25 times drop at 0.142% (VDD). The
+rest of the pads' power is the board loads' switching on IOVDD.
 
 IOVDD current was not measured by any run. It depends on how often the board's loads are
 switched. As a hand estimate, an output into 10 pF at 3.3 V draws C x V x f, f being the rate of
@@ -169,25 +170,26 @@ constraints, so its rows equal the functional ones.
 Clock      Mode   Corner  Sinks  Insertion, ns    Skew    Levels, cells    Clock gates
                                  min to max       ns      buffers          and muxes
 =========  =====  ======  =====  ===============  ======  ===============  ===========
-clk        func   slow    3,545  2.250 to 2.464   0.214   12, 1,108        94, 0
-clk        func   fast    3,545  0.924 to 1.061   0.137   12, 1,108        94, 0
-tdm_bclk   func   slow    485    1.717 to 1.796   0.079   10, 171          13, 1
-tdm_bclk   func   fast    485    0.722 to 0.763   0.041   10, 171          13, 1
-spi_sclk   func   slow    301    1.338 to 1.398   0.060   7, 56            0, 1
-spi_sclk   func   fast    301    0.560 to 0.612   0.052   7, 56            0, 1
-clk        shift  slow    4,331  2.250 to 2.464   0.214   12, 1,333        107, 2
-clk        shift  fast    4,331  0.924 to 1.061   0.137   12, 1,333        107, 2
+clk        func   slow    3,545  2.294 to 2.561   0.267   12, 1,194        94, 0
+clk        func   fast    3,545  0.960 to 1.074   0.114   12, 1,194        94, 0
+tdm_bclk   func   slow    498    1.695 to 1.764   0.069   10, 177          13, 1
+tdm_bclk   func   fast    498    0.734 to 0.760   0.026   10, 177          13, 1
+spi_sclk   func   slow    301    1.353 to 1.392   0.039   7, 59            0, 1
+spi_sclk   func   fast    301    0.574 to 0.602   0.028   7, 59            0, 1
+clk        shift  slow    4,344  2.294 to 2.561   0.267   12, 1,428        107, 2
+clk        shift  fast    4,344  0.960 to 1.074   0.114   12, 1,428        107, 2
 =========  =====  ======  =====  ===============  ======  ===============  ===========
 
 Levels count the cells from the pad cell to the deepest sink, and the trees have no inverters.
-The 104 spare flops have their clocks tied low and are in no tree. At the typical corner and the
-peak workload the clock networks, pad cells included, take 4.58 mW, 11.0% of the power (clk
-4.51 mW, tdm_bclk 0.07 mW, and spi_sclk only leakage, since the workload keeps SPI idle). The
-figures are from ``make clock-tree-report`` on release 1.5's layout and the power of
-``full-16``. clk's skew, 0.214 ns at the slow corner and 0.137 ns at the fast one, is within the
-project's own targets of 0.35 and 0.15 ns (release 1.4: 0.331 and 0.199 ns). spi_sclk's skew at
-the slow corner, 0.060 ns, is over its own target of 0.057 ns. The skew that timing sees is part
-of every path's slack, and timing is closed at every corner.
+The 102 spare flops have their clocks tied low and are in no tree. At the typical corner and the
+peak workload the clock networks, pad cells included, take 4.48 mW, 10.8% of the power (clk
+4.41 mW, tdm_bclk 0.07 mW, and spi_sclk only leakage, since the workload keeps SPI idle). The
+figures are from ``make clock-tree-report`` on release 1.6's layout and the power of
+``full-17``. clk's skew, 0.267 ns at the slow corner and 0.114 ns at the fast one, is within the
+project's own targets of 0.35 and 0.15 ns (release 1.5: 0.214 and 0.137 ns). spi_sclk's skew,
+0.039 ns at the slow corner and 0.028 ns at the fast one, is within its own target of 0.057 ns
+(release 1.5: 0.060 ns at the slow corner, over it). The skew that timing sees is part of every
+path's slack, and timing is closed at every corner.
 
 Resets
 ------
@@ -204,11 +206,17 @@ Chip          ``rst_n`` low                   everything. CONTROL comes up with 
                                               TDM_RESET set
 Core          CONTROL.CORE_RESET over SPI     sequencer, slots, register file and accumulators.
                                               Memories, host registers, GPIO and TDM keep running
-TDM           CONTROL.TDM_RESET over SPI      both TDM FIFOs and the serializers. Each serializer
-                                              finishes its slot and then sends zeros
+TDM           CONTROL.TDM_RESET over SPI      both sides of both TDM FIFOs, the serializers and
+                                              the TDM status flags. Each serializer finishes the
+                                              slot that it is sending, or whose words it has
+                                              fetched, and then sends zeros
 SPI frame     ``spi_cs_n`` high, or chip      the SPI shift register, bit counter and held read
               reset                           data
 ============  ==============================  =====================================================
+
+TDM_RESET reaches the bit clock side through a two-flop synchronizer in tdm_bclk, so it takes
+effect just after the second tdm_bclk edge after the write, and only while tdm_bclk runs. Its
+release, and when tdm_bclk may be stopped, are given in the Interface document (Resets).
 
 After ``rst_n`` rises, the SPI port ignores the rest of any frame in progress. It answers only a
 frame whose ``spi_cs_n`` falls after ``spi_cs_n`` has been high with ``rst_n`` released, so the
@@ -243,10 +251,10 @@ budget above gives, and rises at least half a period after the last.
 
 Every output drives a 10 pF board load. Inputs are timed with the board's edge at the pad at 1.1
 to 2.0 ns (10 to 90%), which is what a 3.3 V driver of 50 to 90 ohms gives into 10 pF. A slower
-board edge is outside what was timed. ``full-16`` met every port budget with this edge.
+board edge is outside what was timed. ``full-17`` met every port budget with this edge.
 
 Note that the gpio pads (sg13g2_IOPadInOut16mA) and ``spi_miso`` (sg13g2_IOPadTriOut16mA) see the
-board's 10 pF plus their own pad capacitance and wiring, 10.29 pF in ``full-16``, while the
+board's 10 pF plus their own pad capacitance and wiring, 10.29 pF in ``full-17``, while the
 Liberty delay tables of these cells end at 10 pF. Timing at these 13 pads therefore rests on
 delays extrapolated about 3% past the kit's characterized load. The sign-off capacitance check
 reports them as over their limit, and that check stays open. Board loads above 10 pF at these
@@ -258,49 +266,50 @@ Test
 **Scan.** With ``test_mode`` high the TDM and SPI domains run on clk, the reset synchronizers are
 bypassed, and only ``rst_n`` resets anything. ``scan_en`` high shifts the six chains and opens
 every clock gate, and ``scan_en`` low captures. Both pins must be held low in normal use. Every
-flop of the design is a scan flop in one of the six chains. The layout also holds 104 spare flops
+flop of the design is a scan flop in one of the six chains. The layout also holds 102 spare flops
 for metal-only fixes, which are in no chain: their inputs are tied low, so a chain through them
 would test only the ties, and a spare must stay free to be wired into a fix without cutting a
 chain. A fix that uses one can add it to a chain in the same metal change.
 
 **Entering and leaving test mode.** Change ``test_mode`` only while ``rst_n`` is low, and keep
-``rst_n`` low for at least 40 ns on each side of the change, with ``scan_en`` low and
-``spi_cs_n`` high. clk, tdm_bclk and spi_sclk may run or be stopped meanwhile. The 40 ns cover
-the 20 ns bound on ``rst_n`` and the 9.938 ns that ``test_mode``, which no mode times, takes to
-reach its last reset pin at the slow corner on release 1.5's layout, or 10.435 ns with the 5%
-derate (``make test-mode-path``, an unconstrained path report from ``test_mode``). The same
-report gave 10.11 ns on release 1.4's layout, 12.27 ns on release 1.3's, before test_mode had a
-tree of strong cells, and 10.97 ns on release 1.0.1's. A board that ties ``test_mode`` low meets
-the rule. If ``test_mode`` changes while ``rst_n`` is high, test mode releases the
-core and TDM resets that CONTROL holds, the core starts on whatever the program memory holds,
-and a clock multiplexer can cut a clock pulse short. ``make test-mode-reset`` simulates 28
-changes made by the rule on the final netlist and finds all 4,311 flops, and the 104 spare flops,
-in their reset state after each, with no SRAM access.
+``rst_n`` low for at least 40 ns on each side of the change, with ``scan_en`` low and ``spi_cs_n``
+high. clk, tdm_bclk and spi_sclk may run or be stopped meanwhile. The 40 ns cover the 20 ns bound on
+``rst_n`` and the 11.932 ns that ``test_mode``, which no mode times, takes to reach its last reset
+pin at the slow corner on release 1.6's layout, or 12.528 ns with the 5% derate
+(``make test-mode-path``, an unconstrained path report from ``test_mode``). The same report gave
+9.938 ns on release 1.5's layout, 10.11 ns on release 1.4's, 12.27 ns on release 1.3's, before test_mode had a
+tree of strong cells, and 10.97 ns on release 1.0.1's. A board that ties ``test_mode`` low meets the
+rule. If ``test_mode`` changes while ``rst_n`` is high, test mode releases the core and TDM resets
+that CONTROL holds, the core starts on whatever the program memory holds, and a clock multiplexer
+can cut a clock pulse short. ``make test-mode-reset`` simulates 28 changes made by the rule on the
+final netlist and finds all 4,324 flops, and the 102 spare flops, in their reset state after each,
+with no SRAM access.
 
 =====  ============  ============  ======
 Chain  Scan in       Scan out      Flops
 =====  ============  ============  ======
-0      gpio[0]       gpio[6]       718
-1      gpio[1]       gpio[7]       719
-2      gpio[2]       gpio[8]       718
-3      gpio[3]       gpio[9]       719
-4      gpio[4]       gpio[10]      718
-5      gpio[5]       gpio[11]      719
+0      gpio[0]       gpio[6]       721
+1      gpio[1]       gpio[7]       721
+2      gpio[2]       gpio[8]       720
+3      gpio[3]       gpio[9]       721
+4      gpio[4]       gpio[10]      721
+5      gpio[5]       gpio[11]      720
 =====  ============  ============  ======
 
-The lengths are from the scan report on release 1.5's layout (4,311 flops, 0.14% apart, and the
-104 spare flops outside the chains), which ``make signoff`` ran with ``full-16``. Shift runs at
-25 MHz on clk, so a full load takes 719 clocks, 28.76 us.
+The lengths are from the scan report on release 1.6's layout (4,324 flops, 0.14% apart, and the
+102 spare flops outside the chains), which ``make signoff`` ran with ``full-17``. Shift runs at
+25 MHz on clk, so a full load takes 721 clocks, 28.84 us.
 The tester drives every input and strobes every output against the rising edge of clk with a
 budget of 16 ns (0.4 of the 40 ns shift period) each way. The scan shift simulation passed all
-six chains on the ECO netlist with ``full-16``.
+six chains on the ECO netlist with ``full-17``.
 
 In test mode the scan-out pins gpio[11:6] are driven by the last flop of each chain, whatever
 ``scan_en`` holds, so with ``scan_en`` low and clk running they follow those flops' functional
-values. The chains are stitched by placement, and their ends can change with each layout: in
-release 1.5, as in releases 1.3 and 1.4, chain 4 ends at the host interface's interrupt flop, so
-gpio[10] follows spi_irq while the core runs in test mode. Such a pin changes only at clk's rising
-edges.
+values. The chains are stitched by placement, and their ends can change with each layout. In release
+1.6 all six end at flops of the DSP core (three in the ALU, two in one address unit and one on the
+read data of X bank 2), so these pins follow the program while the core runs in test mode. In
+releases 1.3 to 1.5 chain 4 ended at the host interface's interrupt flop, and gpio[10] followed
+spi_irq. Such a pin changes only at clk's rising edges.
 
 **Memory BIST.** BIST runs March C- on all ten SRAMs at the clk frequency, with ``test_mode`` low.
 It is started and read over SPI, and takes about 15,400 clk cycles (130 us at 118 MHz). The
@@ -320,7 +329,7 @@ described in the Interface document (Host registers and Memory BIST).
 6. Clear IRQ_STATUS.BIST_DONE by writing 1 to bit 2. Frame: ``01 03 00 00 00 04``.
 
 Bytes are sent most significant bit first, and register data most significant byte first. Memory
-BIST passed on the final netlist of ``full-16`` from three random start states and from all ones.
+BIST passed on the final netlist of ``full-17`` from three random start states and from all ones.
 The same netlist with bit 17 of Y bank 2 held at 0 read BIST_PASS 0x2FF, which marks Y2
 alone as failed (``make bist-fault``).
 
@@ -379,8 +388,8 @@ characterized at every corner used. Some figures still rest on the SRAMs' models
 estimates:
 
 * SRAM power comes from the internal energy per access in the kit's Liberty files, not from a
-  simulation of the array. It is 25.73 of the 41.81 mW in ``full-16``, 33.65 of the 53.10 mW in
-  ``fast-8``, 21.30 of the 34.57 mW in ``slow-7`` and 12.32 of the 18.92 mW in ``bist-10``, so
+  simulation of the array. It is 25.73 of the 41.69 mW in ``full-17``, 33.65 of the 52.94 mW in
+  ``fast-9``, 21.30 of the 34.46 mW in ``slow-8`` and 12.32 of the 18.87 mW in ``bist-11``, so
   these totals and the currents above are estimates.
 * The SRAMs are abstracts (LEF) in the supply grid. The IR and EM checks end at their supply
   pins, and the drop and current density inside the arrays are not included.
@@ -401,8 +410,8 @@ estimates:
   edge, and it leaves out timing windows, the neighbours' real activity, delay noise, noise that
   a buffer passes on, distributed effects along a wire and couplings under 0.1 fF that the
   extraction grounds. scan_en and test_mode are judged both held low and held high. On release
-  1.5's layout no covered net reaches half its threshold. The worst is a reset tree leaf driven
-  by a single-strength buffer that repair added, at 0.30 of it, and the worst clock, test_mode
-  and scan_en nets are at 0.13, 0.06 and 0.10 (record 29). The estimate walks back from reset
-  pins through buffers and inverters only, so a net that reaches one through a logic gate is not
-  judged, and the router's own check still flags 5 nets at the ECO, the worst such a net.
+  1.6's layout no covered net reaches half its threshold. The worst is a reset tree leaf driven
+  by a single-strength buffer that repair added, at 0.32 of it, and the worst clock, test_mode
+  and scan_en nets are at 0.16, 0.09 and 0.12. The estimate walks back from reset pins through
+  buffers and inverters only, so a net that reaches one through a logic gate is not judged. The
+  router's own check still flags one net at the ECO, which is such a net.

@@ -67,6 +67,11 @@ run  commit   stage reached          WNS ns     TNS ns     hold ns    overflow  
 54   ef6302e  power and IR, slow-7   n/a        n/a        n/a        n/a        n/a       n/a        29-release-1.5
 55   ef6302e  power and IR, fast-8   n/a        n/a        n/a        n/a        n/a       n/a        29-release-1.5
 56   ef6302e  power and IR, bist-10  n/a        n/a        n/a        n/a        n/a       n/a        29-release-1.5
+57   35d2a5a  whole sign-off full-17 +0.907     0.000      +0.105     0          0         626,097    30-release-1.6
+58   35d2a5a  power and IR, slow-8   n/a        n/a        n/a        n/a        n/a       n/a        30-release-1.6
+59   35d2a5a  power and IR, fast-9   n/a        n/a        n/a        n/a        n/a       n/a        30-release-1.6
+60   35d2a5a  power and IR, bist-11  n/a        n/a        n/a        n/a        n/a       n/a        30-release-1.6
+61   bc2bbec  whole sign-off full-18 +0.907     0.000      +0.105     0          0         626,097    30-release-1.6
 ==== ======== ====================== ========== ========== ========== ========== ========= ========== ======================================
 
 The placed hold figures are before the clock tree and mean little. Run 5's
@@ -184,3 +189,13 @@ and ``area-report`` failed. Run 53 is the release run of release 1.5, the same i
 of commit ef6302e, and ``runs/signoff.csv`` holds its figures. Runs 54 to 56 are its slow-corner,
 fast-corner and BIST cases on the same layout, in a second clone of that commit on a copy of its
 build folder, beside run 53's own checks.
+
+Run 57 is the first whole sign-off run of release 1.6's sources, ``make signoff`` with
+``--record`` in a fresh clone of commit 35d2a5a with an empty build folder. It ended SIGNOFF OPEN
+on the pending pad capacitance row alone, and its own checks passed but for
+``clock-leaves-bad-input``, whose bad input the balancing never read on a layout that needed no
+leaf move; commit bc2bbec makes it refuse the missing table up front. Runs 58 to 60 are its
+slow-corner, fast-corner and BIST cases on the same layout, in a second clone of that commit on a
+copy of its build folder. Run 61 is the release run of release 1.6, the same in a fresh clone of
+commit bc2bbec; it built the same ECO DEF byte for byte, and ``runs/signoff.csv`` holds its
+figures.
