@@ -196,6 +196,11 @@ Also listed:
   repository, with random programs (worst seen 251); the bench checks it from an upper bound on that push, which its program gives.
 - The decap capacitance (2.35 nF in all) is our own simulation with the kit's typical models,
   since the kit gives no figure, and it leaves out the cells' series resistance.
+- In the project's own simulator `test=bist` reports the SRAM wrappers' `bist_enable_guard`
+  assertion failed at 230 ns on every data macro while the run passes; the sign-off bench
+  (Verilator) and gate-level runs do not report it. It was seen on release 1.5's sources too and
+  has not been traced (a start-of-run `$past` value after the guard arms is the likely cause, not
+  checked).
 - The testbench's weak points listed in the verification document: the spi_miso turn-on
   multicycle rests on the SPI host's assertion, the rst_n release is tested at the bench's
   timing only, the race benches stand in for the SPI slave and the core's read multiplexer,
