@@ -129,7 +129,10 @@ one. A VSS pad leaves on TopMetal1 and meets the outer ring on its own layer or 
 VDD pad leaves on TopMetal2, the only layer on which its pin reaches past the pad's VSS rail,
 crosses the VSS ring and meets the inner ring. On the north side the inner ring is on TopMetal2
 as well, so the VDD strap drops to TopMetal1 between the pad row and the rings. Mesh straps of
-the other net that would cross a pad strap stop at the core edge.
+the other net that would cross a pad strap stop at the core edge. No via of the grid lies in the
+pad row: each pad strap meets its pad's pin on the pin's own layer, and the pads, corners, pad
+fillers and bond pads carry cuts of their own under their supply pins, which an array of ours
+there would overlap out of step (``make pad-row-drc`` runs the kit's decks on the pad row).
 
 The budgets below take the plan's peak of 80 mW, 67 mA on each rail at 1.2 V, and hold the drop
 at that power to 19.2 mV (1.6%). Sheet resistances are the technology LEF's.

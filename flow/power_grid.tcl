@@ -218,6 +218,36 @@ add_pdn_connect -grid own -layers {Metal5 TopMetal1}
 add_pdn_connect -grid own -layers {TopMetal1 TopMetal2}
 pdngen
 
+# Pad row
+
+# The pass over existing shapes also takes the supply pins of the pads, corners and pad fillers,
+# which lie on VDD and VSS as well, and of the bond pads, and puts via arrays between their
+# layers. Those cells have cuts of their own under the same pins, and the arrays overlap them out
+# of step, which breaks the TopVia1 and TopVia2 width and space rules (TV1.a, TV1.b, TV2.a, TV2.b)
+# in the merged GDS. No shape of ours needs a via inside the pad row: each pad strap meets its pad
+# pin on the pin's own layer, and every via of a strap lies between the pad row and the core.
+set pad_boxes {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isPad] || [$master isCover]} { lappend pad_boxes [$inst getBBox] }
+}
+foreach net [list $vdd $vss] {
+    set removed 0
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            foreach pad $pad_boxes {
+                if {[$sbox xMax] <= [$pad xMin] || [$sbox xMin] >= [$pad xMax]
+                    || [$sbox yMax] <= [$pad yMin] || [$sbox yMin] >= [$pad yMax]} continue
+                odb::dbSBox_destroy $sbox
+                incr removed
+                break
+            }
+        }
+    }
+    puts "[$net getName]: removed $removed via arrays over pad row cells and bond pads"
+}
+
 # Stacked via arrays
 
 # Where a row's rail stack meets an SRAM's Metal5 stripe under the same TopMetal1 strap, the
