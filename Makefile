@@ -59,6 +59,7 @@ include area.mk
 include resetpicture.mk
 include treerule.mk
 include treedrivers.mk
+include padrow.mk
 
 synth: $(BUILD)/synth/algieba.v
 floorplan: $(BUILD)/floorplan.odb

@@ -26,7 +26,7 @@ SIGNOFF_CHECKS := equiv reset-xcheck scan-sim scan-report bist-fault test-mode-r
 	reset-tree-picture-bad-input scan-en-tree-picture scan-en-tree-picture-bad-input trunk-rule-drops-bad-input layout-picture \
 	clock-leaves-bad-input wire-fit wire-fit-bad-input stage-figures stage-figures-bad-input \
 	gpio-netlist-check gpio-netlist-check-bad-input static-tree-rule static-tree-rule-bad-input tree-drivers-bad-input \
-	area-report area-report-bad-input tdm-reset-edge tdm-reset-edge-bad-input
+	area-report area-report-bad-input tdm-reset-edge tdm-reset-edge-bad-input pad-row-drc pad-row-drc-bad-input
 
 # $(call verdict,RUN): fails unless the run in folder RUN signed off
 verdict = python3 -c "import json, sys; sys.exit(json.load(open('$(1)/report.json'))['verdict'] != 'PASS')"

@@ -941,3 +941,33 @@ run, the commit and the stage (ImageMagick), into ``build/algieba/reports/layout
 scan-en-tree-picture`` draws scan_en's tree from its pad to the SCE pins of flops and clock gates,
 each net coloured by the noise estimate, like the reset tree picture, and its bad input must see
 a missing row, a stray net and an unrouted net leave no picture.
+
+Pad row DRC
+-----------
+
+Sign-off's DRC takes the kit's pads, corners, pad fillers and bond pads as black boxes: it compares
+their pins and checks the spacing of our shapes to their metal, but it does not merge our shapes
+with the cells' own, so a via array of ours over a pad's own cuts is not seen there. ``make
+pad-row-drc`` stands in for that part. ``scripts/pad_row_cut.py`` cuts each side of the pad row out
+of the layout's GDS, from the die edge to 8 um past the row's inner edge: the kit's cells and the
+seal ring whole, everything else (wires, vias, fill and cells) clipped to the cut. It also writes
+the same cut with the kit's cells alone. The kit's DRC (its main rules and its extra rules, with the
+recommended rules, without the density rules, which a cut can't judge) runs on all eight cuts,
+``THREADS / 4`` runs side by side with four threads each; the whole target takes about 14 minutes
+at 12 threads. ``scripts/pad_row_drc.py`` then counts, for each side, every marker that the kit's
+cells do not make alone and that meets the pad row, and fails on any. It lists apart the markers
+that the kit's cells make alone as placed (Pad.fR where a bond pad meets its I/O cell, and the
+bond pad's own recommended rules Pad.kR and Pad.d1R), and the markers wholly in the 8 um margin,
+which the clipping makes and which sign-off's DRC sees whole. A missing report, a deck that did not
+run (no TV1.a of the main rules or Pad.kR of the extra rules among the report's rules), a marker
+that can't be placed or a line it can't read fails the check.
+
+``make pad-row-drc-bad-input`` adds to the GDS, in the top cell, one TopVia1 array of the kind that
+the power grid stage draws (0.42 um cuts at 0.84 um, 18 x 80 um) over the supply rail of the
+lowest west pad, over the pad's own cuts (``scripts/pad_row_bad_input.py``), runs the decks on the
+west cut alone and must see the check fail with TV1.a and TV1.b counted. The kit's cells alone are
+the same as in the layout's cut, so that run is taken from ``make pad-row-drc``.
+
+The check covers the pad row only. The SRAMs are black boxes to sign-off's DRC as well; they have
+no layer above Metal4, where the power grid stage puts Via4 arrays on their supply pins, and this
+check does not cut them out.
