@@ -72,6 +72,11 @@ run  commit   stage reached          WNS ns     TNS ns     hold ns    overflow  
 59   35d2a5a  power and IR, fast-9   n/a        n/a        n/a        n/a        n/a       n/a        30-release-1.6
 60   35d2a5a  power and IR, bist-11  n/a        n/a        n/a        n/a        n/a       n/a        30-release-1.6
 61   bc2bbec  whole sign-off full-18 +0.907     0.000      +0.105     0          0         626,097    30-release-1.6
+62   dd181b9  whole sign-off full-19 +0.907     0.000      +0.105     0          0         626,097    31-release-1.6.1
+63   dd181b9  power and IR, slow-9   n/a        n/a        n/a        n/a        n/a       n/a        31-release-1.6.1
+64   dd181b9  power and IR, fast-10  n/a        n/a        n/a        n/a        n/a       n/a        31-release-1.6.1
+65   dd181b9  power and IR, bist-12  n/a        n/a        n/a        n/a        n/a       n/a        31-release-1.6.1
+66   63283f3  whole sign-off full-20 +0.907     0.000      +0.105     0          0         626,097    31-release-1.6.1
 ==== ======== ====================== ========== ========== ========== ========== ========= ========== ======================================
 
 The placed hold figures are before the clock tree and mean little. Run 5's
@@ -199,3 +204,17 @@ slow-corner, fast-corner and BIST cases on the same layout, in a second clone of
 copy of its build folder. Run 61 is the release run of release 1.6, the same in a fresh clone of
 commit bc2bbec; it built the same ECO DEF byte for byte, and ``runs/signoff.csv`` holds its
 figures.
+
+Run 62 is the first whole run of release 1.6.1's layout, ``make signoff`` with ``--record`` in a fresh clone of
+commit dd181b9 with an empty build folder, after the power grid stage stopped drawing via arrays in
+the pad row. It ended SIGNOFF OPEN on the pending pad capacitance row alone, every own check of
+``make signoff`` passed (``make pad-row-drc`` and its bad input new among them), and its
+``runs/signoff.csv`` is release 1.6's byte for byte. Runs 63 to 65 are its slow-corner,
+fast-corner and BIST cases on the same layout, in a second clone of that commit on a copy of its
+build folder, with ``make leakage-125c`` after them.
+
+Run 66 is the release run of release 1.6.1, the same in a fresh clone of commit 63283f3, which
+adds the DRC's ``tool:`` row to ``signoff/pending``; it built the same ECO DEF byte for byte
+(SHA-256 71a01f98145945f942fdcb11...). It ended SIGNOFF OPEN on the pending pad capacitance row alone, with
+sign-off's note that nothing fails under the DRC's row, every own check of ``make signoff`` passed,
+and its ``runs/signoff.csv`` is the same byte for byte.
