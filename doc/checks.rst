@@ -971,3 +971,7 @@ the same as in the layout's cut, so that run is taken from ``make pad-row-drc``.
 The check covers the pad row only. The SRAMs are black boxes to sign-off's DRC as well; they have
 no layer above Metal4, where the power grid stage puts Via4 arrays on their supply pins, and this
 check does not cut them out.
+
+The part of the DRC that sign-off leaves out stands in ``signoff/pending`` as a ``tool:`` row on
+the DRC's rule items (``algieba:drc:rule/*``), which names this check; sign-off prints a note on
+every run that nothing fails under it.

@@ -13,7 +13,11 @@ the release run, built the same layout byte for byte. ``slow-8``, ``fast-9`` and
 the power and IR runs on that layout at the slow corner, at the fast corner and at memory BIST
 activity. Release 1.6 is a new layout, with new RTL in the TDM transmitter, a synchronizer on the
 TDM reset and a core one placement site wider (1,623.36 x 1,621.62 um, the die unchanged), so
-none of release 1.5's layout figures carries over.
+none of release 1.5's layout figures carries over. Release 1.6.1 (the whole run ``full-19``,
+``slow-9``, ``fast-10`` and ``bist-12`` on its layout, and the release run ``full-20``) has release 1.6's placement and signal
+routing and lacks only the supply via arrays that release 1.6 had over the pads' and bond pads'
+own cuts, so its timing, power, clock and pad figures are release 1.6's; the IR drop and supply
+EM figures below are release 1.6.1's.
 
 Pads
 ----
@@ -78,13 +82,13 @@ from the twelve core supply pads to the cells and the SRAMs' supply pins.
 ==================  ========  ========  ==========  ============  ======================  =====================
 Activity, corner    Run       Power     Leakage     VDD current   IR drop per rail        Supply EM, worst ratio
 ==================  ========  ========  ==========  ============  ======================  =====================
-Peak workload,      full-17   41.69 mW  0.063 mW    33.9 mA       VDD 0.113%, VSS 0.074%  0.50 (Metal1),
-typical                                             at 1.20 V                             pad connections 0.30
-Peak workload,      fast-9    52.94 mW  0.217 mW    39.2 mA       VDD 0.114%, VSS 0.077%  0.58 (Metal1),
-fast                                                at 1.32 V                             pad connections 0.35
-Peak workload,      slow-8    34.46 mW  0.062 mW    31.2 mA       VDD 0.116%, VSS 0.076%  0.46 (Metal1),
-slow, 125 C                                         at 1.08 V                             pad connections 0.28
-Memory BIST         bist-11   18.87 mW  0.063 mW    15.7 mA       VDD 0.089%, VSS 0.044%  0.31 (Metal1)
+Peak workload,      full-19   41.69 mW  0.063 mW    33.9 mA       VDD 0.109%, VSS 0.073%  0.48 (Metal1),
+typical                                             at 1.20 V                             pad connections 0.29
+Peak workload,      fast-10   52.94 mW  0.217 mW    39.2 mA       VDD 0.110%, VSS 0.076%  0.55 (Metal1),
+fast                                                at 1.32 V                             pad connections 0.34
+Peak workload,      slow-9    34.46 mW  0.062 mW    31.2 mA       VDD 0.112%, VSS 0.075%  0.44 (Metal1),
+slow, 125 C                                         at 1.08 V                             pad connections 0.27
+Memory BIST         bist-12   18.87 mW  0.063 mW    15.7 mA       VDD 0.087%, VSS 0.043%  0.31 (Metal1)
 pass 0, typical                                     at 1.20 V
 ==================  ========  ========  ==========  ============  ======================  =====================
 
@@ -98,7 +102,7 @@ The peak workload is a dual-channel 256-tap FIR with TDM streaming, which keeps 
 units and program fetch busy in every cycle. The BIST case is pass 0, in which program SRAM 0 and
 data banks X0 and Y0 run March C- together. The specification's limit on IR drop is 2% per rail at
 1.25 times the peak workload's power, and the locked limit 1.6% at that power. At 1.25 times the
-typical corner's power the worse rail drops 0.141% (VDD). The fast corner draws 1.270 times the
+typical corner's power the worse rail drops 0.136% (VDD). The fast corner draws 1.270 times the
 typical power but only 1.155 times the current, which sets the drop, so the 1.25 times case covers
 it. The worst nodes, and the place of the worst EM ratio of every layer, via class and pad
 connection, are in the IR and supply EM reports of the release record. The worst EM ratio of the
@@ -117,16 +121,17 @@ the fast run.
 
 The kit has no fast-process view at 125 C, so this estimate leaves out the higher leakage of fast
 silicon when hot. The leakage would have to grow to 9.81 mA, 100 times the estimate, before it
-used up the 1.25 times of the IR target, and to 28.4 mA, 289 times, before the worst supply EM
-ratio of the fast run reached 1. The IR limit itself would be reached only at about 510 mA. The
+used up the 1.25 times of the IR target, and to 31.7 mA, 322 times, before the worst supply EM
+ratio of the fast run reached 1. The IR limit itself would be reached only at about 530 mA. The
 EM figure assumes that leakage spreads over the grid like the workload's current.
 
-The supply EM check of ``full-17`` splits the current among the pads. Each VDD pad carries 4.978 to
-6.295 mA and each VSS pad 4.026 to 6.241 mA, 33.9 mA on each rail. The IR and EM solves leave out
+The supply EM check of ``full-19`` splits the current among the pads. Each VDD pad carries 4.892 to
+6.674 mA and each VSS pad 3.962 to 6.293 mA, 33.9 mA on each rail. The IR and EM solves leave out
 the decap cells' leakage (above) and the pads' own power on the core supply. The IR report bounds
 the latter from the pad cells' Liberty in the power run: at most 0.128 mW (0.106 mA) at the peak
 workload in ``full-17``, from the internal power and leakage of the pads on both supplies and the
-switching of the input pads' core-side nets, which leaves the 1.25 times drop at 0.142% (VDD). The
+switching of the input pads' core-side nets, which leaves the 1.25 times drop at 0.137% (VDD) in
+``full-19``. The
 rest of the pads' power is the board loads' switching on IOVDD.
 
 IOVDD current was not measured by any run. It depends on how often the board's loads are

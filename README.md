@@ -6,9 +6,42 @@ zero-overhead-loop sequencer, 24-bit fractional data with 56-bit accumulators, t
 four-lane TDM8 audio in and out, an SPI slave for boot and control, and twelve GPIO pins, in a
 56-pad ring. The core runs at 118 MHz (8.474 ns), timed for sign-off at 125 C junction.
 
-![Layout of the routed chip (run full-18, commit bc2bbec, ECO database)](doc/images/layout.png)
+![Layout of the routed chip (run full-20, commit 63283f3, ECO database)](doc/images/layout.png)
 
 ![Spare cell clusters (red, with their 200 um reach in orange) over the standard cells (grey) and SRAMs (blue)](doc/images/spares.png)
+
+## Release 1.6.1
+
+Release 1.6.1 is commit 63283f3, release 1.6's layout with the power grid stage mended and a
+check of our own on the pad row. Its release run `full-20` (run 66 of [runs/runs.rst](runs/runs.rst)),
+`make signoff` in a fresh clone of that commit with an empty build folder, built the layout from
+synthesis and ran the whole sign-off on it:
+
+    SIGNOFF OPEN algieba (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, record
+
+**Release 1.6.1 is not signed off**, for the same one open check as every release, the pad
+capacitance row of `signoff/pending`. The first whole run of the same layout, `full-19` at commit
+dd181b9 (run 62), before the DRC's pending row, gave the same verdict and the same ECO DEF byte
+for byte; the corner runs `slow-9`, `fast-10` and `bist-12` (runs 63 to 65) were made on its
+layout.
+
+Changed since release 1.6 (commit bc2bbec):
+
+- the power grid stage draws no via over the pads, corners, pad fillers and bond pads. Release
+  1.6's GDS has 264 via arrays of ours there, on the cells' supply rails and the supply bond pads,
+  over the cells' own TopVia1 and TopVia2 cuts, and breaks the kit's rules TV1.a, TV1.b, TV2.a and
+  TV2.b (and the recommended Pad.kR and Pad.gR) along the pad row: 205,847 markers of the kit's
+  decks, which sign-off's DRC, taking those cells as black boxes, does not see.
+- `make pad-row-drc`, a check of our own, runs the kit's main and extra rules on the pad row cut
+  out of the GDS and counts every marker of ours there: none on this layout. Its bad input is
+  counted. It stands in for the part of the DRC that sign-off leaves out.
+- `signoff/pending` has a `tool:` row on the DRC's rule items that says what sign-off leaves out
+  and names `make pad-row-drc`; the DRC passes, so every run notes that nothing fails under it.
+
+The placement and the signal routing are release 1.6's (the ECO DEF's components and nets are
+byte for byte the same), so every timing, power, noise, clock and area figure below is release
+1.6's; the IR drop and supply EM figures are from this layout. Record 31 gives the fault, the fix,
+the check and the figures.
 
 ## Release 1.6
 
@@ -76,8 +109,12 @@ layout, made in a fresh clone of commit 35d2a5a with an empty build folder, unle
 says otherwise. The release run `full-18` at bc2bbec built the same ECO DEF byte for byte and gave
 the same sign-off figures. `slow-8`, `fast-9` and `bist-11` are the power and IR runs at the slow
 corner, at the fast corner and at memory BIST activity on that layout (runs 58 to 60), in a second
-clone of 35d2a5a on a copy of its build folder, and `make leakage-125c` ran there after them. Where
-release 1.5's figure differs, its row follows in italics, from `full-16` and its corner runs.
+clone of 35d2a5a on a copy of its build folder, and `make leakage-125c` ran there after them. The
+static IR drop, supply EM, leakage room and DRC rows are release 1.6.1's, whose layout differs
+from release 1.6's only in the supply vias: the whole run `full-19` at dd181b9 and the corner runs
+`slow-9`, `fast-10` and `bist-12` on its layout, with `make leakage-125c` after them (runs 62 to
+65), and the release run `full-20` at 63283f3. Where release 1.5's or release 1.6's figure
+differs, its row follows in italics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -101,16 +138,17 @@ release 1.5's figure differs, its row follows in italics, from `full-16` and its
 | Largest clk insertion, slow corner | <= 2.721 ns | 2.561 ns (2.294 to 2.561 ns) | own check `make clock-tree-report` |
 | *Largest clk insertion, release 1.5* | | *2.464 ns* | *full-16* |
 | clk network power, typical corner, peak workload | <= 4.94 mW | 4.410 mW (release 1.5: 4.507 mW) | own check `make clock-tree-report` on full-17 |
-| Static IR drop per rail at the peak workload, fed only from the twelve core supply pads | specification: 2 % per rail at 1.25 x the workload's power; locked: 1.6 % at the workload's power | typical corner (the sign-off power corner), 40.7 mW on the grid at 1.20 V: VDD 0.113 % (1.36 mV), VSS 0.074 % (0.89 mV); at 1.25 x the power VDD 0.141 %, VSS 0.093 % | full-17 (ir PASS), own check `make ir-report` |
+| Static IR drop per rail at the peak workload, fed only from the twelve core supply pads | specification: 2 % per rail at 1.25 x the workload's power; locked: 1.6 % at the workload's power | typical corner (the sign-off power corner), 40.7 mW on the grid at 1.20 V: VDD 0.109 % (1.31 mV), VSS 0.073 %; at 1.25 x the power VDD 0.136 % | full-19 (ir PASS), own check `make ir-report` |
+| *Static IR drop, release 1.6* | | *VDD 0.113 % (1.36 mV), VSS 0.074 % (0.89 mV); at 1.25 x VDD 0.141 %* | *full-17* |
 | *Static IR drop, release 1.5* | | *40.8 mW: VDD 0.091 %, VSS 0.102 %* | *full-16* |
-| Static IR drop at the fast corner (1.32 V, -40 C), the largest current | as above | 52.94 mW at 1.32 V: VDD 0.114 %, VSS 0.077 %; at 1.25 x VDD 0.143 % (release 1.5: 53.10 mW, VDD 0.093 %) | fast-9 (ir PASS), `make power-fast` |
-| Static IR drop at the slow corner (1.08 V, 125 C) | as above | 34.46 mW at 1.08 V: VDD 0.116 %, VSS 0.076 %; at 1.25 x VDD 0.144 % (release 1.5: 34.57 mW, VDD 0.094 %) | slow-8 (ir PASS), `make power-slow` |
-| Static IR drop at memory BIST pass 0 (R16) | as above | 18.87 mW: VDD 0.089 %, VSS 0.044 % (release 1.5: 18.92 mW) | bist-11 (ir PASS), `make supply-em-bist` |
-| Leakage at 125 C, and the largest core current | leakage within the room of the IR target's 1.25 x and of the EM margin | 0.062 mW at 1.08 V (release 1.5: 0.062 mW); 0.098 mA at 1.32 V (release 1.5: 0.099 mA), so 39.33 mA at most against 39.23 mA at the fast corner; room 9.81 mA (IR) and 28.4 mA (EM) | slow-8 and fast-9, own check `make leakage-125c` |
-| Supply EM at the fast and slow corners and at memory BIST pass 0 | ratio < 1 | 1,539,656 pass in each; worst 0.58 at the fast corner (Metal1), 0.46 at the slow corner, 0.31 at BIST pass 0 (release 1.5: 0.64, 0.51, 0.36) | fast-9, slow-8 and bist-11 |
-| Pads' own core-side power, which the IR solve leaves out | drop with it within 2 % at 1.25 x | at most 0.128 mW (0.106 mA) at the peak workload | own check `make ir-report` on full-17 |
+| Static IR drop at the fast corner (1.32 V, -40 C), the largest current | as above | 52.94 mW at 1.32 V: VDD 0.110 %, VSS 0.076 % (release 1.6: VDD 0.114 %, VSS 0.077 %; release 1.5: 53.10 mW, VDD 0.093 %) | fast-10 (ir PASS), `make power-fast` |
+| Static IR drop at the slow corner (1.08 V, 125 C) | as above | 34.46 mW at 1.08 V: VDD 0.112 %, VSS 0.075 % (release 1.6: VDD 0.116 %, VSS 0.076 %; release 1.5: 34.57 mW, VDD 0.094 %) | slow-9 (ir PASS), `make power-slow` |
+| Static IR drop at memory BIST pass 0 (R16) | as above | 18.87 mW: VDD 0.087 %, VSS 0.043 % (release 1.6: VDD 0.089 %, VSS 0.044 %; release 1.5: 18.92 mW) | bist-12 (ir PASS), `make supply-em-bist` |
+| Leakage at 125 C, and the largest core current | leakage within the room of the IR target's 1.25 x and of the EM margin | 0.062 mW at 1.08 V (release 1.5: 0.062 mW); 0.098 mA at 1.32 V (release 1.5: 0.099 mA), so 39.33 mA at most against 39.23 mA at the fast corner; room 9.81 mA (IR) and 31.7 mA (EM; release 1.6: 28.4 mA) | slow-9 and fast-10, own check `make leakage-125c` |
+| Supply EM at the fast and slow corners and at memory BIST pass 0 | ratio < 1 | 1,475,615 pass in each; worst 0.55 at the fast corner (Metal1), 0.44 at the slow corner, 0.31 at BIST pass 0 (release 1.6: 0.58, 0.46, 0.31; release 1.5: 0.64, 0.51, 0.36) | fast-10, slow-9 and bist-12 |
+| Pads' own core-side power, which the IR solve leaves out | drop with it within 2 % at 1.25 x | at most 0.128 mW (0.106 mA) at the peak workload (full-17), which leaves the 1.25 x drop at 0.137 % (VDD) | own check `make ir-report` on full-17 and full-19 |
 | Decap cells | counted in every power run | 2.351 nF in 70,458 cells before detailed routing | own check `make decap-capacitance` on full-17 |
-| Supply EM, 35 % of the LEF DC limit, every layer, via, pad connection and SRAM via array | ratio < 1 | 1,539,656 pass, 0 fail; worst 0.50 (Metal1 at (1996.0, 891.4) in die coordinates, at the east VDD pad 33's strap) | own check `make supply-em` on full-17's currents |
+| Supply EM, 35 % of the LEF DC limit, every layer, via, pad connection and SRAM via array | ratio < 1 | 1,475,615 pass, 0 fail; worst 0.48 (Metal1 at (1996.0, 891.4) in die coordinates, at the east VDD pad 33's strap; release 1.6: 1,539,656 items, 0.50); pad connections 0.29 | own check `make supply-em` on full-19's currents |
 | Clock trunks from pad to the level above the leaves | >= 2 x minimum width | 6,635 judged segments, none narrow (clk 5,710, tdm_bclk 632, spi_sclk 293); pin stubs left out, the longest 4.30 um | own check, clock trunk width report |
 | Spare cells for metal-only fixes | every design cell within 200 um of a complete cluster; two complete clusters within 200 um of the TDM transmitter's centre | 51 complete clusters of 20 cells, 1,020 cells, one antenna diode each; worst 175.3 um; 2 clusters within 200 um of the transmitter's centre (release 1.5: 4) | own check `make check-spares` |
 | Scan chains balanced | within 5 % | 720 to 721 flops, 0.14 %; the 102 spare flops outside | own check, scan report |
@@ -130,29 +168,41 @@ release 1.5's figure differs, its row follows in italics, from `full-16` and its
 | Memory BIST on the final netlist, all ten SRAMs | passes, and fails on a stuck bit | passes from three random starts and all ones; with bit 17 of Y bank 2 held at 0 it reads BIST_PASS 2ff | full-17 (gatesim, test=bist PASS); own check `make bist-fault` |
 | Core at start | square, 53 % | 1,623.36 x 1,621.62 um, 53.05 % at the floorplan (release 1.5: 1,622.88 um wide, 53.02 %) | own floorplan check; full-17 |
 | Die area | <= 5,693,000 um2 | 2,384 x 2,384 um, 5,683,456 um2 | full-17 (goals PASS) |
-| DRC with seal ring and fill | clean | 0 markers, with the decap cells and the antenna diodes | full-17 and full-18 (drc PASS) |
-| LVS | clean | clean, 27 of 27 items | full-17 and full-18 (lvs PASS) |
-| Pad capacitance, every pad pin | within Liberty's range | 13 pins at 10.29 pF against tables ending at 10 pF (gpio, spi_miso) | full-17 and full-18 (electrical OPEN, pending) |
+| DRC with seal ring and fill | clean | 0 markers, with the decap cells and the antenna diodes; the kit's pads, bond pads and SRAMs are black boxes to it (pending `tool:` row) | full-19 and full-20 (drc PASS) |
+| The kit's main and extra rules on the pad row, cut out of the GDS (own check, standing in where sign-off's DRC sees black boxes) | no marker of ours | 0 (release 1.6: 205,847, TV1.a, TV1.b, TV2.a, TV2.b, Pad.kR and Pad.gR); the kit's cells alone make Pad.fR, Pad.kR and Pad.d1R markers, listed apart | own check `make pad-row-drc` on full-19 and full-20, and its bad input |
+| LVS | clean | clean, 27 of 27 items | full-17 to full-20 (lvs PASS) |
+| Pad capacitance, every pad pin | within Liberty's range | 13 pins at 10.29 pF against tables ending at 10 pF (gpio, spi_miso) | full-17 to full-20 (electrical OPEN, pending) |
 
 ## Status
 
-The chip is **not signed off**: `full-18` ends SIGNOFF OPEN with one check open, on a row of
+The chip is **not signed off**: `full-20` ends SIGNOFF OPEN with one check open, on a row of
 `signoff/pending` with its figure and cause. `make signoff` therefore exits with an error, since
 only SIGNOFF PASS is a sign-off.
 
-Closed on release 1.6's layout: function (bench, coverage, mutants, and the faults of release
+Closed on release 1.6.1's layout (release 1.6's placement and routing): function (bench, coverage, mutants, and the faults of release
 1.1's transmit rule, of release 1.5's channel rule and asynchronous TDM reset, and of an undriven
 gpio[9] in test mode), gate-level simulation on the
 synthesized and the final netlist (22 of 22), equivalence, crossings, timing in all three modes
 at all three corners, clocks, port budgets and constraints, placement, macros, the power grid,
-routing, antennas, power, static IR drop, DRC, LVS, the goals (the die area, the cell area and the
+routing, antennas, power, static IR drop, DRC as far as sign-off's deck sees (below), LVS, the goals (the die area, the cell area and the
 five release goals among them) and the lock. The own checks that `make signoff` runs all passed
 on the same layout in `full-17`, the crosstalk estimate, the area report and `make
 tdm-reset-edge` among them, except `clock-leaves-bad-input`, which bc2bbec mends (it passed at
-bc2bbec on full-17's build folder, and in `full-18`).
+bc2bbec on full-17's build folder, and in `full-18`). Every own check passed in `full-19` and again in
+`full-20`, `make pad-row-drc` and its bad input among them.
 
-Open, the pending row:
+Open, the pending rows:
 
+- The DRC inside the kit's pads, corners, pad fillers, bond pads and SRAMs
+  (`algieba:drc:rule/*`, a `tool:` row). Sign-off's DRC takes those cells as black boxes: it
+  compares their pins and checks spacing to their metal, but does not run the kit's rules where
+  our shapes meet the cuts inside them, as its note on every run says, and it passed on release
+  1.6's via arrays over the pad row. `make pad-row-drc` stands in for the pad row: it runs the
+  kit's main and extra decks on each side of the pad row cut out of the GDS and finds no marker of
+  ours. Nothing stands in for the SRAMs: a probe outside the repository cut one of the ten (X
+  bank 0) out and ran both decks on it, with no marker of ours apart from the cut's edges.
+  The DRC passes, so sign-off notes that nothing fails under the row; the row stays because the
+  gap is the command's.
 - Capacitance at the gpio and spi_miso pads (`algieba:electrical:capacitance/*`). The board's
   10 pF, the pad's own 0.24 to 0.27 pF and a few fF of wire give 10.29 pF at the pad pin of
   sg13g2_IOPadInOut16mA (gpio[11:0]) and sg13g2_IOPadTriOut16mA (spi_miso), and the delay tables
@@ -173,6 +223,14 @@ Missed, own target (record 30):
 
 Also listed:
 
+- In the pad row the kit's cells alone, placed as the pad list places them, break recommended
+  rules of the extra deck, which `make pad-row-drc` lists apart and does not count: Pad.fR where
+  each bond pad meets its I/O cell (174 to 227 a side, which sign-off notes too), the bond pad's
+  own Pad.kR (144 a side) and Pad.d1R, the bond pad's opening 8.1 um from its I/O cell's Activ
+  against a recommended 11.2 um (one marker each on the west, east and south sides, 18 at the
+  north IOVss pad). Moving every bond pad 3.1 um out was not tried.
+- The IR drop fell by 2 to 4 % of itself on every corner when the pad row's vias were taken
+  away; the cause was not traced.
 - The crosstalk estimate is ours, a lumped bound with every neighbour switching at once; it leaves
   out timing windows, the neighbours' real activity, delay noise and couplings under 0.1 fF, its
   thresholds are steady levels from our own ngspice runs, and it walks back from reset pins
@@ -267,7 +325,8 @@ the scan_en tree picture, the layout picture, the dropped trunk rules, the clock
 bad inputs, the wire value fit `make wire-fit`, the stage figures, `make gpio-netlist-check`, which
 rebuilds release 1.3 from its commit and runs the gpio test on its final netlist, the static tree
 rule `make static-tree-rule` and the tree drivers list's bad inputs, and `make area-report`, which
-rebuilds release 1.4 from its commit too; each with its bad inputs), `make supply-em-bist` (power,
+rebuilds release 1.4 from its commit too, and `make pad-row-drc`, the kit's main and extra rules
+on the pad row cut out of the GDS; each with its bad inputs), `make supply-em-bist` (power,
 IR and supply EM at memory BIST activity), `make power-fast` and `make power-slow` (the same at
 the fast and slow corners), `make leakage-125c` (the largest current at 125 C, after both),
 `make views`, `make pad-list`, `make clock-branch-report` and `make clock-tree-picture` (each
